@@ -1,0 +1,252 @@
+Cagliari-VPF design plan
+========================
+
+Cagliari-VPF is the vertical-parity page formatter of an eight-channel SSD controller. It
+takes 4 KiB host sectors, checks their CRC-32, deals their 512-byte chunks across the 16
+codeword slots of a four-plane page and adds one parity slot, the XOR of the other fifteen.
+On read it forwards good codewords and rebuilds a codeword that its decoder failed from the
+fifteen siblings. The block runs at 1.40 GHz (714 ps) at SS, 0.63 V, 100 C on ASAP7. This
+page is the specification: data formats, units and pipelines, clocking, resets, floorplan and
+budgets. The ports and registers are in the interface description.
+
+Levels and units
+----------------
+
+The block has two levels. ``vpf_slice`` serves one channel and is hardened once; ``vpf_top``
+places it eight times as ``u_slice_0`` to ``u_slice_7``, slice ``k`` serving channel ``k``.
+The sizing parameter ``N_CTX`` (contexts per slice, planned 6, accepted 3 to 7) is in
+``vpf_pkg``. A slice has ``2 * N_CTX`` SRAMs, so the planned block has 96.
+
+============================ ======================================================================
+Slice unit                   Function
+============================ ======================================================================
+``vpf_slice_wr_in``          West write port register and skid buffer
+``vpf_crc64``                CRC-32 over one 64-bit word per cycle, one sector at a time
+``vpf_dealer``               Sector checks, chunk counters, slot and offset tags
+``vpf_ctx_table``            Context state, read checks, bitmaps, protocol errors, aborts
+``vpf_parity_rmw``           One per context with its two banks: read, forward, XOR, write back,
+                             read-and-clear readout, bank clear
+``vpf_slice_wr_out``         Data delay stages, parity readout mux, east write port register
+``vpf_slice_rd_in``          East read port register and skid buffer
+``vpf_slice_rd_out``         Forward or rebuilt readout mux, west read port register
+============================ ======================================================================
+
+============================ ======================================================================
+Top unit                     Function
+============================ ======================================================================
+``vpf_host_wr``              Host write port register and skid buffer, rotation lookup
+``vpf_distributor``          Per-channel credits, north and south broadcast pipelines
+``vpf_dist_leaf``            Per-channel beat FIFO, 128-to-64 split, drives ``hs_wr``
+``vpf_coll_leaf``            Takes ``hs_rd``, packs pairs into beats, pushes them up the spine
+``vpf_collector``            Per-channel centre FIFOs, round-robin arbiter, host read port
+``vpf_rot_table``            8 channels x 16 entries x 4 bits
+``vpf_apb_bridge``           APB4 slave in the ``pclk`` domain
+``vpf_regfile``              Registers in the ``clk`` domain
+============================ ======================================================================
+
+Wrappers keep cells of the kit out of the units: ``vpf_sram_256x64`` (``fakeram_256x64``),
+``vpf_clock_gate`` (``ICGx1_ASAP7_75t_R``, test enable from ``scan_en``), ``vpf_sync`` (two
+flip-flops) and ``vpf_reset_sync``.
+
+Data formats
+------------
+
+A word is 64 bits and a chunk 64 words (512 bytes). A sector and a codeword payload are 512
+words (4 KiB, eight chunks). A page has 16 codeword slots. One of them, ``P``, carries the
+parity and is taken from the rotation table by page number. The other 15 carry data, so a
+page holds 15 host sectors, 120 chunks.
+
+The ``g``-th chunk of a page (``g = 8 * sector + chunk``, 0 to 119) goes to data slot
+``g mod 15`` in slot order, skipping ``P``, at chunk position ``g div 15``. Its words update
+parity offsets ``64 * (g div 15) + word``. Each offset of the parity is the XOR of exactly
+15 words, one from each data slot.
+
+Streams move aligned word pairs. Because a stream switches codeword only at pair
+boundaries, the bank (``offset[0]``) alternates on every accepted word of any context.
+
+Write pipeline of a slice
+-------------------------
+
+======= ================ ==============================================================
+Stage   Register         Work ahead of the register
+======= ================ ==============================================================
+W1      west port        ``hs_wr`` capture, skid buffer (registered ``hs_wr_ready``)
+W2      bus              Sector checks, tags from the context's counters, CRC update
+W3      delay 1          CRC compare on word 511, context's engine reads its bank
+W4      delay 2          Error flag joined to word 511
+W5      east port        Mux: data from W4, or the parity readout
+======= ================ ==============================================================
+
+W2 is the write bus. Its word goes to the engine of its context, which drives its bank's
+address from the bus in the same cycle, and it moves on through W3 and W4 to the east port.
+The parity readout of an engine has the same depth from its first read to the east port as
+a data word from W2, so a page's first parity word follows its last data word in the next
+cycle and the next page's first word follows the last parity word in the next cycle.
+
+A word stays in W2 while the engine of its context is reading out or clearing, or while its
+hold buffer is full. The east port register is followed by a skid buffer, so
+``ch_wr_ready`` reaches no further than one register.
+
+Read pipeline of a slice
+------------------------
+
+======= ================ ==============================================================
+Stage   Register         Work ahead of the register
+======= ================ ==============================================================
+R1      east port        ``ch_rd`` capture, skid buffer (registered ``ch_rd_ready``)
+R2      bus              Read checks, bitmap lookup; the engine reads its bank
+R3      west port        Mux: forwarded word from R2, or a rebuilt readout word
+======= ================ ==============================================================
+
+While a rebuilt codeword leaves, the read mux belongs to it from a pair boundary until its
+512th word, and R1 and R2 hold. ``hs_rd_ready`` reaches only the west port's skid buffer.
+
+Parity engine
+-------------
+
+``vpf_parity_rmw`` serves one context. It holds the context's two banks (bank =
+``offset[0]``, address = ``offset[8:1]``). Each operation reads a bank word, XORs the input
+into it (accumulate) or keeps it (readout), and writes the result, or zero for a readout,
+back to the same address.
+
+======= ======================================================================
+Edge    Step
+======= ======================================================================
+t       The bank samples the read address, from the bus or from the engine
+t+1     Bank output registered, with forward flags computed a cycle earlier
+t+2     XOR result registered in the write-back register
+t+3     The bank samples the write-back
+======= ======================================================================
+
+A read at ``t`` misses writes committed at ``t+1`` and ``t+2``, those of the operations read
+at ``t-2`` and ``t-1``. Both are compared by offset and forwarded, the newer one first. The
+write-back delay is 3, odd, so while words arrive every cycle and alternate banks, a read and
+a write-back never meet in one bank. After an idle input cycle they can: the write-back then
+wins and the word waits one cycle in the engine's one-word hold buffer. The bus does not wait
+for it. An assertion in the engine fails if a read and a write meet in one bank.
+
+A readout starts when the context is complete: after the page's last data word, or the
+rebuild's 120th chunk. The engine reads and clears offsets 0 to 511 in order, one a cycle,
+and issues a read only while fewer than four words are in flight or waiting in its 4-word
+readout buffer. The readout word leaves from the buffer, or straight from the bank output
+register when the buffer is empty, so a stalled receiver loses no word. A bank clear writes
+zero to both banks at addresses 0 to 255, one address a cycle.
+
+Top pipelines
+-------------
+
+Host to channel: host port register (1), north or south spine stages (2), leaf FIFO (1),
+then the slice's W1 to W5 (5): 9 cycles. The distributor keeps a credit counter for each
+channel, equal to the free entries of its leaf FIFO (4 beats). A beat leaves the host stage
+only if its channel has a credit, so no ready travels the spine. A leaf returns a credit when
+a beat leaves its FIFO; the credit takes two cycles back up the spine.
+
+Channel to host: the slice's R1 to R3 (3), pair wait (1), leaf beat register (1), spine
+stages (2), centre FIFO and arbiter (1), host port register (1): 9 cycles. Each leaf sends a
+beat up its own link only with a credit of its centre FIFO (4 beats). The arbiter takes the
+channels in turn, among beats that are already at the centre.
+
+Clocking
+--------
+
+======= ========== ================= ==================================================
+Clock   Period     Source            Registers
+======= ========== ================= ==================================================
+``clk`` 714 ps     west edge, middle All of the core, every slice, the SRAMs
+``pclk`` 10 ns     north edge        APB bridge
+======= ========== ================= ==================================================
+
+The clocks are asynchronous. The only paths between them are the request and
+acknowledgement of the APB handshake, each through ``vpf_sync``, the held address, data and
+read data, which are stable while the other side samples them, and the core's synchronized
+reset, which crosses into ``pclk`` through ``vpf_sync``. The SDC bounds each by
+``set_max_delay`` of one ``clk`` period. In scan shift both clocks run at 10 ns.
+
+Clock gates
+~~~~~~~~~~~
+
+``vpf_clock_gate`` takes the functional enable ORed with its domain's synchronized reset, so
+every register behind a gate sees its reset, and ``scan_en`` as test enable. Gates serve wide
+registers that load rarely: the rotation table entries, the leaf and centre FIFO entries, and
+the readout buffer entries.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through ``vpf_reset_sync``
+in their own domain, whose two flip-flops have asynchronous resets. Every other register has
+a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one, or no reset at
+all where it holds data that is only read after a valid flag. ``test_mode`` = 1 holds the
+synchronized resets inactive. Each slice synchronizes ``rst_n`` itself.
+
+The minimum length of ``rst_n`` is 3 ``pclk`` periods. In that time the synchronized core
+reset reaches every synchronous register (two ``clk`` edges), the clock gates' latches open
+with it, and it crosses into ``pclk`` (two ``pclk`` edges and one of margin), so the bridge
+knows of it before the reset ends. The minimum length of ``presetn`` is 2 ``pclk`` periods,
+long enough for the bridge's registers and its request flag to be cleared. The bank clear
+(256 cycles) follows ``rst_n`` and is not part of it.
+
+Errors and misuse
+-----------------
+
+A misused write sector is accepted and dropped, and a misused accumulated word is not
+accumulated. Each sets a sticky bit in ERR and raises ``apb_irq`` where enabled. The checks
+and their order are given in the interface description. An abort (register ABORT, or an open
+word on a context that is still accumulating) is the only way to free a context that will
+never complete.
+
+Latency budget
+--------------
+
+============================================= =======================
+Path                                          Cycles
+============================================= =======================
+Host port to channel port                     1 + 2 + 1 + 5 = 9
+Channel port to host port                     3 + 1 + 1 + 2 + 1 + 1 = 9
+Limit of the requirements                     10
+============================================= =======================
+
+Timing plan
+-----------
+
+The SRAM's clock to output is 218 ps (240 ps with the 10% derate of a typical-only view),
+its setup and hold 50 ps. The bank output is registered before the XOR, and the write-back
+is registered before the bank. The bus address reaches the bank through one 4-to-1 mux.
+CRC-32 over 64 bits is about seven levels of XOR2 in one cycle, registered on both sides.
+Port registers sit within a few cells of their pins: host ports have 357 ps of the cycle
+left, channel ports 428 ps.
+
+Floorplan
+---------
+
+The slice is about 200 um wide and 100 um tall; its core area is the cell and macro area
+over 0.63. The SRAMs (16.72 x 42 um, pins on M4 along one long edge) stand in a north and a
+south row in bank pairs, bank 0 mirrored with its pins east and bank 1 unmirrored with its
+pins west, facing each other across a channel of 10 to 12 um that holds the context's engine.
+The middle band carries the write bus, the read bus and the read-out bus. The west third
+holds the write input, CRC, dealer, context table and read output. The rows stop about 10 um
+short of the east edge, which leaves a strip for the ``ch_*`` pins and port registers.
+``hs_*``, ``cfg_*``, ``sts_*`` and scan pins are on the west edge, ``clk`` at its middle.
+
+The top is about 290 um wide and 880 um tall. The slices form one column against the east
+edge, slice 0 at the north, with channels of 8 um between them. The spine, about 85 um wide,
+lies west of them. Host ports and ``clk`` sit at the middle of the west edge, with the
+distributor's credits, the collector's arbiter, the rotation tables and the register file.
+The APB bridge sits at the north end under the APB pins, and each leaf beside its slice's
+west edge.
+
+Slices route on M1 to M5, the top on M1 to M7, and M8 and M9 carry power only. The slice's
+grid has rails on M1 and M2 and M5 straps over everything, the SRAMs included; its supply
+pins are on M5. The top's mesh on M8 and M9 drops to every slice M5 strap it crosses. The
+static IR drop of 3% is shared out as 0.75% to the slice and 2.25% to the top.
+
+The clock enters at the middle of the west edge. The top's tree is a trunk down the spine to
+each slice's ``clk`` pin and to the leaves, which are balanced to the slice's insertion
+delay. SRAM clock pins hang on the register tree.
+
+Scan
+----
+
+Every flip-flop but the synchronizers' is a scan flip-flop. A slice has 8 chains and the top
+6, balanced and stitched by placement, with lockup latches where a chain changes clock.
+Clock gates take ``scan_en`` as test enable.
