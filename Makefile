@@ -1,0 +1,93 @@
+# Cagliari-VPF build
+
+THREADS ?= 8
+SYNTH_VTS ?= LVT RVT
+BUILD := build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+include tools/tools.mk
+
+# source files of a level, from its design description
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# A stage is redone when the content of its inputs changes, not their dates: each stage
+# has a stamp with the hashes of its inputs, rewritten only when they differ.
+# $(call stamp,FILES,WORDS)
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+# $(call level,LEVEL,BLOCK): the stages of one level
+define level
+$(1)_dir := $(BUILD)/$(2)
+$(1)_flow := flow/lib/*.tcl flow/$(2)/setup.tcl
+$(1)_sdc := constraints/$(2).func.sdc
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) groute-$(1) picture-$(1) early-$(1) clean-$(1)
+synth-$(1): $$($(1)_dir)/synth/$(2).v
+floorplan-$(1): $$($(1)_dir)/floorplan.odb
+place-$(1): $$($(1)_dir)/placed.odb
+groute-$(1): $$($(1)_dir)/groute.odb $$($(1)_dir)/reports/$(2).png
+picture-$(1): $$($(1)_dir)/reports/$(2).png
+
+# synthesis at the slow corner
+$$($(1)_dir)/stamps/synth: FORCE
+	$$(call stamp,$$(call design_files,$(2)) tools/synth.tcl $$($(1)_sdc),$$(SYNTH_VTS))
+
+$$($(1)_dir)/synth/$(2).v: $$($(1)_dir)/stamps/synth
+	@mkdir -p $$($(1)_dir)/logs
+	$$(call synthesize,$(2),$$($(1)_sdc),$$@,$$($(1)_dir)/reports,$$(call design_files,$(2))) \
+	  2>&1 | tee $$($(1)_dir)/logs/synth.log
+
+# floorplan, pins, taps, power grid and scan flip-flops
+$$($(1)_dir)/stamps/floorplan: $$($(1)_dir)/synth/$(2).v FORCE
+	$$(call stamp,$$($(1)_dir)/synth/$(2).v $$($(1)_flow) flow/$(2)/floorplan.tcl $$($(1)_sdc))
+
+$$($(1)_dir)/floorplan.odb: $$($(1)_dir)/stamps/floorplan
+	@mkdir -p $$($(1)_dir)/logs
+	FLOW_DIR=$$($(1)_dir) $$(call layout,flow/$(2)/floorplan.tcl) 2>&1 | tee $$($(1)_dir)/logs/floorplan.log
+
+# placement, scan stitching and repair
+$$($(1)_dir)/stamps/place: $$($(1)_dir)/floorplan.odb FORCE
+	$$(call stamp,$$($(1)_dir)/floorplan.odb $$($(1)_flow) flow/$(2)/place.tcl $$($(1)_sdc))
+
+$$($(1)_dir)/placed.odb: $$($(1)_dir)/stamps/place
+	FLOW_DIR=$$($(1)_dir) $$(call layout,flow/$(2)/place.tcl) 2>&1 | tee $$($(1)_dir)/logs/place.log
+
+# global route and congestion
+$$($(1)_dir)/stamps/groute: $$($(1)_dir)/placed.odb FORCE
+	$$(call stamp,$$($(1)_dir)/placed.odb $$($(1)_flow) flow/$(2)/groute.tcl $$($(1)_sdc))
+
+$$($(1)_dir)/groute.odb: $$($(1)_dir)/stamps/groute
+	FLOW_DIR=$$($(1)_dir) $$(call layout,flow/$(2)/groute.tcl) 2>&1 | tee $$($(1)_dir)/logs/groute.log
+
+# layout and congestion pictures
+$$($(1)_dir)/stamps/picture: $$($(1)_dir)/groute.odb FORCE
+	$$(call stamp,$$($(1)_dir)/groute.def $$($(1)_dir)/reports/groute_congestion.rpt $$($(1)_flow) flow/$(2)/picture.tcl)
+
+$$($(1)_dir)/reports/$(2).png: $$($(1)_dir)/stamps/picture
+	FLOW_DIR=$$($(1)_dir) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/$(2)/picture.tcl \
+	  2>&1 | tee $$($(1)_dir)/logs/picture.log
+
+# constraints and taps before routing, in both modes
+early-$(1): $$($(1)_dir)/placed.odb
+	signoff run signoff/$(2).toml --early $$($(1)_dir)/placed.def -j $(THREADS)
+
+clean-$(1):
+	rm -rf $$($(1)_dir)
+endef
+
+$(eval $(call level,slice,vpf_slice))
+$(eval $(call level,top,vpf_top))
+
+# the slice's views and the top's use of them
+include flow/vpf_top/targets.mk
+
+# tests of the project
+include tests/tests.mk

@@ -1,0 +1,48 @@
+# vpf_top scan shift mode (ps, fF)
+
+# shift clocks
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 21 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 300 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+# Scan shift is on in this mode.
+set_case_analysis 1 [get_ports scan_en]
+# test_mode holds the synchronized resets inactive during shift.
+set_case_analysis 1 [get_ports test_mode]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3 [all_outputs]
+
+# every data port, a quarter of the period outside, on the clock of its registers
+set core_inputs [get_ports {host_wr_valid host_wr_data* host_wr_chan* host_wr_ctx* host_wr_page* host_wr_first host_wr_last host_wr_crc* host_rd_ready ch_wr_ready* ch_rd_valid* ch_rd_data* ch_rd_ctx* ch_rd_slot* ch_rd_off* ch_rd_open* ch_rd_fwd* ch_rd_acc* scan_in*}]
+set core_outputs [get_ports {host_wr_ready host_rd_valid host_rd_data* host_rd_chan* host_rd_ctx* host_rd_slot* host_rd_off* host_rd_rebuilt ch_rd_ready* ch_wr_valid* ch_wr_data* ch_wr_ctx* ch_wr_slot* ch_wr_off* ch_wr_parity* ch_wr_crc_err* scan_out*}]
+set apb_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* apb_pstrb* apb_pprot*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set apb_outside [at_mean_arrival pclk]
+set_input_delay {*}$core_outside -max 2500 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 2500 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+set_input_delay {*}$apb_outside -max 2500 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max 2500 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# rst_n and presetn are asserted asynchronously and only reach the reset synchronizers
+# here, since test_mode holds the synchronized resets inactive. They are bounded by one
+# period instead of a port budget, and have no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -1,0 +1,157 @@
+# Scan swap and stitch
+
+proc flow_port_net { name } {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if { $bterm eq "NULL" } { error "no port $name" }
+  set net [$bterm getNet]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Replace each plain flip-flop by the scan flip-flop of the same drive and threshold,
+# keeping its name and place. odb refuses swapMaster between masters with different
+# pins, so the instance is made anew. SI stays open until the chains are stitched.
+proc flow_scan_swap { scan_en exclude } {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set enable [flow_port_net $scan_en]
+  set swapped 0
+  set kept 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^DFFHQNx(\d)_ASAP7_75t_(R|L|SL)$} $master -> drive vt] } continue
+    set name [$inst getName]
+    if { [flow_matches_any $name $exclude] } {
+      incr kept
+      continue
+    }
+    set scan [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    if { $scan eq "NULL" } { error "no scan twin for $master" }
+
+    # note the connections, then rebuild the instance
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] ni { POWER GROUND } } {
+        lappend pins [[$iterm getMTerm] getName] $net
+      }
+    }
+    set status [$inst getPlacementStatus]
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $scan $name]
+    foreach { pin net } $pins { [$inst findITerm $pin] connect $net }
+    [$inst findITerm SE] connect $enable
+    if { $status ni { NONE UNPLACED } } {
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+      $inst setPlacementStatus $status
+    }
+    incr swapped
+  }
+  puts "scan: swapped $swapped flip-flops, kept $kept synchronizer stages"
+  return $swapped
+}
+
+# scan flip-flops, as {inst x y} with the centre in microns
+proc flow_scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match SDFH* [[$inst getMaster] getName]] } continue
+    set box [$inst getBBox]
+    lappend flops [list $inst [um [expr { ([$box xMin] + [$box xMax]) / 2 }]] [um [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+  }
+  return $flops
+}
+
+# Stitch the scan flip-flops into chains by place. The flops are cut by x into as
+# many columns as chains, in equal numbers, chain 0 in the west. Each chain leaves the
+# middle of the die northwards along the west half of its column, comes back along the
+# east half, goes on south and returns along the west half, so that both its ends lie
+# at the middle, nearest its pins. Wires between flops of a chain then cross macros
+# upright, on layers above them. SDFH has only QN, so each stage inverts the shifted
+# value.
+proc flow_scan_stitch { chains scan_in scan_out } {
+  set block [ord::get_db_block]
+  set flops [lsort -real -index 1 [flow_scan_flops]]
+  set total [llength $flops]
+  if { $total < 4 * $chains } { error "scan: $total flops for $chains chains" }
+  set die [$block getDieArea]
+  set middle [um [expr { ([$die yMin] + [$die yMax]) / 2 }]]
+  set report [open [flow_report_file scan_chains.rpt] w]
+  puts $report "chain length first last"
+  set start 0
+  for { set chain 0 } { $chain < $chains } { incr chain } {
+    set end [expr { ($chain + 1) * $total / $chains }]
+    set column [lrange $flops $start [expr { $end - 1 }]]
+    set start $end
+
+    # quarters of the column around the middle
+    set half [expr { [llength $column] / 2 }]
+    set quarters [dict create west_north {} east_north {} east_south {} west_south {}]
+    set index 0
+    foreach flop $column {
+      set side [expr { [incr index] <= $half ? "west" : "east" }]
+      set part [expr { [lindex $flop 2] >= $middle ? "north" : "south" }]
+      dict lappend quarters ${side}_$part $flop
+    }
+    set order [concat \
+      [lsort -real -index 2 [dict get $quarters west_north]] \
+      [lsort -real -decreasing -index 2 [dict get $quarters east_north]] \
+      [lsort -real -decreasing -index 2 [dict get $quarters east_south]] \
+      [lsort -real -index 2 [dict get $quarters west_south]]]
+
+    # connect scan_in, each QN to the next SI, and the last QN to scan_out
+    set previous [flow_port_net [format $scan_in $chain]]
+    foreach flop $order {
+      set inst [lindex $flop 0]
+      set si [$inst findITerm SI]
+      if { [$si getNet] ne "NULL" } { $si disconnect }
+      $si connect $previous
+      set qn [$inst findITerm QN]
+      set previous [$qn getNet]
+      if { $previous eq "NULL" } {
+        set previous [odb::dbNet_create $block "scan_chain${chain}_[$inst getId]"]
+        $qn connect $previous
+      }
+    }
+    flow_scan_drive_port [format $scan_out $chain] $previous
+    puts $report "$chain [llength $order] [[lindex $order 0 0] getName] [[lindex $order end 0] getName]"
+  }
+  close $report
+  puts "scan: stitched $total flops into $chains chains"
+}
+
+# Move an output port onto a net, dropping its tie cell or old driver net.
+proc flow_scan_drive_port { port net } {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set old [$bterm getNet]
+  if { $old ne "NULL" } {
+    $bterm disconnect
+    flow_remove_dead_net $old
+  }
+  $bterm connect $net
+}
+
+# remove a net that now only ties cells' outputs, with those tie cells
+proc flow_remove_dead_net { net } {
+  if { [$net getBTerms] ne "" } return
+  set readers 0
+  set ties {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lappend ties [$iterm getInst]
+    } else {
+      incr readers
+    }
+  }
+  if { $readers > 0 } return
+  odb::dbNet_destroy $net
+  foreach inst $ties {
+    if { [string match TIE* [[$inst getMaster] getName]] } { odb::dbInst_destroy $inst }
+  }
+}

@@ -1,0 +1,26 @@
+# Slice placement
+
+source flow/vpf_slice/setup.tcl
+flow_load floorplan
+
+# a first placement gives the flops' places for the scan order
+global_placement -skip_io -density $flow(density)
+flow_scan_stitch $flow(scan_chains) {scan_in[%d]} {scan_out[%d]}
+
+# timing-driven placement from those places
+global_placement -timing_driven -skip_initial_place -density $flow(density)
+estimate_parasitics -placement
+
+# scan_en and test_mode are constant in the functional mode, so they are
+# buffered only with -case_ports
+repair_design -case_ports
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+flow_report_timing place
+flow_report_cells place
+flow_save placed

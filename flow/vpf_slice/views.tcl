@@ -1,0 +1,43 @@
+# Slice views for the top
+
+source flow/vpf_slice/setup.tcl
+set view $::env(VIEW)
+set views $flow(dir)/views
+file mkdir $views
+
+# the abstract: the slice routes on M1 to M5, so the top may cross it on M6 and up only
+if { $view eq "lef" } {
+  read_db $flow(dir)/placed.odb
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  foreach layer { M1 M2 M3 M4 M5 } {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  }
+  write_abstract_lef -bloat_occupied_layers $views/$flow(block).lef
+  puts "views: wrote $views/$flow(block).lef, [format %.2f [um [$die dx]]] x [format %.2f [um [$die dy]]] um"
+} else {
+  # One corner a session: with several loaded, every view gets the slow clock to output.
+  set flow(corner) $view
+  flow_read_libs
+  read_db $flow(dir)/placed.odb
+
+  # The functional constraints without set_driving_cell, which write_timing_model
+  # would count into every arc.
+  set in [open $flow(sdc)]
+  set lines [split [string trimright [read $in] \n] \n]
+  close $in
+  set sdc $views/$flow(block)_$view.sdc
+  set out [open $sdc w]
+  foreach line $lines {
+    if { [regexp {^\s*set_driving_cell\s} $line] } continue
+    puts $out $line
+  }
+  close $out
+  read_sdc $sdc
+  source $flow(platform)/setRC.tcl
+
+  estimate_parasitics -placement
+  write_timing_model -library_name $flow(block)_$view -cell_name $flow(block) $views/$flow(block)_$view.lib
+  puts "views: wrote $views/$flow(block)_$view.lib"
+}

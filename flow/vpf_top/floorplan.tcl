@@ -1,0 +1,133 @@
+# Top floorplan
+
+source flow/vpf_top/setup.tcl
+flow_read_lefs
+flow_read_block_lefs
+flow_read_libs
+flow_read_block_libs
+read_verilog $flow(netlist)
+link_design $flow(block)
+flow_read_constraints
+flow_set_upper_rc
+
+# slices by channel number
+set slices [dict create]
+foreach inst [flow_insts_of $flow(slice)] {
+  if { ![regexp {_(\d+)$} [$inst getName] -> channel] } { error "floorplan: [$inst getName] has no channel number" }
+  dict set slices $channel $inst
+}
+set slices [lmap channel [lsort -integer [dict keys $slices]] { dict get $slices $channel }]
+
+# outline from the slice's size
+set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+set master [[ord::get_db] findMaster $flow(slice)]
+set slice_width [um [$master getWidth]]
+set slice_height [um [$master getHeight]]
+set pitch [flow_snap [expr { $slice_height + $flow(channel) }] $flow(slice_grid)]
+set height [expr { ([llength $slices] - 1) * $pitch + $slice_height }]
+set rows [expr { int(round($height / $row_height)) }]
+set strip [flow_snap $flow(east_strip) $site_width]
+set spine [flow_snap [expr { $height / $flow(aspect) - $slice_width - $strip }] [expr { 8 * $site_width }]]
+set width [expr { $spine + $slice_width + $strip }]
+set sites [expr { int(round($width / $site_width)) }]
+puts [format "floorplan: slice %.2f x %.2f um, channels %.2f um, spine %.2f um, die %.2f x %.2f um, aspect %.2f" \
+  $slice_width $slice_height [expr { $pitch - $slice_height }] $spine $width $height [expr { $height / $width }]]
+initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space 0
+source $flow(platform)/openRoad/make_tracks.tcl
+flow_set_layers
+
+# slices in one column against the strip, slice 0 in the north
+foreach inst $slices index [lsearch -all $slices *] {
+  set y [expr { $height - $slice_height - $index * $pitch }]
+  place_macro -macro_name [$inst getName] -location [list $spine $y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+}
+
+# West edge: clock in the middle, host write port north of it, read port south,
+# resets, test controls and the top's scan ends beside the clock, and each slice's
+# scan ends level with its own.
+set middle [expr { $height / 2 }]
+place_pin -pin_name clk -layer M4 -location [list 0 $middle] -force_to_die_boundary
+flow_pin_group { rst_n scan_en test_mode } left [expr { $middle - 3 }] [expr { $middle - 0.5 }]
+set chains [lmap chain [lsearch -all [lrepeat $flow(scan_chains) 0] 0] { list "scan_in\[$chain\]" "scan_out\[$chain\]" }]
+set_io_pin_constraint -pin_names [concat {*}$chains] -region left:[expr { $middle - 6 }]-[expr { $middle - 3.5 }] -group -order
+flow_pin_group { host_wr_* } left [expr { $middle + 4 }] [expr { $middle + 64 }]
+flow_pin_group { host_rd_* } left [expr { $middle - 64 }] [expr { $middle - 7 }]
+foreach inst $slices {
+  flow_pins_level_with $inst { scan_in* scan_out* } left M4
+}
+
+# north edge: APB over the spine
+flow_pin_group { pclk presetn apb_* } top [expr { 0.1 * $spine }] [expr { 0.9 * $spine }]
+
+# east edge: each channel's ports level with its slice's pins
+foreach inst $slices {
+  flow_pins_level_with $inst { ch_* } right M4
+}
+place_pins -hor_layers M4 -ver_layers M5
+
+# Taps, and those that the short rows of the strip miss. The halo above and below the
+# slices spans the channels, so these keep no rows and stay plain.
+set channel_halo [expr { ($pitch - $slice_height) / 2 + $row_height }]
+tapcell -distance $flow(tap_distance) -tapcell_master $flow(tap) -endcap_master $flow(tap) \
+  -halo_width_x $flow(halo) -halo_width_y $channel_halo
+flow_tap_bare_rows $flow(tap) $flow(tap_distance)
+
+# Power grid: in the spine M1 and M2 rails and M5 straps as in the slice, over the
+# whole die an M8 and M9 mesh, which drops to the spine's M5 straps and to every M5
+# strap of a slice that it crosses; M6 and M7 hold only the vias between. pdngen's
+# own cut pitch in these vias breaks the kit's cut spacing on V5, V6 and V8, so the
+# connections give a wider one.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers { M1 M2 }
+add_pdn_connect -grid core -layers { M2 M5 }
+add_pdn_connect -grid core -layers { M5 M8 } -cut_pitch 0.078
+add_pdn_connect -grid core -layers { M8 M9 } -cut_pitch 0.114
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells $flow(slice) -halo $flow(halo)
+add_pdn_connect -grid slices -layers { M5 M8 } -cut_pitch 0.078
+pdngen
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+# scan flip-flops in place of the plain ones
+flow_scan_swap scan_en $flow(scan_exclude)
+
+# Fences. Each channel's leaves and the first stage of its status sit beside its
+# slice's west edge, as deep as their cells need at the fence density. The second
+# spine stage of each half, which feeds the half's leaves and the configuration of
+# its slices, sits midway along the half.
+set column_edge [expr { $spine - $flow(halo) }]
+set stage_edge $column_edge
+foreach inst $slices index [lsearch -all $slices *] {
+  set cells [flow_insts_named [list "u_dist_leaf_$index.*" "u_coll_leaf_$index.*" "u_collector.g_channel\\\[$index\\\].sts_stage1*"]]
+  set depth [expr { max($flow(leaf_depth), [flow_area_of $cells] / $slice_height / $flow(fence_density)) }]
+  set y [expr { $height - $slice_height - $index * $pitch }]
+  flow_fence leaf_$index $cells [expr { $column_edge - $depth }] $y $column_edge [expr { $y + $slice_height }]
+  set stage_edge [expr { min($stage_edge, $column_edge - $depth) }]
+}
+set half [expr { [llength $slices] / 2 }]
+foreach side { north south } first [list 0 $half] {
+  set patterns [list "u_distributor.${side}_stage2*" "u_distributor.${side}_cfg_wr_ctx*" "u_distributor.${side}_abort_ctx\\\[*"]
+  for { set index $first } { $index < $first + $half } { incr index } {
+    lappend patterns "u_distributor.leaf_write\\\[$index\\\]*" "u_distributor.slice_abort_valid\\\[$index\\\]*"
+  }
+  set cells [flow_insts_named $patterns]
+  set depth [expr { max($flow(stage_depth), [flow_area_of $cells] / $flow(stage_height) / $flow(fence_density)) }]
+  set y [expr { $height - ($first + $half / 2) * $pitch + ($pitch - $slice_height) / 2 }]
+  flow_fence ${side}_stage $cells [expr { $stage_edge - $depth }] [expr { $y - $flow(stage_height) / 2 }] \
+    $stage_edge [expr { $y + $flow(stage_height) / 2 }]
+}
+
+flow_report_cells floorplan
+flow_save floorplan

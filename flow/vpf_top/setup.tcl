@@ -1,0 +1,53 @@
+# Top settings
+
+set flow(block) vpf_top
+set flow(dir) $::env(FLOW_DIR)
+set flow(reports) $flow(dir)/reports
+set flow(platform) $::env(FLOW_HOME)/platforms/asap7
+set flow(netlist) $flow(dir)/synth/vpf_top.v
+set flow(sdc) constraints/vpf_top.func.sdc
+
+# cells: slow corner, LVT and RVT from synthesis, SLVT only where repair needs it
+set flow(corner) SS
+set flow(vts) { RVT LVT SLVT }
+set flow(macros) {}
+set flow(dont_use) { DFFHQx4_ASAP7_75t_* }
+
+# the slices, hardened apart, read by their abstract and their views
+set flow(blocks) { vpf_slice }
+set flow(views) build/vpf_slice/views
+
+# Signals route on M1 to M7; M8 and M9 carry power only. The platform gives these two
+# no resistance, so they take the extraction rules' values.
+set flow(signal_layers) M2-M7
+set flow(clock_layers) M2-M7
+set flow(upper_rc) { M8 8.4e-3 M9 8.9e-3 }
+
+# Outline: the slices in one column against the east edge, on a pitch of whole rows
+# and M4 tracks (2.16 um) with channels of at least 8 um, and a strip for the port
+# buffers beyond them. The width makes the outline three times as tall as wide, and
+# the spine west of the slices takes what the column leaves.
+set flow(slice) vpf_slice
+set flow(channel) 8.0
+set flow(slice_grid) 2.16
+set flow(east_strip) 4.0
+set flow(aspect) 3.0
+set flow(halo) 1.0
+
+# taps every 25 um keep each cell within 30 um of one
+set flow(tap) TAPCELL_ASAP7_75t_R
+set flow(tap_distance) 25
+
+# scan: six chains, synchronizer stages left out, a lockup latch at each change of clock
+set flow(scan_chains) 6
+set flow(scan_exclude) { *_sync.* }
+set flow(lockup) DLLx1_ASAP7_75t_R
+
+# placement, with fences for the leaves and the spine's second stages
+set flow(density) 0.60
+set flow(fence_density) 0.50
+set flow(leaf_depth) 20.0
+set flow(stage_height) 40.0
+set flow(stage_depth) 10.0
+
+foreach file [lsort [glob flow/lib/*.tcl]] { source $file }
