@@ -1,0 +1,36 @@
+{
+  "top": "vpf_slice",
+  "files": [
+    "rtl/vpf_pkg.sv",
+    "rtl/vpf_sram_256x64.sv",
+    "rtl/vpf_clock_gate.sv",
+    "rtl/vpf_reset_sync.sv",
+    "rtl/vpf_crc64.sv",
+    "rtl/vpf_parity_rmw.sv",
+    "rtl/vpf_ctx_table.sv",
+    "rtl/vpf_dealer.sv",
+    "rtl/vpf_slice_wr_in.sv",
+    "rtl/vpf_slice_wr_out.sv",
+    "rtl/vpf_slice_rd_in.sv",
+    "rtl/vpf_slice_rd_out.sv",
+    "rtl/vpf_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.714, "target_ns": 0.714}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "vpf_slice_tb",
+    "files": ["tb/vpf_model_pkg.sv", "tb/vpf_slice_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": []
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/vpf_model_pkg.sv",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/vpf_slice/setup.tcl", "sdc": ["constraints/vpf_slice.func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,49 @@
+# Tests of the project, included by the Makefile
+#
+# 'make test' runs every step through tests/ci.sh, which counts the steps that pass
+# and fail. Each step is also a target of its own.
+
+TEST_STEPS := lock bench-slice bench-top bench-slice-poppy bench-top-poppy \
+  function-slice function-top groute-slice layout-slice layout-check-selftest early-slice \
+  views-slice groute-top layout-top early-top
+
+.PHONY: test lock bench-slice bench-top bench-slice-poppy bench-top-poppy function-slice function-top \
+  layout-slice layout-top layout-check-selftest
+
+test:
+	tests/ci.sh $(TEST_STEPS)
+
+lock:
+	signoff lock
+
+# benches on the RTL, in both simulators
+bench-slice:
+	tests/run_bench.sh vpf_slice verilator
+
+bench-top:
+	tests/run_bench.sh vpf_top verilator
+
+bench-slice-poppy:
+	tests/run_bench.sh vpf_slice poppy
+
+bench-top-poppy:
+	tests/run_bench.sh vpf_top poppy
+
+# sign-off's function checks: design, bench and mutants
+function-slice:
+	signoff run signoff/vpf_slice.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function-slice
+
+function-top:
+	signoff run signoff/vpf_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function-top
+
+# floorplan and scan targets of each placed level
+layout-slice: $(slice_dir)/placed.odb
+	LAYOUT_BLOCK=vpf_slice LAYOUT_DEF=$(slice_dir)/placed.def openroad -no_init -no_splash -exit tests/check_layout.tcl
+
+layout-top: $(top_dir)/placed.odb $(slice_view_files)
+	LAYOUT_BLOCK=vpf_top LAYOUT_DEF=$(top_dir)/placed.def LAYOUT_BLOCK_LEF=$(slice_views)/vpf_slice.lef \
+	  openroad -no_init -no_splash -exit tests/check_layout.tcl
+
+# the layout check must fail on a slice whose first SRAM is turned the wrong way
+layout-check-selftest: $(slice_dir)/placed.odb
+	tests/check_layout_selftest.sh $(slice_dir)/placed.def
