@@ -16,21 +16,57 @@
     "rtl/vpf_slice.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.714, "target_ns": 0.714}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "vpf_slice_tb",
-    "files": ["tb/vpf_model_pkg.sv", "tb/vpf_slice_tb.sv"],
+    "files": [
+      "tb/vpf_model_pkg.sv",
+      "tb/vpf_slice_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=page_cycles",
+      "+test=rebuild_cycles",
+      "+test=contexts +seed=3",
+      "+test=cfg_change +seed=4",
+      "+test=errors +seed=5",
+      "+test=abandon_abort +seed=6",
+      "+test=stress +seed=7",
+      "+test=stress +seed=8",
+      "+test=reset_phase +seed=9",
+      "+test=reset_phase +seed=10",
+      "+test=reset_rebuild +seed=11",
+      "+test=soak +seed=12"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/vpf_model_pkg.sv",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/vpf_slice/setup.tcl", "sdc": ["constraints/vpf_slice.func.sdc"]},
+  "flow": {
+    "config": "flow/vpf_slice/setup.tcl",
+    "sdc": [
+      "constraints/vpf_slice.func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -27,24 +27,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.714, "target_ns": 0.714},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "vpf_top_tb",
-    "files": ["tb/vpf_model_pkg.sv", "tb/vpf_top_tb.sv"],
+    "files": [
+      "tb/vpf_model_pkg.sv",
+      "tb/vpf_top_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload +seed=1 +pclk_phase_ns=3.217",
+      "+test=latency +seed=2 +pclk_phase_ns=0.431",
+      "+test=cycles +seed=3 +pclk_phase_ns=7.905",
+      "+test=contexts +seed=4 +pclk_phase_ns=2.648",
+      "+test=errors +seed=5 +pclk_phase_ns=5.123",
+      "+test=registers +seed=6 +pclk_phase_ns=9.377",
+      "+test=backpressure +seed=7 +pclk_phase_ns=1.589",
+      "+test=interleave +seed=8 +pclk_phase_ns=4.052",
+      "+test=reset_core +seed=9 +pclk_phase_ns=6.311",
+      "+test=reset_apb +seed=10 +pclk_phase_ns=8.766",
+      "+test=reset_sweep +seed=11 +pclk_phase_ns=0.977"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/vpf_model_pkg.sv",
-  "macros": ["fakeram_256x64", "vpf_slice"],
+  "macros": [
+    "fakeram_256x64",
+    "vpf_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/vpf_top/setup.tcl", "sdc": ["constraints/vpf_top.func.sdc"]},
+  "flow": {
+    "config": "flow/vpf_top/setup.tcl",
+    "sdc": [
+      "constraints/vpf_top.func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -277,10 +277,12 @@ Order Condition                                                                 
 ===== ============================================================================= =======
 
 An open word on a context that is free opens it: the bitmap is cleared and the word is
-accumulated. An open word on a context whose codeword is leaving waits until the codeword
-has left. An open word on a context that is still accumulating abandons that rebuild: the
-input is held while the context's banks and state are cleared (256 cycles), ERR bit 8 is
-set, and the word then opens the context as new.
+accumulated. An open word on a context whose codeword is leaving opens it at once, like a
+free one. Its words are accumulated once the engine has read the last word of the old
+codeword, which keeps its own slot tag, so no read-port cycle is lost. An open word on a
+context that is still accumulating abandons that rebuild: the input is held while the
+context's banks and state are cleared (256 cycles), ERR bit 8 is set, and the word then
+opens the context as new.
 
 Contexts
 --------
@@ -329,8 +331,10 @@ first edge of a reset. With both resets asserted together, both sides clear inde
 Registers
 ---------
 
-Registers are 32 bits wide. Unlisted addresses read 0 and end with ``apb_pslverr`` = 1;
-a write to them has no effect. Writes honour ``apb_pstrb``. ``k`` is a channel, 0 to 7.
+Registers are 32 bits wide. Unlisted addresses (0x140 and above, and the gaps below) read
+0 and end with ``apb_pslverr`` = 1; a write to them has no effect. A write to a read-only
+register is ignored and ends without an error. Writes honour ``apb_pstrb``. A read clears
+nothing. ``k`` is a channel, 0 to 7.
 
 =============== ================== ====== ===================================================
 Address         Name               Access Fields
@@ -342,8 +346,8 @@ Address         Name               Access Fields
 0x010           ABORT              WO     ``[2:0]`` context, ``[6:4]`` channel; reads 0
 0x014           STATUS             RO     ``[7:0]`` channel k is clearing banks
 0x040 + 4k      ERR k              W1C    Sticky error bits of channel k, below
-0x060 + 4k      CRC_ERRORS k       RC     ``[15:0]`` CRC-32 mismatches, saturating; a
-                                          write of any value clears it
+0x060 + 4k      CRC_ERRORS k       RW     ``[15:0]`` CRC-32 mismatches, saturating; a
+                                          write with byte 0 or 1 enabled clears it
 0x080 + 4k      BUSY k             RO     ``[N_CTX-1:0]`` busy contexts of channel k
 0x100 + 8k + 4w ROT k, w           RW     ``[4i+3:4i]`` parity slot of page ``8w+i``,
                                           ``w`` 0 or 1; reset: the entry equals ``8w+i``
