@@ -122,14 +122,23 @@ A read at ``t`` misses writes committed at ``t+1`` and ``t+2``, those of the ope
 at ``t-2`` and ``t-1``. Both are compared by offset and forwarded, the newer one first. The
 write-back delay is 3, odd, so while words arrive every cycle and alternate banks, a read and
 a write-back never meet in one bank. After an idle input cycle they can: the write-back then
-wins and the word waits one cycle in the engine's one-word hold buffer. The bus does not wait
-for it. An assertion in the engine fails if a read and a write meet in one bank.
+wins and the word waits one cycle in the engine's two-word hold buffer, while a word for the
+other bank may be read first. The bus does not wait for it. Assertions in the engine fail if
+a read and a write meet in one bank or the hold buffer overflows.
 
 A readout starts when the context is complete: after the page's last data word, or the
 rebuild's 120th chunk. The engine reads and clears offsets 0 to 511 in order, one a cycle,
 and issues a read only while fewer than four words are in flight or waiting in its 4-word
 readout buffer. The readout word leaves from the buffer, or straight from the bank output
-register when the buffer is empty, so a stalled receiver loses no word. A bank clear writes
+register when the buffer is empty, so a stalled receiver loses no word. While a rebuilt
+codeword's reads are issued, the engine may take the first pair of the next rebuild in the
+same context into its hold buffer and reads it after the last readout read, so reusing a
+context costs no read-port cycle. A write word for an engine that is reading out waits in
+W2 instead, which costs nothing because the write port is busy with the parity.
+
+Each engine drives its readout word onto one of two shared 64-bit buses, the parity bus to
+W5 or the rebuilt bus to R3, by AND-OR with a one-hot select that only the engine owning
+that port holds, so the middle band carries the buses once and not one word per engine. A bank clear writes
 zero to both banks at addresses 0 to 255, one address a cycle.
 
 Top pipelines
