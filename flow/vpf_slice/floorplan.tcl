@@ -7,7 +7,10 @@ read_verilog $flow(netlist)
 link_design $flow(block)
 flow_read_constraints
 
-# size the core from the netlist's cell and macro area
+# scan flip-flops in place of the plain ones, before the core is sized for them
+flow_scan_swap scan_en $flow(scan_exclude)
+
+# size the core from the cell and macro area with scan
 lassign [flow_netlist_area] cell_area macro_area
 set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
 set site_width [um [$site getWidth]]
@@ -83,9 +86,6 @@ add_pdn_connect -grid rams -layers { M4 M5 }
 pdngen
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
-
-# scan flip-flops in place of the plain ones
-flow_scan_swap scan_en $flow(scan_exclude)
 
 flow_report_cells floorplan
 flow_save floorplan

@@ -4,7 +4,7 @@ source flow/vpf_slice/setup.tcl
 flow_load placed
 
 # The clock has no tree yet: its net is left out of the route.
-set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M2-M5 $flow(layer_adjustment)
 global_route -allow_congestion -skip_large_fanout_nets 1000 -verbose
 
 # repair on the routes' wires, then route again what changed

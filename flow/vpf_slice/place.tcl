@@ -7,8 +7,11 @@ flow_load floorplan
 global_placement -skip_io -density $flow(density)
 flow_scan_stitch $flow(scan_chains) {scan_in[%d]} {scan_out[%d]}
 
-# timing-driven placement from those places
-global_placement -timing_driven -skip_initial_place -density $flow(density)
+# Timing- and routability-driven placement from those places. The SRAMs block M1 to M4,
+# so the placer spreads the cells of the band, where every east-west wire runs, by the
+# same capacities that the global router uses.
+set_global_routing_layer_adjustment M2-M5 $flow(layer_adjustment)
+global_placement -timing_driven -routability_driven -skip_initial_place -density $flow(density)
 estimate_parasitics -placement
 
 # scan_en and test_mode are constant in the functional mode, so they are

@@ -17,13 +17,15 @@ set flow(dont_use) { DFFHQx4_ASAP7_75t_* }
 set flow(signal_layers) M2-M5
 set flow(clock_layers) M2-M5
 
-# Outline: two SRAM rows of 42 um and the middle band between them. Each context's
-# readout word runs along the band to both ports, about 1,000 wires across its
-# busiest cut, which a band of 16 um cannot carry: 28 um routes.
+# Outline: two SRAM rows of 42 um and the middle band between them. The SRAMs block M1
+# to M4, so every east-west wire of the slice runs in the band: the write and read buses,
+# the two shared readout buses and the read port's head, about 390 signals. Global
+# routing overflowed by 27,975 tracks at 16 um, 2,780 at 22, 230 to 494 at 25 and 123
+# at 28 with channels of 12 um, what is left lying at the mouths of the west channels.
 set flow(utilization) 0.63
 set flow(ram) fakeram_256x64
 set flow(band) 28.0
-set flow(channel) 11.0
+set flow(channel) 12.0
 set flow(east_strip) 10.0
 set flow(halo) 1.0
 
@@ -35,7 +37,8 @@ set flow(tap_distance) 25
 set flow(scan_chains) 8
 set flow(scan_exclude) { *u_reset_sync.* *u_sync.* }
 
-# placement
+# placement, and the share of each layer's tracks that global routing keeps free
 set flow(density) 0.60
+set flow(layer_adjustment) 0.25
 
 foreach file [lsort [glob flow/lib/*.tcl]] { source $file }
