@@ -228,21 +228,29 @@ left, channel ports 428 ps.
 Floorplan
 ---------
 
-The slice is about 200 um wide and 100 um tall; its core area is the cell and macro area
-over 0.63. The SRAMs (16.72 x 42 um, pins on M4 along one long edge) stand in a north and a
-south row in bank pairs, bank 0 mirrored with its pins east and bank 1 unmirrored with its
-pins west, facing each other across a channel of 10 to 12 um that holds the context's engine.
-The middle band carries the write bus, the read bus and the read-out bus. The west third
-holds the write input, CRC, dealer, context table and read output. The rows stop about 10 um
-short of the east edge, which leaves a strip for the ``ch_*`` pins and port registers.
-``hs_*``, ``cfg_*``, ``sts_*`` and scan pins are on the west edge, ``clk`` at its middle.
+The slice is 174.6 um wide and 112.1 um tall. Its height is two SRAM rows of 42 um and a
+middle band of 28 um, and its width makes the core area the cell area with scan flip-flops
+and the macro area over 0.63. The SRAMs (16.72 x 42 um, pins on M4 along one long edge)
+stand in a north and a south row in bank pairs, bank 0 mirrored with its pins east and bank
+1 unmirrored with its pins west, facing each other across a 12 um channel that holds the
+context's engine. The SRAMs block M1 to M4, so every east-west wire runs in the band: the
+write bus, the read bus, the two readout buses and the read port's head, about 390 signals.
+The band was planned at 16 um and widened to 28 um from the global-route overflow (see the
+run records). The west part holds the write input, CRC, dealer, context table and read
+output. The rows stop 10 um short of the east edge, which leaves a strip for the ``ch_*``
+pins and port registers. ``hs_*``, ``cfg_*``, ``sts_*`` and scan pins are on the west edge,
+``clk`` at its middle.
 
-The top is about 290 um wide and 880 um tall. The slices form one column against the east
-edge, slice 0 at the north, with channels of 8 um between them. The spine, about 85 um wide,
-lies west of them. Host ports and ``clk`` sit at the middle of the west edge, with the
-distributor's credits, the collector's arbiter, the rotation tables and the register file.
-The APB bridge sits at the north end under the APB pins, and each leaf beside its slice's
-west edge.
+The top is 320 um wide and 959 um tall, an aspect of 3.0. The slices form one column against
+the east edge, slice 0 at the north, with channels of 8.9 um between them (8 um rounded up
+to the slice pins' track grid) and a 4 um strip at the east edge. The spine west of them is
+141 um wide, so that the outline stays three times taller than wide. Host ports and ``clk``
+sit at the middle of the west edge, with the distributor's credits, the collector's
+arbiter, the rotation tables and the register file. The APB pins are on the north edge, and
+the APB bridge sits beside the register file: its held request must reach the register file
+within one ``clk`` period, and the APB pins' 4.5 ns budget takes the long wire instead.
+Each channel's leaves are fenced beside its slice's west edge, and each half's second spine
+stage midway along the half.
 
 Slices route on M1 to M5, the top on M1 to M7, and M8 and M9 carry power only. The slice's
 grid has rails on M1 and M2 and M5 straps over everything, the SRAMs included; its supply

@@ -203,6 +203,24 @@ if { !$wrong } {
   pass "pins on their planned edges"
 }
 
+# top: host ports and the clock at the middle of the west edge
+if { $block_name eq "vpf_top" } {
+  set off_middle 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if { ![string match host_* $name] && $name ne "clk" } continue
+    set box [$bterm getBBox]
+    set y [expr { ([um [$box yMin]] + [um [$box yMax]]) / 2 - $die_y0 }]
+    if { $y < 0.35 * $height || $y > 0.65 * $height } {
+      fail "pin $name at [format %.1f $y] um, outside the middle third of the west edge"
+      incr off_middle
+    }
+  }
+  if { !$off_middle } {
+    pass "host ports and clk in the middle third of the west edge"
+  }
+}
+
 # routing layers of the flow's settings
 set settings [open [dict get $targets settings]]
 set text [read $settings]

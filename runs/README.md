@@ -1,0 +1,17 @@
+# Runs
+
+One row for each run that decided something. Layout figures are at SS with scan flip-flops,
+clock gates, 5% OCV and 21 ps of setup uncertainty, on an ideal clock (no tree yet). Hold,
+DRC and routed figures come with the clock trees and detailed routing, which no run has
+reached yet. The records below give the reports' lines, the cause and the fix.
+
+| Run | Commit | Level | Stage reached | WNS (ps) | TNS (ps) | Hold | GR overflow (tracks) | DRC | Core (um) | Utilization |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| [band16](slice_band.rst) | b94253f | slice | global route | +17.4 | 0 | not run | 27,975 | not run | 187.7 x 99.9 | 67.7% |
+| [band22](slice_band.rst) | b94253f | slice | global route | +4.3 | 0 | not run | 2,780 | not run | 176.7 x 106.1 | 67.5% |
+| [band25](slice_band.rst) | b94253f | slice | global route | +37.0 | 0 | not run | 494 | not run | 179.4 x 109.1 | 64.6% |
+| [place_slice](place_slice.rst) | 26331ff | slice | global route | +47.4 placed, +16.8 routed | 0 | not run | 123 | not run | 174.6 x 112.1 | 64.5% |
+| [place_top](place_top.rst) | f3c9233 | top | global route | +5.7 placed, +2.1 routed | 0 | not run | 5 | not run | 320.0 x 958.8 | 54.1% |
+
+Pictures: `slice_groute.png` and `slice_congestion.png` (the slice after global route and
+its congested cells over the SRAM outlines), `top_groute.png` and `top_congestion.png`.
