@@ -7,7 +7,7 @@ and rebuilds a codeword that its decoder failed from its fifteen siblings. The b
 `vpf_top` runs at 1.40 GHz (714 ps) at SS on ASAP7 and holds eight copies of the hardened
 partition `vpf_slice`, one per channel, each with six contexts of two 256 x 64 SRAM banks.
 
-![Slice after global route](runs/slice_groute.png)
+![Slice after global route: SRAM rows north and south, the middle band between them](runs/slice_groute.png)
 
 The specification is in `doc/plan.rst`, the ports and registers in `doc/interface.rst`, the
 design review in `doc/design_review.rst` and its status in `doc/review.rst`. The run
@@ -25,12 +25,14 @@ done yet. The RTL is not frozen.
 | Rebuild, back to back | 8,192 cycles | 8,192 | slice and top benches, `FIGURE rebuild_cycles` |
 | Write latency, host to channel | 10 cycles | 9 | top bench `test=latency`, channels 0, 7, 3, 4 |
 | Read latency, channel to host | 10 cycles | 9 | top bench `test=latency`, channels 0, 7, 3, 4 |
-| Placed setup slack at SS, slice | -36 ps | see `runs/README.md` | `make place-slice` |
-| Placed setup slack at SS, top | -36 ps | see `runs/README.md` | `make place-top` |
-| SLVT share | 25% of cells | see `runs/README.md` | placement reports |
-| Slice utilization | 63% | see `runs/README.md` | `make place-slice` |
-| Top aspect | 2.7 to 3.3 | see `runs/README.md` | `make place-top` |
+| Placed setup slack at SS, slice | no worse than -36 ps | +47.4 ps (+16.8 after global route) | `runs/place_slice.rst`, 26331ff |
+| Placed setup slack at SS, top | no worse than -36 ps | +5.7 ps (+2.1 after global route) | `runs/place_top.rst`, f3c9233 |
+| SLVT share | 25% of cells | slice 7.6%, top 10.1% (placed) | same runs |
+| Slice utilization | 63% | 63.6% at the floorplan, 64.5% placed | `runs/place_slice.rst` |
+| Slice outline | | 174.6 x 112.1 um | `runs/place_slice.rst` |
+| Top outline and aspect | 2.7 to 3.3 | 320.0 x 958.8 um, 3.00 | `runs/place_top.rst` |
 | Channels between slices | 10 um | 8.9 um | `make layout-top` |
+| Slice global-route overflow | 0 | 123 tracks (DR-11 open) | `runs/slice_band.rst` |
 | Routing layers | slice M1-M5, top M1-M7 | as set | `make layout-slice`, `make layout-top` |
 | Static IR drop | 0.75% slice + 2.25% top | not run | |
 | Setup and hold, routed, all modes | 0 ps | not run | |
