@@ -748,42 +748,51 @@ module vpf_slice_tb;
     end
   endfunction
 
-  // DR-3: back-to-back pages, in other and in the same context
+  // DR-3: back-to-back pages, in other and in the same context, every context twice in a row
   task automatic test_page_cycles();
-    int contexts[4] = '{0, 1, 1, 0};
-    $display("DR-3: four back-to-back pages, contexts 0 1 1 0, ch_wr_ready held 1");
-    for (int p = 0; p < 4; p++) begin
+    int contexts[13] = '{0, 1, 1, 0, 0, 2, 2, 3, 3, 4, 4, 5, 5};
+    $display("DR-3: cfg_wr_ctx %0d, thirteen back-to-back pages, contexts %p, ch_wr_ready held 1",
+             N_CTX, contexts);
+    set_wr_ctx(N_CTX);
+    for (int p = 0; p < $size(contexts); p++) begin
       for (int s = 0; s < N_DATA_SLOT; s++) begin
         append_sector(wr_queue, contexts[p], 100 + p, (3 + 5 * p) % N_SLOT, s == 0, p == 1 && s == 7);
       end
     end
     page_starts.delete();
     wait_quiet("page_cycles");
-    report_interval("page_cycles", page_starts, SECTOR_WORDS * N_SLOT, 4);
+    report_interval("page_cycles", page_starts, SECTOR_WORDS * N_SLOT, $size(contexts));
   endtask
 
-  // DR-3, DR-12: back-to-back rebuilds, pair-interleaved siblings, one offset two words apart
+  // DR-3, DR-12: back-to-back rebuilds, pair-interleaved siblings, one offset two words apart,
+  // every context twice in a row
   task automatic test_rebuild_cycles();
-    int contexts[6] = '{4, 5, 4, 5, 5, 4};
+    int contexts[16] = '{4, 5, 4, 5, 5, 4, 4, 0, 0, 1, 1, 2, 2, 3, 3, 5};
     int lost;
+    int parity;
     longint interval;
     longint largest;
-    $display("DR-3, DR-12: six back-to-back rebuilds, contexts 4 5 4 5 5 4, siblings interleaved pair by pair, data siblings forwarded");
-    for (int r = 0; r < 6; r++) begin
+    $display("DR-3, DR-12: cfg_wr_ctx 0, sixteen back-to-back rebuilds, contexts %p, siblings interleaved pair by pair, data siblings forwarded",
+             contexts);
+    set_wr_ctx(0);
+    for (int r = 0; r < $size(contexts); r++) begin
+      // every other rebuild begins with a forwarded and a parity sibling
       lost = $urandom % N_SLOT;
-      append_rebuild(rd_queue, contexts[r], lost, data_siblings(lost, other_slot(lost)),
+      parity = (r % 2 == 1) ? ((lost < 2) ? 2 : 1) : other_slot(lost);
+      append_rebuild(rd_queue, contexts[r], lost, data_siblings(lost, parity),
                      ORDER_PAIR_INTERLEAVED);
     end
     rebuild_starts.delete();
     wait_quiet("rebuild_cycles");
 
     // an interval holds one rebuild's siblings and the wait for the codeword before it
-    if (rebuild_starts.size() != 6) begin
-      fail($sformatf("rebuild_cycles: %0d rebuilds seen, expected 6", rebuild_starts.size()));
+    if (rebuild_starts.size() != $size(contexts)) begin
+      fail($sformatf("rebuild_cycles: %0d rebuilds seen, expected %0d", rebuild_starts.size(),
+                     $size(contexts)));
       return;
     end
     largest = 0;
-    for (int r = 1; r < 6; r++) begin
+    for (int r = 1; r < $size(contexts); r++) begin
       interval = rebuild_starts[r] - rebuild_starts[r - 1];
       if (r == 1) begin
         $display("rebuild_cycles: rebuild 0 in context %0d, first of the stream: %0d cycles",
@@ -836,6 +845,68 @@ module vpf_slice_tb;
     wr_pause = 0;
     rd_pause = 0;
     wait_quiet("contexts");
+
+    // a chunk marked in one context must not count in the other
+    set_wr_ctx(0);
+    rebuild_pair_with_probes(0, 1);
+    rebuild_pair_with_probes(2, 3);
+    rebuild_pair_with_probes(5, 4);
+
+    // the hold buffer drains after each readout while the read stream is stalled at random
+    $display("DR-4, DR-9: two rebuilds in a row in every context, siblings not forwarded, hs_rd_ready at random");
+    hs_rd_ready_percent = 60;
+    for (int c = 0; c < N_CTX; c++) begin
+      for (int r = 0; r < 2; r++) begin
+        lost_a = $urandom % N_SLOT;
+        append_rebuild(rd_queue, c, lost_a, '0, ORDER_PAIR_INTERLEAVED);
+      end
+    end
+    wait_quiet("two rebuilds in a row in every context");
+    hs_rd_ready_percent = 100;
+    set_wr_ctx(N_CTX - 2);
+  endtask
+
+  // two rebuilds in contexts a and b, interleaved pair by pair, a duplicate of a chunk that is
+  // in sent after some chunks of each
+  task automatic rebuild_pair_with_probes(int ctx_a, int ctx_b);
+    ch_rd_word_t stream_a[$];
+    ch_rd_word_t stream_b[$];
+    ch_rd_word_t entry;
+    int lost_a;
+    int lost_b;
+    int probes;
+    $display("DR-4: rebuilds in contexts %0d and %0d interleaved pair by pair, duplicate chunks probed in each",
+             ctx_a, ctx_b);
+    lost_a = $urandom % N_SLOT;
+    lost_b = $urandom % N_SLOT;
+    append_rebuild(stream_a, ctx_a, lost_a, data_siblings(lost_a, other_slot(lost_a)), ORDER_PAIR_INTERLEAVED);
+    append_rebuild(stream_b, ctx_b, lost_b, data_siblings(lost_b, other_slot(lost_b)), ORDER_SEQUENTIAL);
+    probes = 0;
+    while (stream_a.size() > 0 || stream_b.size() > 0) begin
+      for (int k = 0; k < 2; k++) begin
+        for (int w = 0; w < 2; w++) begin
+          if (k == 0 && stream_a.size() > 0) begin
+            entry = stream_a.pop_front();
+            rd_queue.push_back(entry);
+          end else if (k == 1 && stream_b.size() > 0) begin
+            entry = stream_b.pop_front();
+            rd_queue.push_back(entry);
+          end else begin
+            continue;
+          end
+
+          // the last word of a chunk: probe the chunk, which is now in, every few chunks
+          if (entry.off[5:0] == 6'd63 && $urandom % 8 == 0 &&
+              (k == 0 ? stream_a.size() : stream_b.size()) > 0) begin
+            append_read_pair(rd_queue, int'(entry.ctx), int'(entry.slot),
+                             int'({entry.off[8:6], 6'd0}) + 2 * ($urandom % 32), 0,
+                             1'($urandom % 2), 1);
+            probes++;
+          end
+        end
+      end
+    end
+    wait_quiet($sformatf("contexts %0d and %0d with %0d duplicate probes", ctx_a, ctx_b, probes));
   endtask
 
   // DR-5: rebuilds in every rebuild context, cfg_wr_ctx changed between pages
@@ -985,6 +1056,68 @@ module vpf_slice_tb;
     lost = $urandom % N_SLOT;
     append_rebuild(rd_queue, 5, lost, data_siblings(lost, other_slot(lost)), ORDER_PAIR_INTERLEAVED);
     wait_quiet("reused contexts");
+    abort_every_context();
+    abandon_every_context();
+  endtask
+
+  // a write page in every context aborted in mid-sector, then a page in each
+  task automatic abort_every_context();
+    hs_wr_word_t pages[$];
+    hs_wr_word_t page[$];
+    hs_wr_word_t merged[$];
+    $display("abort: cfg_wr_ctx %0d, a page in each context aborted in its second sector, then a fresh page in each",
+             N_CTX);
+    set_wr_ctx(N_CTX);
+    for (int c = 0; c < N_CTX; c++) begin
+      append_sector(wr_queue, c, 140 + c, c, 1);
+      append_sector(wr_queue, c, 140 + c, c, 0);
+      wait_write_words(SECTOR_WORDS + 50 + ($urandom % 400));
+      abort_ctx(c);
+      wait_quiet($sformatf("context %0d aborted", c), 300);
+    end
+    for (int c = 0; c < N_CTX; c++) begin
+      page.delete();
+      merged.delete();
+      append_page(page, c, 150 + c, (c + 7) % N_SLOT);
+      merge_sectors(merged, pages, page);
+      pages = merged;
+    end
+    while (pages.size() > 0) begin
+      wr_queue.push_back(pages.pop_front());
+    end
+    wait_quiet("a page in every aborted context");
+  endtask
+
+  // a rebuild in every context abandoned by an open that follows its words at once, and an
+  // abort while a codeword leaves
+  task automatic abandon_every_context();
+    ch_rd_word_t rebuild[$];
+    int lost;
+    int chunks;
+    $display("abandon: cfg_wr_ctx 0, a rebuild in each context abandoned by a new open right behind its words");
+    set_wr_ctx(0);
+    for (int c = 0; c < N_CTX; c++) begin
+      rebuild.delete();
+      lost = $urandom % N_SLOT;
+      append_rebuild(rebuild, c, lost, data_siblings(lost, other_slot(lost)), ORDER_SEQUENTIAL);
+      chunks = 10 + ($urandom % 100);
+      for (int i = 0; i < 64 * chunks + 2 * ($urandom % 32); i++) begin
+        rd_queue.push_back(rebuild[i]);
+      end
+      lost = $urandom % N_SLOT;
+      append_rebuild(rd_queue, c, lost, data_siblings(lost, other_slot(lost)),
+                     c % 2 == 0 ? ORDER_RANDOM_PAIRS : ORDER_PAIR_INTERLEAVED);
+      if (c % 2 == 1) begin
+        // abort the context while its codeword leaves; the abort waits for the last word
+        while (model.rebuilt_expected[c].size() == 0) begin
+          @(posedge clk);
+        end
+        repeat ($urandom % 600) @(posedge clk);
+        abort_ctx(c);
+      end
+      wait_quiet($sformatf("abandoned rebuild in context %0d", c), 300);
+    end
+    set_wr_ctx(N_CTX - 2);
   endtask
 
   // DR-9, DR-12: readouts under random back-pressure, input gaps of 1 and 2 cycles
@@ -1021,6 +1154,52 @@ module vpf_slice_tb;
                      r == 0 ? ORDER_PAIR_INTERLEAVED : ORDER_RANDOM_PAIRS);
     end
     wait_quiet("stress");
+    stress_every_context();
+  endtask
+
+  // every engine under gaps and back-pressure: a page in each context, then two rebuilds in a
+  // row in each context, the contexts interleaved
+  task automatic stress_every_context();
+    hs_wr_word_t pages[$];
+    hs_wr_word_t page[$];
+    hs_wr_word_t merged[$];
+    ch_rd_word_t rebuilds[$];
+    ch_rd_word_t one[$];
+    ch_rd_word_t joined[$];
+    int lost;
+    $display("DR-9, DR-12: cfg_wr_ctx %0d, a page in every context, sectors interleaved, with gaps and back-pressure",
+             N_CTX);
+    set_wr_ctx(N_CTX);
+    for (int c = 0; c < N_CTX; c++) begin
+      page.delete();
+      merged.delete();
+      append_page(page, c, 130 + c, $urandom % N_SLOT);
+      merge_sectors(merged, pages, page);
+      pages = merged;
+    end
+    while (pages.size() > 0) begin
+      wr_queue.push_back(pages.pop_front());
+    end
+    wait_quiet("a page in every context");
+
+    $display("DR-9, DR-12: cfg_wr_ctx 0, two rebuilds in a row in every context, contexts interleaved by pair, with gaps and back-pressure");
+    set_wr_ctx(0);
+    for (int c = 0; c < N_CTX; c++) begin
+      one.delete();
+      joined.delete();
+      for (int r = 0; r < 2; r++) begin
+        lost = $urandom % N_SLOT;
+        append_rebuild(one, c, lost, data_siblings(lost, other_slot(lost)),
+                       (c + r) % 2 == 0 ? ORDER_PAIR_INTERLEAVED : ORDER_RANDOM_PAIRS);
+      end
+      merge_pairs(joined, rebuilds, one);
+      rebuilds = joined;
+    end
+    while (rebuilds.size() > 0) begin
+      rd_queue.push_back(rebuilds.pop_front());
+    end
+    wait_quiet("two rebuilds in every context");
+    set_wr_ctx(N_CTX - 2);
   endtask
 
   // DR-6: rst_n at random phases in mid-traffic, at its minimum length, then traffic again

@@ -29,12 +29,12 @@ bench-slice-poppy:
 bench-top-poppy:
 	tests/run_bench.sh vpf_top poppy
 
-# sign-off's function checks: design, bench and mutants
+# sign-off's function checks: design, bench, coverage and mutants
 function-slice:
-	signoff run signoff/vpf_slice.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function-slice
+	signoff run signoff/vpf_slice.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function-slice
 
 function-top:
-	signoff run signoff/vpf_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function-top
+	signoff run signoff/vpf_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function-top
 
 # floorplan and scan targets of each placed level
 layout-slice: $(slice_dir)/placed.odb
