@@ -86,7 +86,8 @@ endef
 $(eval $(call level,slice,vpf_slice))
 $(eval $(call level,top,vpf_top))
 
-# the slice's views and the top's use of them
+# the slice's clock tree and routing, its views and the top's use of them
+include flow/vpf_slice/targets.mk
 include flow/vpf_top/targets.mk
 
 # tests of the project

@@ -51,10 +51,11 @@ foreach row [list $north $south] y [list [expr { $height - $ram_height }] 0] {
 }
 puts "floorplan: [llength $north] pairs north, [llength $south] south"
 
-# west edge: clock in the middle, write stream north of it, read stream south,
+# west edge: clock in the middle on an M4 track, write stream north of it, read stream south,
 # resets, test controls and scan ends beside the clock
 set middle [expr { $height / 2 }]
-place_pin -pin_name clk -layer M4 -location [list 0 $middle]
+set clock_y [expr { 0.012 + round(($middle - 0.012) / 0.048) * 0.048 }]
+place_pin -pin_name clk -layer M4 -location [list 0 $clock_y] -force_to_die_boundary
 flow_pin_group { rst_n scan_en test_mode scan_in* scan_out* } left [expr { $middle - 3.5 }] [expr { $middle - 0.5 }]
 flow_pin_group { hs_wr_* } left [expr { $middle + 4 }] [expr { $middle + 30 }]
 flow_pin_group { hs_rd_* } left [expr { $middle - 30 }] [expr { $middle - 4 }]
