@@ -5,10 +5,10 @@
 
 TEST_STEPS := lock bench-slice bench-top bench-slice-poppy bench-top-poppy \
   function-slice function-top groute-slice equiv-slice layout-slice layout-check-selftest early-slice \
-  views-slice groute-top equiv-top layout-top early-top
+  route-slice route-check-slice route-check-selftest views-slice groute-top equiv-top layout-top early-top
 
 .PHONY: test lock bench-slice bench-top bench-slice-poppy bench-top-poppy function-slice function-top \
-  layout-slice layout-top layout-check-selftest
+  layout-slice layout-top layout-check-selftest route-check-slice route-check-selftest
 
 test:
 	tests/ci.sh $(TEST_STEPS)
@@ -47,3 +47,15 @@ layout-top: $(top_dir)/placed.odb $(slice_view_files)
 # the layout check must fail on a slice whose first SRAM is turned the wrong way
 layout-check-selftest: $(slice_dir)/placed.odb
 	tests/check_layout_selftest.sh $(slice_dir)/placed.def
+
+# the routed slice: no router violation and no negative slack that the pending list lacks
+route-check-slice: $(slice_dir)/routed.odb
+	tests/check_route.sh $(slice_dir)/reports vpf_slice
+
+# the route check must fail on a report with a short and a hold miss
+route-check-selftest:
+	@if tests/check_route.sh tests/cases/route_bad vpf_slice; then \
+	  echo "selftest: the route check passed a bad layout"; exit 1; \
+	else \
+	  echo "selftest: the route check failed the bad layout, as it must"; \
+	fi
