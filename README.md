@@ -16,8 +16,9 @@ records are under `runs/`.
 ## Status
 
 The design is not signed off. Both levels are synthesized at full size, placed and
-globally routed; the clock trees, detailed routing, GDS and the whole sign-off run are not
-done yet. The RTL is not frozen.
+globally routed, and the slice has a clock tree and is routed with no router violation.
+The top's clock tree and routing, GDS and the whole sign-off run are not done yet. The
+RTL is not frozen.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -35,7 +36,8 @@ done yet. The RTL is not frozen.
 | Slice global-route overflow | 0 | 123 tracks (DR-11 open) | `runs/slice_band.rst` |
 | Routing layers | slice M1-M5, top M1-M7 | as set | `make layout-slice`, `make layout-top` |
 | Static IR drop | 0.75% slice + 2.25% top | not run | |
-| Setup and hold, routed, all modes | 0 ps | not run | |
+| Setup and hold, routed slice, both modes | 0 ps | setup +30.1 ps SS; hold +27.5 ps SS, +9.3 ps FF (flow's timer) | `runs/route_slice.rst`, 65b5061 |
+| Setup and hold, routed top | 0 ps | not run | |
 
 ## Size
 
@@ -63,7 +65,11 @@ redone only when the content of its inputs changes.
 
 ## Open items
 
-- Clock trees, detailed routing, GDS, the slice's hand-off views from a routed layout and
-  the whole sign-off run of both levels.
+- The top's clock tree and routing, GDS of both levels, the slice's hand-off views from
+  its routed layout, and the whole sign-off run of both levels.
+- The slice's global route still overflows by 135 tracks before detailed routing (DR-11),
+  though the router then leaves no violation.
+- The top's mutant check catches 21 of 30 (bar 85%); it stands in `signoff/pending`.
 - Static IR drop (DR-13) and the late kit update (DR-14).
-- Coverage is not yet run in CI; mutants are.
+- Coverage and mutants run in CI at both levels: the slice catches 29 of 30 mutants and
+  20 of 20 in control logic; line and branch coverage is 99.7% and 99.2% at the slice.
