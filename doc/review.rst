@@ -22,7 +22,9 @@ DR-7         Slice: ``test=reset_rebuild``; top: ``test=reset_core``        Pass
 DR-8         Top: ``test=reset_core``, ``test=reset_sweep``                 Passes                                       Closed
 DR-9         Slice: ``test=stress`` (two seeds); top: ``test=backpressure`` Passes, word by word                         Closed
 DR-10        Slice and top: ``test=errors``                                 Passes; no channel word, ERR bit set, IRQ    Closed
-DR-11        Slice global route after placement                             See the run records: overflow and map        Open
+DR-11        Slice global route after placement                             123 tracks of overflow at the west channel   Open
+                                                                            mouths with a 28 um band; the router then
+                                                                            leaves no violation
 DR-12        Engine assertions under ``test=stress`` and                    Pass; each assertion seen failing on a       Closed
              ``test=rebuild_cycles``                                        planted fault
 DR-13        ``ir`` at both levels with the planned feed points             Not run yet: no routed layout                Open
