@@ -70,7 +70,8 @@
       "+test=interleave +seed=8 +pclk_phase_ns=4.052",
       "+test=reset_core +seed=9 +pclk_phase_ns=6.311",
       "+test=reset_apb +seed=10 +pclk_phase_ns=8.766",
-      "+test=reset_sweep +seed=11 +pclk_phase_ns=0.977"
+      "+test=reset_sweep +seed=11 +pclk_phase_ns=0.977",
+      "+test=every_context +seed=12 +pclk_phase_ns=6.789 +watchdog=400000"
     ]
   },
   "spec": "doc/plan.rst",

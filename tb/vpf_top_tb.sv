@@ -648,6 +648,41 @@ module vpf_top_tb;
     model[k].rebuilt_expected[ctx] = rest;
   endfunction
 
+  // Round-robin order: while every channel has beats waiting at the centre, the host read
+  // port takes the channels in turn, so any eight beats in a row come from eight channels.
+  bit arbiter_checking = 1'b0;
+  int arbiter_recent[$];
+  longint arbiter_beats_checked = 0;
+
+  function automatic void arbiter_restart();
+    arbiter_recent.delete();
+  endfunction
+
+  function automatic void check_arbiter_turn(int k);
+    logic [N_CHAN-1:0] served;
+    string order;
+    if (!arbiter_checking) begin
+      return;
+    end
+    arbiter_recent.push_back(k);
+    if (arbiter_recent.size() > N_CHAN) begin
+      void'(arbiter_recent.pop_front());
+    end
+    if (arbiter_recent.size() == N_CHAN) begin
+      served = '0;
+      order = "";
+      foreach (arbiter_recent[i]) begin
+        served[arbiter_recent[i]] = 1'b1;
+        order = {order, $sformatf(" %0d", arbiter_recent[i])};
+      end
+      if (served != '1) begin
+        fail($sformatf("arbiter: eight beats in a row while every channel waits came from channels%s",
+                       order));
+      end
+    end
+    arbiter_beats_checked++;
+  endfunction
+
   // compare one host read beat with the model's next pair of its channel
   function automatic void check_host_read();
     int k;
@@ -661,6 +696,7 @@ module vpf_top_tb;
                          host_rd_rebuilt);
     host_beats_read++;
     host_beats_read_per_channel[k]++;
+    check_arbiter_turn(k);
     if (host_rd_off[0] !== 1'b0) begin
       fail($sformatf("host read beat with an odd offset: %s", seen));
     end
@@ -2271,6 +2307,231 @@ module vpf_top_tb;
     check_registers(8'hFF, "at the end");
   endtask
 
+  // every_context: pages and rebuilds in every context of every channel
+
+  localparam int SPLIT_CTX = 3;
+
+  function automatic int every_page(int k, int ctx);
+    return 32'h2000 + 32'h100 * k + 16 * ctx + ((k + 5 * ctx) % 16);
+  endfunction
+
+  // a random sibling order of the three
+  function automatic sibling_order_e random_order();
+    sibling_order_e orders[3];
+    orders = '{ORDER_PAIR_INTERLEAVED, ORDER_RANDOM_PAIRS, ORDER_SEQUENTIAL};
+    return orders[random_below(3)];
+  endfunction
+
+  // A rebuild whose first chunks lack their first two pairs, so that it opens with the pair
+  // at offsets 4 and 5. Each chunk is still in on its word 63, and the codeword is the XOR
+  // of the words accumulated.
+  function automatic void make_rebuild_opening_mid_chunk(ref ch_rd_word_t words[$],
+                                                         input int ctx);
+    ch_rd_word_t all[$];
+    int lost;
+    int parity_slot;
+    pick_slots(lost, parity_slot);
+    make_rebuild(all, ctx, lost, parity_slot, 0, ORDER_PAIR_INTERLEAVED);
+    all[0].open = 1'b0;
+    for (int i = 8; i < all.size(); i++) begin
+      words.push_back(all[i]);
+    end
+    words[0].open = 1'b1;
+  endfunction
+
+  // clear the errors channel by channel; IRQ_STATUS shows exactly the channels left
+  task automatic clear_each_channel(string when);
+    $display("  clearing ERR channel by channel, IRQ_STATUS after each, %s", when);
+    for (int k = 0; k < N_CHAN; k++) begin
+      clear_errors(k);
+      reg_check(ADDR_IRQ_STATUS);
+    end
+    check_irq(when);
+  endtask
+
+  // write phase: a page in each of three contexts of every channel, sectors alternating
+  task automatic every_context_pages(int first_ctx, string phase);
+    $display("every_context: %s: pages in contexts %0d to %0d of every channel, sectors of the three alternating",
+             phase, first_ctx, first_ctx + 2);
+    for (int s = 1; s < N_DATA_SLOT; s++) begin
+      for (int k = 0; k < N_CHAN; k++) begin
+        for (int c = first_ctx; c < first_ctx + 3; c++) begin
+          queue_sector(k, c, every_page(k, c), 1'b0);
+        end
+      end
+    end
+  endtask
+
+  ch_rd_word_t held_reads[N_CHAN][$];
+
+  task automatic test_every_context();
+    ch_rd_word_t merged[$];
+    ch_rd_word_t words[$];
+    ch_rd_word_t rest[$];
+    int lost;
+    int parity_slot;
+    longint start;
+    longint interval;
+    longint worst;
+    int smallest;
+    int codewords_before[N_CHAN];
+    string intervals;
+    write_policy = POLICY_RANDOM;
+
+    // phase A: contexts 0 to 2 write pages, 3 to 5 rebuild
+    $display("every_context: phase A, CFG.wr_ctx %0d", SPLIT_CTX);
+    set_cfg(SPLIT_CTX);
+    $display("every_context: phase A: first sectors of three pages, a sector for context 7 (ERR 0) and the first chunk of three rebuilds on every channel");
+    for (int k = 0; k < N_CHAN; k++) begin
+      for (int c = 0; c < SPLIT_CTX; c++) begin
+        queue_sector(k, c, every_page(k, c), 1'b1);
+      end
+      queue_sector(k, 7, every_page(k, 0), 1'b1);
+      merged.delete();
+      for (int c = 0; c < 3; c++) begin
+        words.delete();
+        pick_slots(lost, parity_slot);
+        make_rebuild(words, SPLIT_CTX + c, lost, parity_slot, 2, random_order());
+        for (int i = 0; i < 64; i++) begin
+          read_stream[k].push_back(words[i]);
+        end
+
+        // the rest of the three rebuilds merged pair by pair, sent after the check
+        rest = words[64:$];
+        merge_pairs(merged, rest, 100 / (c + 1));
+      end
+      held_reads[k] = merged;
+    end
+    wait_idle("every_context, phase A openings");
+    check_registers(8'hFF, "with three pages and three rebuilds open on every channel");
+    clear_each_channel("after phase A openings");
+    for (int k = 0; k < N_CHAN; k++) begin
+      foreach (held_reads[k][i]) begin
+        read_stream[k].push_back(held_reads[k][i]);
+      end
+    end
+
+    $display("every_context: phase A: the rest, with ch_wr_ready and host_rd_ready stalls and gaps on ch_rd");
+    for (int k = 0; k < N_CHAN; k++) begin
+      write_stall_percent[k] = 15;
+      write_stall_longest[k] = 6;
+      read_gap_percent[k] = 5;
+      for (int c = SPLIT_CTX; c < N_CTX; c++) begin
+        for (int r = 0; r < 2; r++) begin
+          pick_slots(lost, parity_slot);
+          queue_rebuild(k, c, lost, parity_slot, 2, random_order());
+        end
+      end
+    end
+    read_stall_percent = 10;
+    read_stall_longest = 4;
+    $display("every_context: phase A: each rebuild context of every channel then rebuilds twice in a row");
+    every_context_pages(0, "phase A");
+    wait_idle("every_context, phase A", 150000);
+    check_registers(8'hFF, "after phase A");
+
+    // phase B: every context writes pages; saturated good reads check the arbiter
+    $display("every_context: phase B, every context a write context");
+    set_cfg(N_CTX);
+    read_stall_percent = 0;
+    for (int k = 0; k < N_CHAN; k++) begin
+      read_gap_percent[k] = 0;
+    end
+    $display("every_context: phase B: an accumulated word for context 0 on every channel (ERR 5), then 600 good read pairs on each");
+    for (int k = 0; k < N_CHAN; k++) begin
+      words.delete();
+      make_pair(words, 0, 5, 64, 1'b1, 1'b1, 1'b1);
+      queue_reads(k, words);
+      queue_good_reads(k, 600);
+      for (int c = SPLIT_CTX; c < N_CTX; c++) begin
+        queue_sector(k, c, every_page(k, c), 1'b1);
+      end
+    end
+
+    // every channel has beats waiting: the host read port takes the channels in turn
+    arbiter_restart();
+    start = host_beats_read;
+    while (host_beats_read < start + 256) begin
+      @(posedge clk);
+    end
+    arbiter_checking = 1'b1;
+    $display("every_context: phase B: checking the order of the host read beats while every channel waits");
+    do begin
+      @(posedge clk);
+      smallest = read_stream[0].size();
+      for (int k = 1; k < N_CHAN; k++) begin
+        smallest = (read_stream[k].size() < smallest) ? read_stream[k].size() : smallest;
+      end
+    end while (smallest >= 64);
+    arbiter_checking = 1'b0;
+    $display("every_context: phase B: %0d host read beats checked in round-robin order",
+             arbiter_beats_checked);
+    if (arbiter_beats_checked < 2000) begin
+      fail("every_context: too few beats for the arbiter check");
+    end
+    wait_idle("every_context, phase B openings");
+    check_registers(8'hFF, "with three pages open on every channel");
+    clear_each_channel("after phase B openings");
+    every_context_pages(SPLIT_CTX, "phase B");
+    wait_idle("every_context, phase B", 150000);
+    check_registers(8'hFF, "after phase B");
+
+    // Phase C: every context rebuilds, each channel's rebuilds back to back. The channels
+    // start 1024 cycles apart, so no two codewords leave at once and the host read port
+    // never slows a rebuild; each rebuild interval then stays within 8192 cycles.
+    $display("every_context: phase C, every context a rebuild context");
+    set_cfg(0);
+    for (int k = 0; k < N_CHAN; k++) begin
+      write_stall_percent[k] = 0;
+      rebuild_open_cycles[k].delete();
+      codewords_before[k] = rebuilt_codewords[k];
+      read_hold[k] = 1'b1;
+      for (int c = 0; c < SPLIT_CTX; c++) begin
+        for (int r = 0; r < ((c == 0) ? 2 : 1); r++) begin
+          pick_slots(lost, parity_slot);
+          queue_rebuild(k, c, lost, parity_slot, 0, ORDER_PAIR_INTERLEAVED);
+        end
+        words.delete();
+        make_rebuild_opening_mid_chunk(words, c);
+        queue_reads(k, words);
+      end
+      words.delete();
+      make_pair(words, SPLIT_CTX, 2, 128, 1'b0, 1'b0, 1'b1);
+      queue_reads(k, words);
+    end
+    $display("every_context: phase C: contexts 0, 0, 0, 1, 1, 2, 2 back to back on every channel, channels started 1024 cycles apart, host_rd_ready held 1");
+    $display("every_context: phase C: each second rebuild in a context opens with the pair at offsets 4 and 5; an unopened word (ERR 6) at the end");
+    for (int k = 0; k < N_CHAN; k++) begin
+      read_hold[k] = 1'b0;
+      wait_cycles(1024);
+    end
+    wait_idle("every_context, phase C", 80000);
+    for (int k = 0; k < N_CHAN; k++) begin
+      if (rebuilt_codewords[k] - codewords_before[k] != 2 * SPLIT_CTX + 1 ||
+          rebuild_open_cycles[k].size() != 2 * SPLIT_CTX + 1) begin
+        fail($sformatf("every_context: channel %0d rebuilt %0d codewords from %0d opens, expected %0d",
+                       k, rebuilt_codewords[k] - codewords_before[k],
+                       rebuild_open_cycles[k].size(), 2 * SPLIT_CTX + 1));
+      end
+      worst = 0;
+      intervals = "";
+      for (int i = 1; i < rebuild_open_cycles[k].size(); i++) begin
+        interval = rebuild_open_cycles[k][i] - rebuild_open_cycles[k][i - 1];
+        worst = (interval > worst) ? interval : worst;
+        intervals = {intervals, $sformatf(" %0d", interval)};
+        if (interval > PAGE_CYCLES) begin
+          fail($sformatf("every_context: channel %0d rebuilds %0d and %0d are %0d cycles apart, limit %0d",
+                         k, i - 1, i, interval, PAGE_CYCLES));
+        end
+      end
+      $display("every_context: phase C: channel %0d, rebuild intervals%s, longest %0d cycles", k,
+               intervals, worst);
+    end
+    check_registers(8'hFF, "after phase C");
+    clear_each_channel("at the end");
+    set_cfg(CFG_RESET);
+  endtask
+
   // run
 
   initial begin : clock_generators
@@ -2358,6 +2619,7 @@ module vpf_top_tb;
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
       "reset_sweep": test_reset_sweep();
+      "every_context": test_every_context();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
