@@ -73,7 +73,8 @@ foreach inst $rams {
   set name clock_ram_[$inst getId]
   set copy [odb::dbInst_create $block [$nearest getMaster] $name]
   [$copy findITerm A] connect [[$nearest findITerm A] getNet]
-  set net [odb::dbNet_create $block $name]
+  # the net needs a name of its own: netlists keep cells and nets in one name space
+  set net [odb::dbNet_create $block ${name}_clk]
   $net setSigType CLOCK
   [$copy findITerm Y] connect $net
   $pin connect $net

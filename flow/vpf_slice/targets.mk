@@ -17,3 +17,32 @@ $(slice_dir)/stamps/route: $(slice_dir)/clock.odb FORCE
 
 $(slice_dir)/routed.odb: $(slice_dir)/stamps/route
 	FLOW_DIR=$(slice_dir) THREADS=$(THREADS) $(call layout,flow/vpf_slice/route.tcl) 2>&1 | tee $(slice_dir)/logs/route.log
+
+.PHONY: final-slice gds-slice
+final-slice: $(slice_dir)/final/vpf_slice.odb
+gds-slice: $(slice_dir)/final/vpf_slice.gds
+
+# fill of every row, decap only clear of the wires, supplies joined, final database
+$(slice_dir)/stamps/final: $(slice_dir)/routed.odb FORCE
+	$(call stamp,$(slice_dir)/routed.odb $(slice_flow) flow/vpf_slice/final.tcl $(slice_sdc))
+
+$(slice_dir)/final/vpf_slice.odb: $(slice_dir)/stamps/final
+	FLOW_DIR=$(slice_dir) THREADS=$(THREADS) $(call layout,flow/vpf_slice/final.tcl) 2>&1 | tee $(slice_dir)/logs/final.log
+
+$(slice_dir)/final/vpf_slice.def: $(slice_dir)/final/vpf_slice.odb
+
+# The GDS: the final DEF with the platform's cell layouts by KLayout. The platform has no
+# layout of the SRAM, which stays an empty cell, a black box to the checks.
+PYTHON_EXE ?= python3
+slice_platform := $(FLOW_HOME)/platforms/asap7
+slice_lefs := $(slice_platform)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(slice_platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(slice_platform)/lef/fakeram_256x64.lef
+slice_gds := $(foreach vt,R L SL,$(slice_platform)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(slice_dir)/stamps/gds: $(slice_dir)/final/vpf_slice.def FORCE
+	$(call stamp,$(slice_dir)/final/vpf_slice.def flow/lib/stream.py $(slice_lefs) $(slice_gds))
+
+$(slice_dir)/final/vpf_slice.gds: $(slice_dir)/stamps/gds
+	$(PYTHON_EXE) flow/lib/stream.py --def $(slice_dir)/final/vpf_slice.def --top vpf_slice \
+	  --tech $(slice_platform)/KLayout/asap7.lyt --lef $(slice_lefs) --gds $(slice_gds) \
+	  --empty 'fakeram_256x64' --out $@ 2>&1 | tee $(slice_dir)/logs/gds.log

@@ -1,0 +1,106 @@
+"""Slice feed points for the static IR-drop check.
+
+The top feeds each slice where its M8 straps cross the slice's M5 straps, never along
+whole straps. This script reads the top's floorplan DEF (M8 stripes and the slice copy's
+place) and the slice's DEF (M5 stripes), and writes a sign-off TOML with one feed point
+at each crossing, in slice coordinates.
+
+    python3 flow/lib/feed_points.py --top build/vpf_top/floorplan.def \
+        --slice build/vpf_slice/final/vpf_slice.def --copy u_slice_1 --out FILE
+"""
+
+import argparse
+import re
+import sys
+
+
+def stripes(path, layer):
+    """{net: [(x0, y0, x1, y1), ...]} of the special wires on a layer, in DEF units."""
+    found = {}
+    net = None
+    units = 1000
+    in_special = False
+    with open(path) as text:
+        for line in text:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            if line.startswith("SPECIALNETS"):
+                in_special = True
+                continue
+            if line.startswith("END SPECIALNETS"):
+                break
+            if not in_special:
+                continue
+            start = re.match(r"\s*-\s+(\S+)", line)
+            if start:
+                net = start.group(1)
+                continue
+            wire = re.search(rf"(?:ROUTED|NEW) {layer} (\d+) .*?\( (\-?\d+) (\-?\d+) \) \( (\S+) (\S+) \)", line)
+            if wire and net:
+                x0, y0 = int(wire.group(2)), int(wire.group(3))
+                x1 = x0 if wire.group(4) == "*" else int(wire.group(4))
+                y1 = y0 if wire.group(5) == "*" else int(wire.group(5))
+                found.setdefault(net, []).append((x0, y0, x1, y1))
+    return found, units
+
+
+def place_of(path, instance):
+    """Lower-left corner of a component, in DEF units."""
+    with open(path) as text:
+        for line in text:
+            hit = re.match(rf"\s*-\s+{re.escape(instance)}\s+\S+\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(\d+)\s+(\d+)\s*\)\s+(\S+)", line)
+            if hit:
+                return int(hit.group(1)), int(hit.group(2)), hit.group(3)
+    sys.exit(f"feed_points: no component {instance} in {path}")
+
+
+def die_of(path):
+    with open(path) as text:
+        for line in text:
+            hit = re.match(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", line)
+            if hit:
+                return tuple(int(value) for value in hit.groups())
+    sys.exit(f"feed_points: no DIEAREA in {path}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--slice", required=True)
+    parser.add_argument("--copy", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    top_m8, top_units = stripes(args.top, "M8")
+    slice_m5, slice_units = stripes(args.slice, "M5")
+    copy_x, copy_y, orient = place_of(args.top, args.copy)
+    if orient != "N":
+        sys.exit(f"feed_points: {args.copy} is placed {orient}; only N is handled")
+    _, _, width, height = die_of(args.slice)
+
+    lines = [
+        "# Feed points of the slice's supplies for the static IR-drop check: each crossing of",
+        f"# the top's M8 straps over the slice's M5 straps, as placed in {args.copy}.",
+        "# Written by flow/lib/feed_points.py from the top's floorplan and the slice's DEF; do not edit.",
+    ]
+    for net in ("VDD", "VSS"):
+        rows = sorted({
+            (y0 - copy_y) / top_units
+            for x0, y0, x1, y1 in top_m8.get(net, []) if y0 == y1
+            and 0 <= (y0 - copy_y) / top_units <= height / slice_units
+        })
+        columns = sorted({x0 / slice_units for x0, y0, x1, y1 in slice_m5.get(net, []) if x0 == x1})
+        if not rows or not columns:
+            sys.exit(f"feed_points: no M8 rows or M5 columns for {net}")
+        points = [f'["M5", {x:.3f}, {y:.3f}]' for y in rows for x in columns]
+        print(f"feed_points: {net} {len(rows)} M8 rows x {len(columns)} M5 straps = {len(points)} points")
+        lines.append(f"[power.sources]" if net == "VDD" else "")
+        lines.append(f"{net} = [")
+        lines.extend(f"  {point}," for point in points)
+        lines.append("]")
+    with open(args.out, "w") as out:
+        out.write("\n".join(line for line in lines if line is not None) + "\n")
+
+
+if __name__ == "__main__":
+    main()
