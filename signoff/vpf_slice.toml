@@ -1,5 +1,5 @@
 # vpf_slice: the channel partition, hardened once and placed eight times in vpf_top.
-include = "signoff/vpf_slice.limits.toml"
+include = ["signoff/vpf_slice.limits.toml", "signoff/vpf_slice.feed.toml"]
 design = "designs/vpf_slice.json"
 
 [files]

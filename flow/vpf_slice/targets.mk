@@ -46,3 +46,10 @@ $(slice_dir)/final/vpf_slice.gds: $(slice_dir)/stamps/gds
 	$(PYTHON_EXE) flow/lib/stream.py --def $(slice_dir)/final/vpf_slice.def --top vpf_slice \
 	  --tech $(slice_platform)/KLayout/asap7.lyt --lef $(slice_lefs) --gds $(slice_gds) \
 	  --empty 'fakeram_256x64' --out $@ 2>&1 | tee $(slice_dir)/logs/gds.log
+
+# The slice's IR-drop feed points for sign-off, where the top's M8 straps cross the
+# slice's M5 straps in u_slice_1 (a copy with ten straps of each net over it).
+.PHONY: feed-points-slice
+feed-points-slice: $(slice_dir)/final/vpf_slice.def $(top_dir)/floorplan.odb
+	python3 flow/lib/feed_points.py --top $(top_dir)/floorplan.def --slice $(slice_dir)/final/vpf_slice.def \
+	  --copy u_slice_1 --out signoff/vpf_slice.feed.toml
