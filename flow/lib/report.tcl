@@ -75,6 +75,13 @@ proc flow_report_cells { stage } {
 # Overflow of the global route from its congestion report: gcell edges and
 # missing tracks by direction, and the missing tracks on a map of 20 um tiles,
 # north at the top.
+# the path of a stage's congestion report, with any report of an earlier run removed
+proc flow_congestion_file { stage } {
+  set file [flow_report_file ${stage}_congestion.rpt]
+  file delete $file
+  return $file
+}
+
 proc flow_report_overflow { stage congestion } {
   set tile 20.0
   set core [[ord::get_db_block] getDieArea]
@@ -83,6 +90,11 @@ proc flow_report_overflow { stage congestion } {
   set edges [dict create Horizontal 0 Vertical 0]
   set tracks [dict create Horizontal 0 Vertical 0]
   set map [dict create]
+  # the router writes no congestion report when nothing overflows
+  if { ![file exists $congestion] } {
+    puts "overflow: no congestion report from the router, so no overflow"
+    close [open $congestion w]
+  }
   set in [open $congestion]
   set kind Horizontal
   set lack 1

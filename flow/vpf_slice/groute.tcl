@@ -12,7 +12,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file [flow_report_file groute_congestion.rpt]
+global_route -end_incremental -allow_congestion -congestion_report_file [flow_congestion_file groute]
 flow_report_overflow groute [flow_report_file groute_congestion.rpt]
 
 estimate_parasitics -global_routing

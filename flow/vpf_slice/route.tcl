@@ -22,7 +22,7 @@ global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin $flow(hold_margin)
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file [flow_report_file route_congestion.rpt]
+global_route -end_incremental -allow_congestion -congestion_report_file [flow_congestion_file route]
 flow_report_overflow route [flow_report_file route_congestion.rpt]
 check_placement
 
