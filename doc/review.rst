@@ -27,7 +27,8 @@ DR-11        Slice global route after placement                             123 
                                                                             leaves no violation
 DR-12        Engine assertions under ``test=stress`` and                    Pass; each assertion seen failing on a       Closed
              ``test=rebuild_cycles``                                        planted fault
-DR-13        ``ir`` at both levels with the planned feed points             Not run yet: no routed layout                Open
+DR-13        ``ir`` at both levels with the planned feed points             Slice 0.816% VDD against 0.75%, fed at the   Open
+                                                                            top's M8 crossings; top not run yet
 DR-14        Banned-cell count from the first synthesis; equivalence after  Counted at every stage; no ECO yet           Open
              the ECO
 SR-1         Slice: ``test=abandon_abort``; top: ``test=errors``,           Passes                                       Closed

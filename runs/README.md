@@ -3,7 +3,7 @@
 One row for each run that decided something. Layout figures are at SS with scan flip-flops,
 clock gates, 5% OCV and 21 ps of setup uncertainty, on an ideal clock until the clock-tree stage. Hold and
 routed figures come from the slice's clock-tree and route stages, timed by the flow's own
-timer; sign-off has not judged any layout yet. The records below give the reports' lines, the cause and the fix.
+timer, and the last row from sign-off's own run. The records below give the reports' lines, the cause and the fix.
 
 | Run | Commit | Level | Stage reached | WNS (ps) | TNS (ps) | Hold | GR overflow (tracks) | DRC | Core (um) | Utilization |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -13,6 +13,7 @@ timer; sign-off has not judged any layout yet. The records below give the report
 | [place_slice](place_slice.rst) | 26331ff | slice | global route | +47.4 placed, +16.8 routed | 0 | not run | 123 | not run | 174.6 x 112.1 | 64.5% |
 | [place_top](place_top.rst) | f3c9233 | top | global route | +5.7 placed, +2.1 routed | 0 | not run | 5 | not run | 320.0 x 958.8 | 54.1% |
 | [route_slice](route_slice.rst) | 65b5061 | slice | detailed route | +30.1 SS | 0 | +27.5 SS, +9.3 FF | 135 | 0 (router) | 174.6 x 112.1 | 65.7% |
+| [signoff_slice](signoff_slice.rst) | 627d443 | slice | GDS, whole sign-off | +32.2 SS | 0 | +8.5 FF | 135 | 0 | 174.6 x 112.1 | 65.7% |
 
 Pictures: `slice_groute.png` and `slice_congestion.png` (the slice after global route and
 its congested cells over the SRAM outlines), `top_groute.png` and `top_congestion.png`.
