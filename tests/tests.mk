@@ -4,8 +4,8 @@
 # and fail. Each step is also a target of its own.
 
 TEST_STEPS := lock bench-slice bench-top bench-slice-poppy bench-top-poppy \
-  function-slice function-top groute-slice equiv-slice layout-slice layout-check-selftest early-slice \
-  route-slice route-check-slice route-check-selftest views-slice groute-top equiv-top layout-top early-top
+  function-slice function-top groute-slice layout-slice layout-check-selftest early-slice \
+  route-slice route-check-slice route-check-selftest equiv-slice views-slice groute-top equiv-top layout-top early-top
 
 .PHONY: test lock bench-slice bench-top bench-slice-poppy bench-top-poppy function-slice function-top \
   layout-slice layout-top layout-check-selftest route-check-slice route-check-selftest
