@@ -34,3 +34,23 @@ $(top_dir)/synth/vpf_top.v: synthesize = $(call synthesize_with_blocks,$(1),$(2)
 # every later stage of the top reads the abstract and the views
 top_flow += $(slice_view_files)
 $(top_dir)/stamps/floorplan: $(slice_view_files)
+
+# Top clock tree and detailed route
+
+.PHONY: clock-top route-top
+clock-top: $(top_dir)/clock.odb
+route-top: $(top_dir)/routed.odb
+
+# clock tree from the globally routed placement, repair at both corners in both modes
+$(top_dir)/stamps/clock: $(top_dir)/groute.odb FORCE
+	$(call stamp,$(top_dir)/groute.odb $(top_flow) flow/vpf_top/clock.tcl $(top_sdc) constraints/vpf_top.shift.sdc)
+
+$(top_dir)/clock.odb: $(top_dir)/stamps/clock
+	FLOW_DIR=$(top_dir) $(call layout,flow/vpf_top/clock.tcl) 2>&1 | tee $(top_dir)/logs/clock.log
+
+# global and detailed route on M1 to M7, extracted timing at both corners
+$(top_dir)/stamps/route: $(top_dir)/clock.odb FORCE
+	$(call stamp,$(top_dir)/clock.odb $(top_flow) flow/vpf_top/route.tcl $(top_sdc) constraints/vpf_top.shift.sdc)
+
+$(top_dir)/routed.odb: $(top_dir)/stamps/route
+	FLOW_DIR=$(top_dir) THREADS=$(THREADS) $(call layout,flow/vpf_top/route.tcl) 2>&1 | tee $(top_dir)/logs/route.log

@@ -1,0 +1,185 @@
+# Top clock tree
+
+source flow/vpf_top/setup.tcl
+set flow(shift_sdc) constraints/vpf_top.shift.sdc
+
+# The tree is built within the slice's bound on skew. Hold keeps the slice's margin: the
+# slice's views leave out its inner paths, which read a few ps worse in flat timing.
+set flow(clock_buffer) BUFx12_ASAP7_75t_L
+set flow(clock_skew) 25
+set flow(hold_margin) 8
+
+# Both corners in both modes as in the slice, each corner with the slice's view of
+# that corner.
+proc flow_load_top_modes { stage } {
+  global flow
+  define_corners ss ff
+  foreach corner { ss ff } {
+    set libs($corner) {}
+    foreach lib [flow_platform_libs [string toupper $corner]] {
+      # the fast corner has two equal copies of one library
+      if { [regexp {_FF_nldm_250407} $lib] } continue
+      lappend libs($corner) $lib
+    }
+    foreach block $flow(blocks) { lappend libs($corner) $flow(views)/${block}_[string toupper $corner].lib }
+    foreach lib $libs($corner) { read_liberty -corner $corner $lib }
+  }
+  read_db $flow(dir)/$stage.odb
+  set_mode func
+  flow_read_constraints
+  flow_set_layers
+  flow_set_upper_rc
+  read_sdc -mode shift $flow(shift_sdc)
+  foreach corner { ss ff } { define_scene ${corner}_shift -mode shift -liberty $libs($corner) }
+  set_scene ss
+}
+
+flow_load_top_modes groute
+
+# The platform prices clock wires at 51 ohm/um; the trunk runs on M5 and up, with 19 or less.
+set_wire_rc -clock -layer M5
+
+# One tree from clk down the spine to the slices' clk pins and the top's registers.
+# Each slice's view gives its insertion delay (max_clock_tree_path), and the tree
+# builder counts it at the slice's pin, so the top's registers come as late as the
+# slices' own.
+clock_tree_synthesis -root_buf $flow(clock_buffer) -buf_list $flow(clock_buffer) -max_skew $flow(clock_skew)
+
+# the scan element before a pin, through buffers, or "" at a port or other cell
+proc flow_scan_source { iterm } {
+  set net [$iterm getNet]
+  while { $net ne "NULL" } {
+    set driver ""
+    foreach term [$net getITerms] {
+      if { [$term isOutputSignal] } { set driver [$term getInst] }
+    }
+    if { $driver eq "" } { return "" }
+    set master [[$driver getMaster] getName]
+    if { [regexp {^(SDFH|DLL)} $master] } { return $driver }
+    if { ![regexp {^(BUF|HB)} $master] } { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Order each chain anew by leaf of the tree. The band stitching joins neighbours in
+# place, which are mostly on different leaf buffers, and hold repair padded three scan
+# hops in four. Between the ends of each run of one clock, which stay where they are,
+# the flops of one leaf now follow one another, the leaves in the order of their
+# flops' mean place in the run.
+proc flow_scan_order_by_leaf {} {
+  set block [ord::get_db_block]
+  set next [dict create]
+  set heads {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { [string match SDFH* $master] } {
+      set pin [$inst findITerm SI]
+    } elseif { [string match DLL* $master] } {
+      set pin [$inst findITerm D]
+    } else continue
+    set source [flow_scan_source $pin]
+    if { $source eq "" } { lappend heads $inst } else { dict set next $source $inst }
+  }
+  set moved 0
+  set runs 0
+  foreach head $heads {
+    # the chain from its head, cut into runs of flops at the lockup latches
+    set chain_runs {}
+    set run {}
+    set inst $head
+    while { 1 } {
+      if { [string match DLL* [[$inst getMaster] getName]] } {
+        lappend chain_runs $run
+        set run {}
+      } else {
+        lappend run $inst
+      }
+      if { ![dict exists $next $inst] } break
+      set inst [dict get $next $inst]
+    }
+    lappend chain_runs $run
+    foreach run $chain_runs {
+      if { [llength $run] < 4 } continue
+      incr runs
+      set leaves [dict create]
+      set index 0
+      foreach inst [lrange $run 1 end-1] {
+        dict lappend leaves [[$inst findITerm CLK] getNet] [list [incr index] $inst]
+      }
+      set groups {}
+      dict for {leaf members} $leaves {
+        set sum 0
+        foreach member $members { incr sum [lindex $member 0] }
+        lappend groups [list [expr { double($sum) / [llength $members] }] [lmap member $members { lindex $member 1 }]]
+      }
+      set order [list [lindex $run 0]]
+      foreach group [lsort -real -index 0 $groups] { lappend order {*}[lindex $group 1] }
+      lappend order [lindex $run end]
+      for { set i 1 } { $i < [llength $order] } { incr i } {
+        set inst [lindex $order $i]
+        set before [[[lindex $order [expr { $i - 1 }]] findITerm QN] getNet]
+        set si [$inst findITerm SI]
+        if { [$si getNet] eq $before } continue
+        $si disconnect
+        $si connect $before
+        incr moved
+      }
+    }
+  }
+
+  # buffers that only fed the old scan inputs
+  set removed 0
+  set found 1
+  while { $found } {
+    set found 0
+    foreach inst [$block getInsts] {
+      if { ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } continue
+      set net [[$inst findITerm Y] getNet]
+      if { $net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1) } continue
+      if { [$inst isDoNotTouch] } continue
+      odb::dbInst_destroy $inst
+      if { $net ne "NULL" } { odb::dbNet_destroy $net }
+      incr removed
+      set found 1
+    }
+  }
+  puts "scan: [llength $heads] chains, $runs runs ordered by leaf, $moved scan inputs joined anew, $removed buffers removed"
+}
+flow_scan_order_by_leaf
+detailed_placement
+estimate_parasitics -placement
+flow_read_modes_again
+
+# latency at each slice's clk pin, with the slice's insertion delay beyond it
+proc flow_report_block_clocks { stage } {
+  global flow
+  set out [open [flow_report_file ${stage}_blocks.rpt] w]
+  foreach block $flow(blocks) {
+    foreach inst [flow_insts_of $block] {
+      set pin [get_pins [$inst getName]/clk]
+      foreach scene { ss ff } {
+        with_output_to_variable text { report_arrival -scene $scene -digits 1 $pin }
+        puts $out "[$inst getName] $scene"
+        puts $out $text
+      }
+    }
+  }
+  close $out
+}
+flow_report_block_clocks clock_tree
+flow_report_corners clock_tree
+
+# repair setup, then hold at both corners and in both modes
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $flow(hold_margin)
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+flow_report_block_clocks clock
+flow_report_corners clock
+flow_report_timing clock
+flow_report_cells clock
+flow_save clock
