@@ -41,7 +41,10 @@ or M8 straps of the top that reach the slice's edges.
 The eleven ports without a buffer take one each from ``buffer_ports`` in placement; a trial
 of that left 5 router violations in the middle band (EOL keep-out and corner spacing on M2
 and M4 near x = 92 um), which a second route of those nets did not clear, so the buffers
-are not in the flow yet. The record check needs a row of the slice in
+are not in the flow yet. A second trial placed the port buffers before timing-driven
+placement and routed with no violation, but the workload of sign-off's power check then
+failed on its final netlist (channel write data of context 4 read 0 from about cycle
+81,700), while the same check passes on the layout here; the cause is not found yet. The record check needs a row of the slice in
 ``runs/signoff.csv``, written by a run with ``--record``.
 
 An earlier whole run on the layout of the trial scripts failed rtl, structure, crossings,

@@ -13,6 +13,7 @@ timer, and the last row from sign-off's own run. The records below give the repo
 | [place_slice](place_slice.rst) | 26331ff | slice | global route | +47.4 placed, +16.8 routed | 0 | not run | 123 | not run | 174.6 x 112.1 | 64.5% |
 | [place_top](place_top.rst) | f3c9233 | top | global route | +5.7 placed, +2.1 routed | 0 | not run | 5 | not run | 320.0 x 958.8 | 54.1% |
 | [route_slice](route_slice.rst) | 65b5061 | slice | detailed route | +30.1 SS | 0 | +27.5 SS, +9.3 FF | 135 | 0 (router) | 174.6 x 112.1 | 65.7% |
+| [route_top_trial](route_top_trial.rst) | 627d443 (trial copy) | top | detailed route | +2.6 SS | 0 | +28.7 SS, +10.4 FF | 15 | 6 (router) | 320.0 x 958.8 | |
 | [signoff_slice](signoff_slice.rst) | 627d443 | slice | GDS, whole sign-off | +32.2 SS | 0 | +8.5 FF | 135 | 0 | 174.6 x 112.1 | 65.7% |
 
 Pictures: `slice_groute.png` and `slice_congestion.png` (the slice after global route and
