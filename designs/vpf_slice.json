@@ -9,6 +9,8 @@
     "rtl/vpf_parity_rmw.sv",
     "rtl/vpf_ctx_table.sv",
     "rtl/vpf_dealer.sv",
+    "rtl/vpf_skid_buffer.sv",
+    "rtl/vpf_out_buffer.sv",
     "rtl/vpf_slice_wr_in.sv",
     "rtl/vpf_slice_wr_out.sv",
     "rtl/vpf_slice_rd_in.sv",

@@ -13,9 +13,9 @@ Levels and units
 ----------------
 
 The block has two levels. ``vpf_slice`` serves one channel and is hardened once; ``vpf_top``
-places it eight times as ``u_slice_0`` to ``u_slice_7``, slice ``k`` serving channel ``k``.
-The sizing parameter ``N_CTX`` (contexts per slice, planned 6, accepted 3 to 7) is in
-``vpf_pkg``. A slice has ``2 * N_CTX`` SRAMs, so the planned block has 96.
+places it eight times as ``g_channel[0].u_slice`` to ``g_channel[7].u_slice``, slice ``k``
+serving channel ``k``. The sizing parameter ``N_CTX`` (contexts per slice, planned 6, accepted
+3 to 7) is in ``vpf_pkg``. A slice has ``2 * N_CTX`` SRAMs, so the planned block has 96.
 
 ============================ ======================================================================
 Slice unit                   Function
@@ -29,6 +29,10 @@ Slice unit                   Function
 ``vpf_slice_wr_out``         Data delay stages, parity readout mux, east write port register
 ``vpf_slice_rd_in``          East read port register and skid buffer
 ``vpf_slice_rd_out``         Forward or rebuilt readout mux, west read port register
+``vpf_skid_buffer``          Input port register and skid buffer of ``vpf_slice_wr_in`` and
+                             ``vpf_slice_rd_in``
+``vpf_out_buffer``           Output port register and skid buffer of ``vpf_slice_wr_out`` and
+                             ``vpf_slice_rd_out``
 ============================ ======================================================================
 
 ============================ ======================================================================

@@ -54,20 +54,10 @@ module vpf_slice_rd_out
 
   // west port
   logic       ready;
-  logic       port_valid;
   word_t      port_word;
-  logic [1:0] skid_count;
-  word_t      skid_word [2];
-  logic       write_ptr;
-  logic       read_ptr;
-  logic       leave;
   logic       in_valid;
   word_t      in_word;
   logic       take;
-  logic       in_to_port;
-  logic       in_to_skid;
-  logic       skid_to_port;
-  logic [1:0] skid_count_next;
 
   // Grant the rebuilt bus to the lowest context whose codeword leaves, until its 512th
   // word has entered the port. The grant comes before the engine's first readout word.
@@ -158,50 +148,22 @@ module vpf_slice_rd_out
     end
   end
 
-  // The skid buffer feeds the port register first; it holds words only while the port
-  // register is full. The ready input comes in at the last gate of each next state.
-  assign leave = hs_rd_valid & hs_rd_ready;
-  assign skid_to_port = leave & (skid_count != 2'd0);
-  assign in_to_port = take & (~port_valid | (leave & (skid_count == 2'd0)));
-  assign in_to_skid = take & ~in_to_port;
+  // register the port word behind a skid buffer
+  vpf_out_buffer #(
+    .WIDTH ($bits(word_t))
+  ) u_port (
+    .clk        (clk),
+    .rst        (rst),
+    .rst_sync_n (rst_sync_n),
+    .in_valid   (in_valid),
+    .in_ready   (ready),
+    .in_data    (in_word),
+    .out_valid  (hs_rd_valid),
+    .out_ready  (hs_rd_ready),
+    .out_data   (port_word)
+  );
 
-  always_comb begin
-    if (leave) begin
-      skid_count_next = (skid_count == 2'd0) ? 2'd0 : skid_count - 2'd1 + 2'(take);
-    end else if (port_valid) begin
-      skid_count_next = skid_count + 2'(take);
-    end else begin
-      skid_count_next = 2'd0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      port_valid <= 1'b0;
-      skid_count <= 2'd0;
-      write_ptr <= 1'b0;
-      read_ptr <= 1'b0;
-      ready <= 1'b0;
-    end else begin
-      port_valid <= (port_valid & ~leave) | skid_to_port | in_to_port;
-      skid_count <= skid_count_next;
-      write_ptr <= write_ptr ^ in_to_skid;
-      read_ptr <= read_ptr ^ skid_to_port;
-      ready <= skid_count_next != 2'd2;
-    end
-  end
-
-  // The free entry copies every input word, so only the port register waits for the ready.
-  always_ff @(posedge clk) begin
-    if (skid_count != 2'd2) begin
-      skid_word[write_ptr] <= in_word;
-    end
-    if (skid_to_port || in_to_port) begin
-      port_word <= (skid_count != 2'd0) ? skid_word[read_ptr] : in_word;
-    end
-  end
-
-  assign hs_rd_valid = port_valid & rst_sync_n;
+  // split the port word
   assign hs_rd_data = port_word.data;
   assign hs_rd_ctx = port_word.ctx;
   assign hs_rd_slot = port_word.slot;

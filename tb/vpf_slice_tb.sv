@@ -1058,6 +1058,7 @@ module vpf_slice_tb;
     wait_quiet("reused contexts");
     abort_every_context();
     abandon_every_context();
+    abandon_during_readout();
   endtask
 
   // a write page in every context aborted in mid-sector, then a page in each
@@ -1117,6 +1118,31 @@ module vpf_slice_tb;
       end
       wait_quiet($sformatf("abandoned rebuild in context %0d", c), 300);
     end
+    set_wr_ctx(N_CTX - 2);
+  endtask
+
+  // An open that abandons a rebuild arrives while another context's codeword leaves: it
+  // waits in the east port until the readout has released the west port.
+  task automatic abandon_during_readout();
+    ch_rd_word_t rebuild[$];
+    int lost;
+    $display("abandon: cfg_wr_ctx 0, an open on accumulating context 3 while context 2's codeword leaves");
+    set_wr_ctx(0);
+    lost = $urandom % N_SLOT;
+    append_rebuild(rebuild, 3, lost, data_siblings(lost, other_slot(lost)), ORDER_SEQUENTIAL);
+    for (int i = 0; i < 64 * 30; i++) begin
+      rd_queue.push_back(rebuild[i]);
+    end
+    lost = $urandom % N_SLOT;
+    append_rebuild(rd_queue, 2, lost, data_siblings(lost, other_slot(lost)), ORDER_SEQUENTIAL);
+
+    // send the open once the rebuilt words have begun to leave
+    while (!(hs_rd_valid === 1'b1 && hs_rd_rebuilt === 1'b1 && hs_rd_ctx === CTX_W'(2))) begin
+      @(posedge clk);
+    end
+    lost = $urandom % N_SLOT;
+    append_rebuild(rd_queue, 3, lost, data_siblings(lost, other_slot(lost)), ORDER_SEQUENTIAL);
+    wait_quiet("rebuild abandoned behind a readout", 300);
     set_wr_ctx(N_CTX - 2);
   endtask
 
