@@ -2,7 +2,8 @@
 
 # Setup is repaired at the slow corner and hold at both, in the functional mode and in
 # scan shift, whose scan inputs have hold checks of their own. The SRAM has only a
-# typical view, which both corners take (the constraints derate it).
+# typical view, which both corners take (the constraints derate it). A level with
+# hardened blocks reads each block's view of the corner.
 proc flow_load_modes { stage } {
   global flow
   define_corners ss ff
@@ -11,17 +12,26 @@ proc flow_load_modes { stage } {
     foreach lib [flow_platform_libs [string toupper $corner]] {
       # the fast corner has two equal copies of one library
       if { [regexp {_FF_nldm_250407} $lib] } continue
-      read_liberty -corner $corner $lib
       lappend libs($corner) $lib
     }
+    foreach block [flow_blocks] { lappend libs($corner) $flow(views)/${block}_[string toupper $corner].lib }
+    foreach lib $libs($corner) { read_liberty -corner $corner $lib }
   }
   read_db $flow(dir)/$stage.odb
   set_mode func
   flow_read_constraints
   flow_set_layers
+  if { [llength [flow_blocks]] } { flow_set_upper_rc }
   read_sdc -mode shift $flow(shift_sdc)
   foreach corner { ss ff } { define_scene ${corner}_shift -mode shift -liberty $libs($corner) }
   set_scene ss
+}
+
+# the hardened blocks of the level, if any
+proc flow_blocks {} {
+  global flow
+  if { [info exists flow(blocks)] } { return $flow(blocks) }
+  return {}
 }
 
 # Port budgets follow the tree: both modes measure the registers' mean arrival again.

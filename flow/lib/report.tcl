@@ -131,3 +131,39 @@ proc flow_report_overflow { stage congestion } {
   close $out
   puts "overflow: $stage $total_tracks tracks on $total_edges gcells; see $file"
 }
+
+# Repair after placement. scan_en and test_mode are constant in the functional mode,
+# so they are buffered only with -case_ports.
+proc flow_repair_placed { stage } {
+  estimate_parasitics -placement
+  repair_design -case_ports
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing -setup
+  detailed_placement
+  check_placement
+  global_connect
+
+  estimate_parasitics -placement
+  flow_report_timing $stage
+  flow_report_cells $stage
+  flow_save $stage
+}
+
+# Repair after the clock tree: setup, then hold at both corners and in both modes.
+# Hold repair puts a buffer on most input ports; the ports still bare get one here.
+proc flow_repair_clocked { stage } {
+  global flow
+  repair_design
+  repair_timing -setup
+  repair_timing -hold -hold_margin $flow(hold_margin)
+  puts "ports: [flow_buffer_bare_ports $flow(port_buffer)] ports buffered"
+  detailed_placement
+  check_placement
+
+  estimate_parasitics -placement
+  flow_report_corners $stage
+  flow_report_timing $stage
+  flow_report_cells $stage
+  flow_save $stage
+}

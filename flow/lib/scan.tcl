@@ -108,22 +108,27 @@ proc flow_scan_stitch { chains scan_in scan_out } {
     # connect scan_in, each QN to the next SI, and the last QN to scan_out
     set previous [flow_port_net [format $scan_in $chain]]
     foreach flop $order {
-      set inst [lindex $flop 0]
-      set si [$inst findITerm SI]
-      if { [$si getNet] ne "NULL" } { $si disconnect }
-      $si connect $previous
-      set qn [$inst findITerm QN]
-      set previous [$qn getNet]
-      if { $previous eq "NULL" } {
-        set previous [odb::dbNet_create $block "scan_chain${chain}_[$inst getId]"]
-        $qn connect $previous
-      }
+      set previous [flow_scan_append [lindex $flop 0] $previous $chain]
     }
     flow_scan_drive_port [format $scan_out $chain] $previous
     puts $report "$chain [llength $order] [[lindex $order 0 0] getName] [[lindex $order end 0] getName]"
   }
   close $report
   puts "scan: stitched $total flops into $chains chains"
+}
+
+# Join a flop's scan input to the chain so far; returns the net of its output
+proc flow_scan_append { inst previous chain } {
+  set si [$inst findITerm SI]
+  if { [$si getNet] ne "NULL" } { $si disconnect }
+  $si connect $previous
+  set qn [$inst findITerm QN]
+  set next [$qn getNet]
+  if { $next eq "NULL" } {
+    set next [odb::dbNet_create [ord::get_db_block] "scan_chain${chain}_[$inst getId]"]
+    $qn connect $next
+  }
+  return $next
 }
 
 # Move an output port onto a net, dropping its tie cell or old driver net.

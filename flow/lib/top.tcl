@@ -130,22 +130,13 @@ proc flow_scan_stitch_bands { chains scan_in scan_out lockup layer } {
         set inst [odb::dbInst_create $block $latch "scan_lockup_${chain}_[incr latches]"]
         [$inst findITerm D] connect $previous
         [$inst findITerm CLK] connect [[[lindex $last 0] findITerm CLK] getNet]
-        set previous [odb::dbNet_create $block [$inst getName]]
+        set previous [odb::dbNet_create $block [$inst getName]_q]
         [$inst findITerm Q] connect $previous
         $inst setLocation [dbu [lindex $last 1]] [dbu [lindex $last 2]]
         $inst setPlacementStatus PLACED
       }
       foreach flop $members {
-        set inst [lindex $flop 0]
-        set si [$inst findITerm SI]
-        if { [$si getNet] ne "NULL" } { $si disconnect }
-        $si connect $previous
-        set qn [$inst findITerm QN]
-        set previous [$qn getNet]
-        if { $previous eq "NULL" } {
-          set previous [odb::dbNet_create $block "scan_chain${chain}_[$inst getId]"]
-          $qn connect $previous
-        }
+        set previous [flow_scan_append [lindex $flop 0] $previous $chain]
         set last $flop
       }
     }

@@ -12,18 +12,4 @@ flow_scan_stitch $flow(scan_chains) {scan_in[%d]} {scan_out[%d]}
 # same capacities that the global router uses.
 set_global_routing_layer_adjustment M2-M5 $flow(layer_adjustment)
 global_placement -timing_driven -routability_driven -skip_initial_place -density $flow(density)
-estimate_parasitics -placement
-
-# scan_en and test_mode are constant in the functional mode, so they are
-# buffered only with -case_ports
-repair_design -case_ports
-detailed_placement
-estimate_parasitics -placement
-repair_timing -setup
-detailed_placement
-check_placement
-
-estimate_parasitics -placement
-flow_report_timing place
-flow_report_cells place
-flow_save placed
+flow_repair_placed placed

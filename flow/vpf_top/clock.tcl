@@ -9,32 +9,7 @@ set flow(clock_buffer) BUFx12_ASAP7_75t_L
 set flow(clock_skew) 25
 set flow(hold_margin) 8
 
-# Both corners in both modes as in the slice, each corner with the slice's view of
-# that corner.
-proc flow_load_top_modes { stage } {
-  global flow
-  define_corners ss ff
-  foreach corner { ss ff } {
-    set libs($corner) {}
-    foreach lib [flow_platform_libs [string toupper $corner]] {
-      # the fast corner has two equal copies of one library
-      if { [regexp {_FF_nldm_250407} $lib] } continue
-      lappend libs($corner) $lib
-    }
-    foreach block $flow(blocks) { lappend libs($corner) $flow(views)/${block}_[string toupper $corner].lib }
-    foreach lib $libs($corner) { read_liberty -corner $corner $lib }
-  }
-  read_db $flow(dir)/$stage.odb
-  set_mode func
-  flow_read_constraints
-  flow_set_layers
-  flow_set_upper_rc
-  read_sdc -mode shift $flow(shift_sdc)
-  foreach corner { ss ff } { define_scene ${corner}_shift -mode shift -liberty $libs($corner) }
-  set_scene ss
-}
-
-flow_load_top_modes groute
+flow_load_modes groute
 
 # The platform prices clock wires at 51 ohm/um; the trunk runs on M5 and up, with 19 or less.
 set_wire_rc -clock -layer M5
@@ -170,16 +145,4 @@ proc flow_report_block_clocks { stage } {
 flow_report_block_clocks clock_tree
 flow_report_corners clock_tree
 
-# repair setup, then hold at both corners and in both modes
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $flow(hold_margin)
-detailed_placement
-check_placement
-
-estimate_parasitics -placement
-flow_report_block_clocks clock
-flow_report_corners clock
-flow_report_timing clock
-flow_report_cells clock
-flow_save clock
+flow_repair_clocked clock

@@ -30,19 +30,4 @@ set_dont_touch $port_buffers
 
 # timing-driven placement from those places
 global_placement -timing_driven -skip_initial_place -density $flow(density)
-estimate_parasitics -placement
-
-# scan_en and test_mode are constant in the functional mode, so they are
-# buffered only with -case_ports
-repair_design -case_ports
-detailed_placement
-estimate_parasitics -placement
-repair_timing -setup
-detailed_placement
-check_placement
-global_connect
-
-estimate_parasitics -placement
-flow_report_timing place
-flow_report_cells place
-flow_save placed
+flow_repair_placed placed

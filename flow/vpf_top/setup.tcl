@@ -43,11 +43,16 @@ set flow(scan_chains) 6
 set flow(scan_exclude) { *_sync.* }
 set flow(lockup) DLLx1_ASAP7_75t_R
 
-# placement, with fences for the leaves and the spine's second stages
+# a buffer for each port that would otherwise meet logic
+set flow(port_buffer) BUFx2_ASAP7_75t_R
+
+# placement, with fences for the leaves and the spine's second stages, and the share
+# of each layer's tracks that global routing keeps free
 set flow(density) 0.60
 set flow(fence_density) 0.50
 set flow(leaf_depth) 20.0
 set flow(stage_height) 40.0
 set flow(stage_depth) 10.0
+set flow(layer_adjustment) 0.25
 
 foreach file [lsort [glob flow/lib/*.tcl]] { source $file }

@@ -1,0 +1,56 @@
+# Global and detailed routing with repair
+
+# the violations that the router reports, counted from its file
+proc flow_route_violations { report } {
+  if { ![file exists $report] } { return 0 }
+  set in [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $in]]
+  close $in
+  return $count
+}
+
+# Global route with the tree, then repair on its wires and route again what changed.
+# Ports that the repairs leave bare get a buffer before the cells are legalized.
+proc flow_global_route_and_repair { layers adjustment } {
+  global flow
+  set_global_routing_layer_adjustment $layers $adjustment
+  global_route -allow_congestion -verbose
+  estimate_parasitics -global_routing
+  flow_read_modes_again
+  global_route -start_incremental
+  repair_timing -setup
+  repair_timing -hold -hold_margin $flow(hold_margin)
+  puts "ports: [flow_buffer_bare_ports $flow(port_buffer)] ports buffered"
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file [flow_congestion_file route]
+  flow_report_overflow route [flow_report_file route_congestion.rpt]
+  check_placement
+}
+
+# Detailed route up to the top layer, then repair on the extracted wires and route
+# again. Routing that has not converged by flow(route_time_limit) stops with its
+# violations left.
+proc flow_detailed_route_and_repair { top_layer } {
+  global flow
+  set start [clock seconds]
+  set report [flow_report_file route_drc.rpt]
+  set layers [list -bottom_routing_layer M1 -top_routing_layer $top_layer]
+  detailed_route {*}$layers -droute_time_limit $flow(route_time_limit) -output_drc $report
+  puts [format "route: %d violations after %.1f minutes" [flow_route_violations $report] \
+    [expr { ([clock seconds] - $start) / 60.0 }]]
+  repair_routed_timing -more_rounds -hold_margin $flow(hold_margin) -began $start \
+    -extract_args [list -ext_model_file $flow(platform)/rcx_patterns.rules] \
+    -route_args [concat $layers -droute_time_limit $flow(route_time_limit)]
+  detailed_route -check_only -output_drc $report
+  puts [format "route: %d violations after repair, %.1f minutes in all; see %s" \
+    [flow_route_violations $report] [expr { ([clock seconds] - $start) / 60.0 }] $report]
+  check_wiring
+  puts "ports: [llength [flow_bare_ports]] ports without a buffer after routing"
+
+  # extracted timing at both corners and in both modes
+  extract_parasitics -for_timing -ext_model_file $flow(platform)/rcx_patterns.rules
+  flow_read_modes_again
+  flow_report_corners route
+  flow_report_timing route
+  flow_report_cells route
+}
