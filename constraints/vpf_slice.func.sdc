@@ -40,11 +40,14 @@ set_input_delay {*}$outside -min 0 $west_inputs
 set_output_delay {*}$outside -max 250 $west_outputs
 set_output_delay {*}$outside -min 0 $west_outputs
 
-# east edge: channel codec through the top's port strip
+# East edge: channel codec through the top's port strip. The codec's hold time is
+# zero at the top's pins, but the top's tree brings its own registers up to 30 ps ahead
+# of the slice's, so the slice's outputs hold 30 ps longer than the codec needs. Hold at
+# the inputs is the top's to mend, where the slice's view gives it.
 set_input_delay {*}$outside -max 320 $east_inputs
 set_input_delay {*}$outside -min 0 $east_inputs
 set_output_delay {*}$outside -max 320 $east_outputs
-set_output_delay {*}$outside -min 0 $east_outputs
+set_output_delay {*}$outside -min -30 $east_outputs
 
 # The scan chains carry no functional data in this mode, where scan_en holds them,
 # so their ports are only bounded by one period; the shift mode gives them budgets.

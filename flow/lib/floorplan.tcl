@@ -98,3 +98,37 @@ proc flow_tap_bare_rows { master distance } {
   puts "taps: added $added in row pieces that tapcell left bare"
   return $added
 }
+
+# Ports without a buffer: an input that reaches any cell but a buffer or an inverter,
+# or an output that such a cell does not drive. Clocks are left out.
+proc flow_bare_ports {} {
+  set bare {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } continue
+    if { [llength [get_clocks -quiet [$bterm getName]]] } continue
+    set input [expr { [$bterm getIoType] eq "INPUT" }]
+    foreach iterm [$net getITerms] {
+      if { !$input && ![$iterm isOutputSignal] } continue
+      if { ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]] } {
+        lappend bare $bterm
+        break
+      }
+    }
+  }
+  return $bare
+}
+
+# Give each bare port a buffer of its own, so that every port that switches sees one
+# cell of known drive and load. Returns how many were buffered.
+proc flow_buffer_bare_ports { cell } {
+  set ports [flow_bare_ports]
+  foreach bterm $ports {
+    set net [$bterm getNet]
+    puts "ports: buffer on [$bterm getName] ([$bterm getIoType], [llength [$net getITerms]] pins)"
+    insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_buffer -net_name port_net
+  }
+  set left [llength [flow_bare_ports]]
+  if { $left } { error "ports: $left ports still meet logic without a buffer" }
+  return [llength $ports]
+}

@@ -24,8 +24,8 @@ puts "clock: [llength $rams] SRAM clock pins taken off the net"
 # a tree of BUFx12 within the skew bound
 clock_tree_synthesis -root_buf $flow(clock_buffer) -buf_list $flow(clock_buffer) -max_skew $flow(clock_skew)
 
-# whether a clock net comes from a port through buffers alone, clock gates barred
-proc flow_reaches_port { net } {
+# whether a net comes from a clock port through buffers alone, clock gates barred
+proc flow_reaches_clock_port { net } {
   while { [llength [$net getBTerms]] == 0 } {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -34,7 +34,7 @@ proc flow_reaches_port { net } {
     if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } { return 0 }
     set net [[$driver findITerm A] getNet]
   }
-  return 1
+  return [llength [get_clocks -quiet [[lindex [$net getBTerms] 0] getName]]]
 }
 
 # buffers of the tree that clock registers, outside the clock gates
@@ -46,9 +46,11 @@ proc flow_leaf_buffers {} {
     if { $net eq "NULL" } continue
     set registers 0
     foreach iterm [$net getITerms] {
-      if { [string match SDFH* [[[$iterm getInst] getMaster] getName]] } { incr registers }
+      if { [[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]] } {
+        incr registers
+      }
     }
-    if { $registers && [flow_reaches_port [[$inst findITerm A] getNet]] } { lappend leaves $inst }
+    if { $registers && [flow_reaches_clock_port [[$inst findITerm A] getNet]] } { lappend leaves $inst }
   }
   return $leaves
 }
@@ -87,15 +89,4 @@ estimate_parasitics -placement
 flow_read_modes_again
 flow_report_corners clock_tree
 
-# repair setup, then hold at both corners and in both modes
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $flow(hold_margin)
-detailed_placement
-check_placement
-
-estimate_parasitics -placement
-flow_report_corners clock
-flow_report_timing clock
-flow_report_cells clock
-flow_save clock
+flow_repair_clocked clock

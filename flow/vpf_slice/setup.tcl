@@ -37,6 +37,9 @@ set flow(tap_distance) 25
 set flow(scan_chains) 8
 set flow(scan_exclude) { *u_reset_sync.* *u_sync.* }
 
+# a buffer for each port that would otherwise meet logic
+set flow(port_buffer) BUFx2_ASAP7_75t_R
+
 # placement, and the share of each layer's tracks that global routing keeps free
 set flow(density) 0.60
 set flow(layer_adjustment) 0.25

@@ -29,7 +29,7 @@ $(slice_dir)/stamps/final: $(slice_dir)/routed.odb FORCE
 $(slice_dir)/final/vpf_slice.odb: $(slice_dir)/stamps/final
 	FLOW_DIR=$(slice_dir) THREADS=$(THREADS) $(call layout,flow/vpf_slice/final.tcl) 2>&1 | tee $(slice_dir)/logs/final.log
 
-$(slice_dir)/final/vpf_slice.def: $(slice_dir)/final/vpf_slice.odb
+$(slice_dir)/final/vpf_slice.def $(slice_dir)/final/vpf_slice.v: $(slice_dir)/final/vpf_slice.odb
 
 # The GDS: the final DEF with the platform's cell layouts by KLayout. The platform has no
 # layout of the SRAM, which stays an empty cell, a black box to the checks.
@@ -48,8 +48,8 @@ $(slice_dir)/final/vpf_slice.gds: $(slice_dir)/stamps/gds
 	  --empty 'fakeram_256x64' --out $@ 2>&1 | tee $(slice_dir)/logs/gds.log
 
 # The slice's IR-drop feed points for sign-off, where the top's M8 straps cross the
-# slice's M5 straps in u_slice_1 (a copy with ten straps of each net over it).
+# slice's M5 straps, the same in every copy since the M8 mesh repeats with the slices.
 .PHONY: feed-points-slice
 feed-points-slice: $(slice_dir)/final/vpf_slice.def $(top_dir)/floorplan.odb
 	python3 flow/lib/feed_points.py --top $(top_dir)/floorplan.def --slice $(slice_dir)/final/vpf_slice.def \
-	  --copy u_slice_1 --out signoff/vpf_slice.feed.toml
+	  --copy 'g_channel[1].u_slice' --out signoff/vpf_slice.feed.toml

@@ -7,7 +7,7 @@ file mkdir $views
 
 # the abstract: the slice routes on M1 to M5, so the top may cross it on M6 and up only
 if { $view eq "lef" } {
-  read_db $flow(dir)/placed.odb
+  read_db $flow(dir)/routed.odb
   set block [ord::get_db_block]
   set die [$block getDieArea]
   foreach layer { M1 M2 M3 M4 M5 } {
@@ -20,7 +20,7 @@ if { $view eq "lef" } {
   # One corner a session: with several loaded, every view gets the slow clock to output.
   set flow(corner) $view
   flow_read_libs
-  read_db $flow(dir)/placed.odb
+  read_db $flow(dir)/routed.odb
 
   # The functional constraints without set_driving_cell, which write_timing_model
   # would count into every arc.
@@ -34,10 +34,13 @@ if { $view eq "lef" } {
     puts $out $line
   }
   close $out
+  # the routed slice has its tree: clocks propagate and the budgets follow it
+  set ::clock_tree_built 1
   read_sdc $sdc
   source $flow(platform)/setRC.tcl
 
-  estimate_parasitics -placement
+  extract_parasitics -ext_model_file $flow(platform)/rcx_patterns.rules
+  write_spef $views/$flow(block)_$view.spef
   write_timing_model -library_name $flow(block)_$view -cell_name $flow(block) $views/$flow(block)_$view.lib
-  puts "views: wrote $views/$flow(block)_$view.lib"
+  puts "views: wrote $views/$flow(block)_$view.lib and .spef"
 }
