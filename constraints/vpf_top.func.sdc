@@ -57,8 +57,8 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # The scan chains carry no functional data in this mode, where scan_en holds them,
 # so their ports are only bounded by one period; the shift mode gives them budgets.
-set_max_delay 714 -from [get_ports scan_in*]
-set_max_delay 714 -to [get_ports scan_out*]
+set_max_delay 714 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay 714 -ignore_clock_latency -to [get_ports scan_out*]
 
 # The lockup latches, which the scan stitching puts where a chain passes between clk
 # and pclk, carry only shift data, which scan_en holds out of this mode. The crossing

@@ -46,3 +46,10 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # period instead of a port budget, and have no hold check.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# With scan_en at 1 every scan flip-flop takes SI and every clock gate is open, and the
+# synchronizers' first stages take asynchronous data by design, so the data pins and
+# gate enables between clk and pclk have no hold check in this mode. The chains' own
+# crossings, through the lockup latches into SI, keep theirs.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk] -through [get_pins {*/D */ENA}]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk] -through [get_pins {*/D */ENA}]

@@ -227,7 +227,10 @@ its setup and hold 50 ps. The bank output is registered before the XOR, and the 
 is registered before the bank. The bus address reaches the bank through one 4-to-1 mux.
 CRC-32 over 64 bits is about seven levels of XOR2 in one cycle, registered on both sides.
 Port registers sit within a few cells of their pins: host ports have 357 ps of the cycle
-left, channel ports 428 ps.
+left, channel ports 428 ps. The slice's channel ports take 320 ps outside, since the top's
+port buffers and strip take about 34 ps of the 286, and its west ports 250 ps. The top's
+tree clocks its own registers up to 30 ps ahead of the slices', so the slice's channel
+outputs hold 30 ps longer than the codec's zero hold time needs.
 
 Floorplan
 ---------
@@ -257,9 +260,18 @@ Each channel's leaves are fenced beside its slice's west edge, and each half's s
 stage midway along the half.
 
 Slices route on M1 to M5, the top on M1 to M7, and M8 and M9 carry power only. The slice's
-grid has rails on M1 and M2 and M5 straps over everything, the SRAMs included; its supply
-pins are on M5. The top's mesh on M8 and M9 drops to every slice M5 strap it crosses. The
-static IR drop of 3% is shared out as 0.75% to the slice and 2.25% to the top.
+grid has rails on M1 and M2 and M5 straps over everything, the SRAMs included, a VDD and
+VSS pair of 0.12 um straps every 2.7 um; its supply pins are on M5. The top's mesh on M8 and M9 drops to every slice M5 strap it crosses. The
+M8 straps (1.6 um) repeat with the slices, eleven pairs to a slice pitch of 120.96 um, so
+every slice sees the same straps: a VDD strap 0.4 um inside its south edge and another
+0.1 um inside its north edge, beside the SRAM rows that draw most of its current. The M9
+straps (1.6 um) are 10.8 um apart.
+
+Power enters through bump pads on M9, 16 um square. Each rail's pads stand on a 40 um grid,
+the closest that a rail's bumps may be, and the VSS grid is offset from the VDD grid by half
+a pitch in both directions. The static IR drop of 3% is shared out as 0.75% to the slice
+and 2.25% to the top. The top's check feeds each rail on its M9 straps under its own pads,
+and the slice's check feeds it where the top's M8 straps cross its M5 straps.
 
 The clock enters at the middle of the west edge. The top's tree is a trunk down the spine to
 each slice's ``clk`` pin and to the leaves, which are balanced to the slice's insertion

@@ -1,5 +1,5 @@
 # vpf_top: the block, with eight vpf_slice partitions.
-include = "signoff/vpf_top.limits.toml"
+include = ["signoff/vpf_top.limits.toml", "signoff/vpf_top.feed.toml"]
 design = "designs/vpf_top.json"
 
 [files]

@@ -6,7 +6,7 @@ place) and the slice's DEF (M5 stripes), and writes a sign-off TOML with one fee
 at each crossing, in slice coordinates.
 
     python3 flow/lib/feed_points.py --top build/vpf_top/floorplan.def \
-        --slice build/vpf_slice/final/vpf_slice.def --copy u_slice_1 --out FILE
+        --slice build/vpf_slice/final/vpf_slice.def --copy 'g_channel[1].u_slice' --out FILE
 """
 
 import argparse
@@ -45,10 +45,11 @@ def stripes(path, layer):
 
 
 def place_of(path, instance):
-    """Lower-left corner of a component, in DEF units."""
+    """Lower-left corner of a component, in DEF units. DEF escapes the brackets of a name."""
+    name = instance.replace("[", "\\[").replace("]", "\\]")
     with open(path) as text:
         for line in text:
-            hit = re.match(rf"\s*-\s+{re.escape(instance)}\s+\S+\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(\d+)\s+(\d+)\s*\)\s+(\S+)", line)
+            hit = re.match(rf"\s*-\s+{re.escape(name)}\s+\S+\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(\d+)\s+(\d+)\s*\)\s+(\S+)", line)
             if hit:
                 return int(hit.group(1)), int(hit.group(2)), hit.group(3)
     sys.exit(f"feed_points: no component {instance} in {path}")

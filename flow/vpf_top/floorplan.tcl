@@ -13,7 +13,7 @@ flow_set_upper_rc
 # slices by channel number
 set slices [dict create]
 foreach inst [flow_insts_of $flow(slice)] {
-  if { ![regexp {_(\d+)$} [$inst getName] -> channel] } { error "floorplan: [$inst getName] has no channel number" }
+  if { ![regexp {^g_channel\\\[(\d+)\\\]\.} [$inst getName] -> channel] } { error "floorplan: [$inst getName] has no channel number" }
   dict set slices $channel $inst
 }
 set slices [lmap channel [lsort -integer [dict keys $slices]] { dict get $slices $channel }]
@@ -59,14 +59,31 @@ foreach inst $slices {
   flow_pins_level_with $inst { scan_in* scan_out* } left M4
 }
 
-# north edge: APB over the spine
-flow_pin_group { pclk presetn apb_* } top [expr { 0.1 * $spine }] [expr { 0.9 * $spine }]
+# North edge: APB over the spine. The pins spread between the M5 straps, so they
+# form no group, which would keep them in one unbroken run.
+set_io_pin_constraint -pin_names [flow_ports { pclk presetn apb_* }] \
+  -region top:[format %.3f [expr { 0.1 * $spine }]]-[format %.3f [expr { 0.9 * $spine }]]
 
 # east edge: each channel's ports level with its slice's pins
 foreach inst $slices {
   flow_pins_level_with $inst { ch_* } right M4
 }
-place_pins -hor_layers M4 -ver_layers M5
+
+# The north edge's M5 pins keep clear of the spine's M5 straps, which the grid below
+# puts every m5_pitch from m5_offset: each pair of straps, with room for the pin's
+# spacing, is left out of the edge.
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set pin_clearance 0.1
+set straps {}
+for { set x $m5_offset } { $x < $width } { set x [expr { $x + $m5_pitch }] } {
+  set from [expr { max(0, $x - $pin_clearance) }]
+  set to [expr { min($width, $x + 2 * $m5_width + $m5_spacing + $pin_clearance) }]
+  lappend straps -exclude top:[format %.3f $from]-[format %.3f $to]
+}
+place_pins -hor_layers M4 -ver_layers M5 {*}$straps
 
 # Taps, and those that the short rows of the strip miss. The halo above and below the
 # slices spans the channels, so these keep no rows and stay plain.
@@ -80,6 +97,16 @@ flow_tap_bare_rows $flow(tap) $flow(tap_distance)
 # strap of a slice that it crosses; M6 and M7 hold only the vias between. pdngen's
 # own cut pitch in these vias breaks the kit's cut spacing on V5, V6 and V8, so the
 # connections give a wider one.
+#
+# The M8 mesh repeats with the slices, eleven pairs of straps to a slice pitch, so
+# every copy sees the same straps: a VDD strap just inside its south edge and
+# another just inside its north edge. Each copy is then fed close to its SRAM rows.
+set m8_width 1.6
+set m8_pitch [expr { floor($pitch / 11 * 1000) / 1000 }]
+set m8_offset 0.4
+set m8_last [expr { $m8_offset + 10 * $m8_pitch + $m8_width }]
+if { $m8_last > $slice_height } { error "floorplan: the last M8 strap of a slice ends at $m8_last um, beyond its north edge" }
+puts [format "floorplan: M8 pitch %.3f um, VDD straps from %.2f to %.2f um of each slice" $m8_pitch $m8_offset $m8_last]
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -87,8 +114,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr { $m8_pitch / 2 - $m8_width }] \
+  -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers { M1 M2 }
 add_pdn_connect -grid core -layers { M2 M5 }
@@ -100,6 +128,7 @@ pdngen
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
+
 # scan flip-flops in place of the plain ones
 flow_scan_swap scan_en $flow(scan_exclude)
 
@@ -110,7 +139,8 @@ flow_scan_swap scan_en $flow(scan_exclude)
 set column_edge [expr { $spine - $flow(halo) }]
 set stage_edge $column_edge
 foreach inst $slices index [lsearch -all $slices *] {
-  set cells [flow_insts_named [list "u_dist_leaf_$index.*" "u_coll_leaf_$index.*" "u_collector.g_channel\\\[$index\\\].sts_stage1*"]]
+  set channel [format {g_channel\\\[%d\\\]} $index]
+  set cells [flow_insts_named [list "$channel.u_dist_leaf.*" "$channel.u_coll_leaf.*" "u_collector.$channel.sts_stage1*"]]
   set depth [expr { max($flow(leaf_depth), [flow_area_of $cells] / $slice_height / $flow(fence_density)) }]
   set y [expr { $height - $slice_height - $index * $pitch }]
   flow_fence leaf_$index $cells [expr { $column_edge - $depth }] $y $column_edge [expr { $y + $slice_height }]

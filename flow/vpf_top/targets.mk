@@ -3,7 +3,7 @@
 # The level rules build the top's stages. The rules here write the slice's views, which
 # every stage of the top reads, and synthesize the top with each slice as a black box.
 
-# views of the placed slice: its LEF abstract and one Liberty view a corner
+# views of the routed slice: its LEF abstract, and one Liberty view and SPEF a corner
 slice_views := $(slice_dir)/views
 slice_view_files := $(slice_views)/vpf_slice.lef $(foreach corner,SS TT FF,$(slice_views)/vpf_slice_$(corner).lib)
 
@@ -11,8 +11,8 @@ slice_view_files := $(slice_views)/vpf_slice.lef $(foreach corner,SS TT FF,$(sli
 views-slice: $(slice_view_files)
 
 # the views keep their stamp and logs in their own folder
-$(slice_views)/stamps/views: $(slice_dir)/placed.odb FORCE
-	$(call stamp,$(slice_dir)/placed.odb $(slice_flow) flow/vpf_slice/views.tcl $(slice_sdc))
+$(slice_views)/stamps/views: $(slice_dir)/routed.odb FORCE
+	$(call stamp,$(slice_dir)/routed.odb $(slice_flow) flow/vpf_slice/views.tcl $(slice_sdc))
 
 $(slice_views)/vpf_slice.lef: $(slice_views)/stamps/views
 	@mkdir -p $(slice_views)/logs
@@ -54,3 +54,32 @@ $(top_dir)/stamps/route: $(top_dir)/clock.odb FORCE
 
 $(top_dir)/routed.odb: $(top_dir)/stamps/route
 	FLOW_DIR=$(top_dir) THREADS=$(THREADS) $(call layout,flow/vpf_top/route.tcl) 2>&1 | tee $(top_dir)/logs/route.log
+
+.PHONY: final-top gds-top feed-points-top
+final-top: $(top_dir)/final/vpf_top.odb
+gds-top: $(top_dir)/final/vpf_top.gds
+
+# fill, supplies joined, final database, DEF and netlist
+$(top_dir)/stamps/final: $(top_dir)/routed.odb FORCE
+	$(call stamp,$(top_dir)/routed.odb $(top_flow) flow/vpf_top/final.tcl $(top_sdc))
+
+$(top_dir)/final/vpf_top.odb: $(top_dir)/stamps/final
+	FLOW_DIR=$(top_dir) THREADS=$(THREADS) $(call layout,flow/vpf_top/final.tcl) 2>&1 | tee $(top_dir)/logs/final.log
+
+$(top_dir)/final/vpf_top.def $(top_dir)/final/vpf_top.v: $(top_dir)/final/vpf_top.odb
+
+# the top's GDS: its final DEF with the cells' layouts and the slice's own GDS
+$(top_dir)/stamps/gds: $(top_dir)/final/vpf_top.def $(slice_dir)/final/vpf_slice.gds FORCE
+	$(call stamp,$(top_dir)/final/vpf_top.def $(slice_dir)/final/vpf_slice.gds $(slice_views)/vpf_slice.lef flow/lib/stream.py $(slice_lefs) $(slice_gds))
+
+$(top_dir)/final/vpf_top.gds: $(top_dir)/stamps/gds
+	$(PYTHON_EXE) flow/lib/stream.py --def $(top_dir)/final/vpf_top.def --top vpf_top \
+	  --tech $(slice_platform)/KLayout/asap7.lyt --lef $(slice_lefs) $(abspath $(slice_views)/vpf_slice.lef) \
+	  --gds $(slice_gds) $(slice_dir)/final/vpf_slice.gds \
+	  --empty 'fakeram_256x64' --out $@ 2>&1 | tee $(top_dir)/logs/gds.log
+
+# The top's IR-drop feed points for sign-off: the M9 straps under each bump pad.
+# 16 um pads, each rail's pads on a 40 um grid, the closest that the rail allows.
+feed-points-top: $(top_dir)/floorplan.odb
+	python3 flow/lib/bump_points.py --def $(top_dir)/floorplan.def --pitch 40 --pad 16 --step 2 \
+	  --out signoff/vpf_top.feed.toml
