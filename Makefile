@@ -90,5 +90,30 @@ $(eval $(call level,top,vpf_top))
 include flow/vpf_slice/targets.mk
 include flow/vpf_top/targets.mk
 
-# tests of the project
+# tests of the project, and the project's own checks of what sign-off does not measure
 include tests/tests.mk
+include tests/measure.mk
+include tests/scan.mk
+include tests/flat.mk
+
+# Sign-off: every level to GDS, the sign-off command at each level, slice first, and the
+# project's own checks. Every step runs; the target fails if any of them failed.
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_STEPS := signoff-slice measure-slice scan-slice signoff-top measure-top scan-top flat-timing \
+  measure-selftest scan-selftest flat-selftest
+
+.PHONY: signoff signoff-slice signoff-top
+signoff:
+	@failed=(); \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed+=($$step); \
+	done; \
+	if [ $${#failed[@]} -gt 0 ]; then echo "signoff: failed steps: $${failed[*]}"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-slice: $(slice_dir)/final/vpf_slice.gds $(slice_view_files)
+	signoff run signoff/vpf_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-top: $(top_dir)/final/vpf_top.gds
+	signoff run signoff/vpf_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)

@@ -144,7 +144,7 @@ if { $block_name eq "vpf_top" } {
   set index 0
   foreach entry $column {
     lassign $entry inst bottom top east
-    if { [$inst getName] ne "u_slice_$index" } {
+    if { [$inst getName] ne [format {g_channel\[%d\].u_slice} $index] } {
       fail "slice [$inst getName] is number $index from the north"
     }
     if { $die_x1 - $east > 5.0 } {

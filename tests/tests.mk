@@ -5,10 +5,11 @@
 
 TEST_STEPS := lock bench-slice bench-top bench-slice-poppy bench-top-poppy \
   function-slice function-top groute-slice layout-slice layout-check-selftest early-slice \
-  route-slice route-check-slice route-check-selftest equiv-slice views-slice groute-top equiv-top layout-top early-top
+  route-slice route-check-slice route-check-selftest equiv-slice final-slice scan-slice scan-selftest \
+  views-slice groute-top layout-top measure-selftest early-top route-top route-check-top equiv-top
 
 .PHONY: test lock bench-slice bench-top bench-slice-poppy bench-top-poppy function-slice function-top \
-  layout-slice layout-top layout-check-selftest route-check-slice route-check-selftest
+  layout-slice layout-top layout-check-selftest route-check-slice route-check-top route-check-selftest
 
 test:
 	tests/ci.sh $(TEST_STEPS)
@@ -51,6 +52,9 @@ layout-check-selftest: $(slice_dir)/placed.odb
 # the routed slice: no router violation and no negative slack that the pending list lacks
 route-check-slice: $(slice_dir)/routed.odb
 	tests/check_route.sh $(slice_dir)/reports vpf_slice
+
+route-check-top: $(top_dir)/routed.odb
+	tests/check_route.sh $(top_dir)/reports vpf_top
 
 # the route check must fail on a report with a short and a hold miss
 route-check-selftest:

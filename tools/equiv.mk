@@ -4,7 +4,7 @@
 
 # the last stage of each level's layout flow, whose netlist is proved
 EQUIV_STAGE_vpf_slice ?= routed
-EQUIV_STAGE_vpf_top ?= groute
+EQUIV_STAGE_vpf_top ?= routed
 # wall-clock budget of one proof, in seconds
 EQUIV_WALL ?= 900
 

@@ -1,0 +1,102 @@
+#!/bin/bash
+# The measurements, each seen failing on a bad input
+set -u
+cd "$(dirname "$0")/.."
+slice_dir=${1:?usage: tests/measure_selftest.sh SLICE_DIR TOP_DIR WORK_DIR [SLICE_VIEWS]}
+top_dir=${2:?usage: tests/measure_selftest.sh SLICE_DIR TOP_DIR WORK_DIR [SLICE_VIEWS]}
+work=${3:?usage: tests/measure_selftest.sh SLICE_DIR TOP_DIR WORK_DIR [SLICE_VIEWS]}
+views=${4:-${slice_dir}/views}
+tool=${MEASURE_TOOL:?MEASURE_TOOL must give the command that runs a layout script}
+mkdir -p "${work}"
+failures=0
+
+# Run one measurement on a bad input: it must fail, and with the expected line.
+# expect_failure NAME PATTERN SCRIPT [VARIABLE=VALUE ...]
+expect_failure() {
+  local name=$1 pattern=$2 script=$3
+  shift 3
+  local log=${work}/${name}.log
+  echo "selftest: ${name}"
+  if env "$@" MEASURE_REPORTS="${work}/${name}" THREADS="${THREADS:-2}" ${tool} "${script}" > "${log}" 2>&1; then
+    echo "selftest: FAIL ${name}: the measurement passed a bad input; see ${log}"
+    failures=$((failures + 1))
+  elif ! grep -E "${pattern}" "${log}"; then
+    echo "selftest: FAIL ${name}: the measurement failed without the line '${pattern}'; see ${log}"
+    failures=$((failures + 1))
+  fi
+}
+
+# a derived bad input must differ from its source
+must_differ() {
+  if cmp -s "$1" "$2"; then
+    echo "selftest: FAIL could not derive $2 from $1"
+    failures=$((failures + 1))
+  fi
+}
+
+slice=( FLOW_DIR="${slice_dir}" MEASURE_BLOCK=vpf_slice MEASURE_DB="${slice_dir}/final/vpf_slice.odb"
+  MEASURE_FLOORPLAN="${slice_dir}/floorplan.def" )
+top=( FLOW_DIR="${top_dir}" MEASURE_BLOCK=vpf_top MEASURE_FLOORPLAN="${top_dir}/floorplan.def"
+  MEASURE_SLICE_DEF="${slice_dir}/final/vpf_slice.def" MEASURE_VIEWS="${views}" )
+
+# a database that is not there
+expect_failure missing_database 'FAIL cannot read' tests/measure_layout.tcl \
+  "${slice[@]}" MEASURE_DB="${work}/missing.odb"
+
+# slice floorplan with every row a tenth longer
+echo "selftest: writing ${work}/wide_floorplan.def with rows a tenth longer"
+awk '/^ROW / { for (i = 1; i <= NF; i++) if ($i == "DO") $(i + 1) = int($(i + 1) * 1.1) } { print }' \
+  "${slice_dir}/floorplan.def" > "${work}/wide_floorplan.def"
+must_differ "${slice_dir}/floorplan.def" "${work}/wide_floorplan.def"
+expect_failure wide_floorplan 'FAIL utilization of the floorplan' tests/measure_layout.tcl \
+  "${slice[@]}" MEASURE_FLOORPLAN="${work}/wide_floorplan.def"
+
+# SLVT limit lowered to 1%
+expect_failure slvt_limit 'FAIL SLVT of vpf_slice' tests/measure_layout.tcl "${slice[@]}" SLVT_MAX=0.01
+
+# banned cells with the ECO's limit
+expect_failure banned_cells 'FAIL [0-9]+ banned cells in vpf_slice, limit 0' tests/measure_layout.tcl \
+  "${slice[@]}" BANNED_MAX=0
+
+# top floorplan with slice 3 6 um north and slice 4 6 um south
+echo "selftest: writing ${work}/wide_channel.def with slices 3 and 4 12 um further apart"
+awk '/^UNITS DISTANCE MICRONS/ { units = $4 }
+  /^ *- / && $3 == "vpf_slice" {
+    channel = $2
+    gsub(/[^0-9]/, "", channel)
+    if (channel == 3 || channel == 4) {
+      for (i = 1; i <= NF; i++) if ($i == "(") { $(i + 2) += (channel == 3 ? 6 : -6) * units; break }
+    }
+  }
+  { print }' "${top_dir}/floorplan.def" > "${work}/wide_channel.def"
+must_differ "${top_dir}/floorplan.def" "${work}/wide_channel.def"
+expect_failure wide_channel 'FAIL widest channel between slices' tests/measure_layout.tcl \
+  "${top[@]}" MEASURE_DB="${work}/wide_channel.def"
+
+# top floorplan with a die twice as wide
+echo "selftest: writing ${work}/wide_die.def with a die twice as wide"
+awk '/^DIEAREA/ { $7 = 2 * $7 - $3 } { print }' "${top_dir}/floorplan.def" > "${work}/wide_die.def"
+must_differ "${top_dir}/floorplan.def" "${work}/wide_die.def"
+expect_failure wide_die 'FAIL aspect' tests/measure_layout.tcl "${top[@]}" MEASURE_DB="${work}/wide_die.def"
+
+# the placed slice, which has no clock tree
+expect_failure no_tree 'FAIL clock clk has no tree' tests/measure_clock.tcl \
+  FLOW_DIR="${slice_dir}" MEASURE_BLOCK=vpf_slice MEASURE_DB="${slice_dir}/placed.odb" MEASURE_CORNER=SS MEASURE_MODE=func
+
+# skew limit lowered to 1% of the period
+expect_failure skew_limit 'FAIL clock clk register skew' tests/measure_clock.tcl \
+  FLOW_DIR="${slice_dir}" MEASURE_BLOCK=vpf_slice MEASURE_DB="${slice_dir}/final/vpf_slice.odb" MEASURE_CORNER=SS \
+  MEASURE_MODE=func SKEW_SHARE=0.01
+
+# functional constraints with a clock-path slew limit of 20 ps
+echo "selftest: writing ${work}/slew_limit.sdc"
+cat constraints/vpf_slice.func.sdc tests/cases/measure_clock_slew/slew_limit.sdc > "${work}/slew_limit.sdc"
+expect_failure slew_limit 'FAIL clock clk slew' tests/measure_clock.tcl \
+  FLOW_DIR="${slice_dir}" MEASURE_BLOCK=vpf_slice MEASURE_DB="${slice_dir}/final/vpf_slice.odb" MEASURE_CORNER=SS \
+  MEASURE_MODE=func MEASURE_SDC="${work}/slew_limit.sdc"
+
+if [ "${failures}" -ne 0 ]; then
+  echo "selftest: FAIL, ${failures} measurements passed a bad input or could not be tested"
+  exit 1
+fi
+echo "selftest: PASS, every measurement failed its bad input, as it must"
