@@ -49,11 +49,11 @@ layout-top: $(top_dir)/placed.odb $(slice_view_files)
 layout-check-selftest: $(slice_dir)/placed.odb
 	tests/check_layout_selftest.sh $(slice_dir)/placed.def
 
-# the routed slice: no router violation and no negative slack that the pending list lacks
-route-check-slice: $(slice_dir)/routed.odb
+# the routed slice after its ECO: no router violation and no negative slack that the pending list lacks
+route-check-slice: $(slice_dir)/eco.odb
 	tests/check_route.sh $(slice_dir)/reports vpf_slice
 
-route-check-top: $(top_dir)/routed.odb
+route-check-top: $(top_dir)/eco.odb
 	tests/check_route.sh $(top_dir)/reports vpf_top
 
 # the route check must fail on a report with a short and a hold miss

@@ -3,8 +3,8 @@
 # The rules are read before the level rules, so their inputs are named by path.
 
 # the last stage of each level's layout flow, whose netlist is proved
-EQUIV_STAGE_vpf_slice ?= routed
-EQUIV_STAGE_vpf_top ?= routed
+EQUIV_STAGE_vpf_slice ?= eco
+EQUIV_STAGE_vpf_top ?= eco
 # wall-clock budget of one proof, in seconds
 EQUIV_WALL ?= 900
 

@@ -1,13 +1,10 @@
 # Slice clock tree
 
 source flow/vpf_slice/setup.tcl
-set flow(shift_sdc) constraints/vpf_slice.shift.sdc
 
-# Registers on port paths must stay within 30 ps of the mean arrival. Hold keeps a
-# margin for the top's flat timing, which reads 4 to 6 ps worse than the block alone.
+# Registers on port paths must stay within 30 ps of the mean arrival.
 set flow(clock_buffer) BUFx12_ASAP7_75t_L
 set flow(clock_skew) 25
-set flow(hold_margin) 8
 
 flow_load_modes groute
 

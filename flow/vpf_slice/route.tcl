@@ -1,11 +1,6 @@
 # Slice detailed route
 
 source flow/vpf_slice/setup.tcl
-set flow(shift_sdc) constraints/vpf_slice.shift.sdc
-
-# hold margin as in the clock tree stage
-set flow(hold_margin) 8
-set flow(route_time_limit) 3600
 
 set ::clock_tree_built 1
 flow_load_modes clock

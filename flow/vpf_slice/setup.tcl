@@ -6,6 +6,13 @@ set flow(reports) $flow(dir)/reports
 set flow(platform) $::env(FLOW_HOME)/platforms/asap7
 set flow(netlist) $flow(dir)/synth/vpf_slice.v
 set flow(sdc) constraints/vpf_slice.func.sdc
+set flow(shift_sdc) constraints/vpf_slice.shift.sdc
+
+# Hold keeps a margin for the top's flat timing, which reads 4 to 6 ps worse than the
+# block alone. Detailed routing that has not converged in an hour stops with its
+# violations left.
+set flow(hold_margin) 8
+set flow(route_time_limit) 3600
 
 # cells: slow corner, LVT and RVT from synthesis, SLVT only where repair needs it
 set flow(corner) SS

@@ -18,13 +18,23 @@ $(slice_dir)/stamps/route: $(slice_dir)/clock.odb FORCE
 $(slice_dir)/routed.odb: $(slice_dir)/stamps/route
 	FLOW_DIR=$(slice_dir) THREADS=$(THREADS) $(call layout,flow/vpf_slice/route.tcl) 2>&1 | tee $(slice_dir)/logs/route.log
 
+# hold buffers that setup cannot afford taken out, and their nets routed again
+.PHONY: eco-slice
+eco-slice: $(slice_dir)/eco.odb
+
+$(slice_dir)/stamps/eco: $(slice_dir)/routed.odb FORCE
+	$(call stamp,$(slice_dir)/routed.odb $(slice_flow) flow/vpf_slice/eco.tcl $(slice_sdc) constraints/vpf_slice.shift.sdc)
+
+$(slice_dir)/eco.odb: $(slice_dir)/stamps/eco
+	FLOW_DIR=$(slice_dir) THREADS=$(THREADS) $(call layout,flow/vpf_slice/eco.tcl) 2>&1 | tee $(slice_dir)/logs/eco.log
+
 .PHONY: final-slice gds-slice
 final-slice: $(slice_dir)/final/vpf_slice.odb
 gds-slice: $(slice_dir)/final/vpf_slice.gds
 
 # fill of every row, decap only clear of the wires, supplies joined, final database
-$(slice_dir)/stamps/final: $(slice_dir)/routed.odb FORCE
-	$(call stamp,$(slice_dir)/routed.odb $(slice_flow) flow/vpf_slice/final.tcl $(slice_sdc))
+$(slice_dir)/stamps/final: $(slice_dir)/eco.odb FORCE
+	$(call stamp,$(slice_dir)/eco.odb $(slice_flow) flow/vpf_slice/final.tcl $(slice_sdc))
 
 $(slice_dir)/final/vpf_slice.odb: $(slice_dir)/stamps/final
 	FLOW_DIR=$(slice_dir) THREADS=$(THREADS) $(call layout,flow/vpf_slice/final.tcl) 2>&1 | tee $(slice_dir)/logs/final.log

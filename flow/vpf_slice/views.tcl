@@ -7,7 +7,7 @@ file mkdir $views
 
 # the abstract: the slice routes on M1 to M5, so the top may cross it on M6 and up only
 if { $view eq "lef" } {
-  read_db $flow(dir)/routed.odb
+  read_db $flow(dir)/eco.odb
   set block [ord::get_db_block]
   set die [$block getDieArea]
   foreach layer { M1 M2 M3 M4 M5 } {
@@ -20,7 +20,7 @@ if { $view eq "lef" } {
   # One corner a session: with several loaded, every view gets the slow clock to output.
   set flow(corner) $view
   flow_read_libs
-  read_db $flow(dir)/routed.odb
+  read_db $flow(dir)/eco.odb
 
   # The functional constraints without set_driving_cell, which write_timing_model
   # would count into every arc.

@@ -1,13 +1,10 @@
 # Top clock tree
 
 source flow/vpf_top/setup.tcl
-set flow(shift_sdc) constraints/vpf_top.shift.sdc
 
-# The tree is built within the slice's bound on skew. Hold keeps the slice's margin: the
-# slice's views leave out its inner paths, which read a few ps worse in flat timing.
+# The tree is built within the slice's bound on skew.
 set flow(clock_buffer) BUFx12_ASAP7_75t_L
 set flow(clock_skew) 25
-set flow(hold_margin) 8
 
 flow_load_modes groute
 

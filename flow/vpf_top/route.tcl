@@ -1,11 +1,6 @@
 # Top detailed route
 
 source flow/vpf_top/setup.tcl
-set flow(shift_sdc) constraints/vpf_top.shift.sdc
-
-# hold margin as in the clock tree stage
-set flow(hold_margin) 8
-set flow(route_time_limit) 3600
 
 set ::clock_tree_built 1
 flow_load_modes clock

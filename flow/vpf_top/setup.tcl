@@ -6,6 +6,13 @@ set flow(reports) $flow(dir)/reports
 set flow(platform) $::env(FLOW_HOME)/platforms/asap7
 set flow(netlist) $flow(dir)/synth/vpf_top.v
 set flow(sdc) constraints/vpf_top.func.sdc
+set flow(shift_sdc) constraints/vpf_top.shift.sdc
+
+# Hold keeps the slice's margin: the slice's views leave out its inner paths, which
+# read a few ps worse in flat timing. Detailed routing that has not converged in an
+# hour stops with its violations left.
+set flow(hold_margin) 8
+set flow(route_time_limit) 3600
 
 # cells: slow corner, LVT and RVT from synthesis, SLVT only where repair needs it
 set flow(corner) SS

@@ -3,7 +3,7 @@
 # The level rules build the top's stages. The rules here write the slice's views, which
 # every stage of the top reads, and synthesize the top with each slice as a black box.
 
-# views of the routed slice: its LEF abstract, and one Liberty view and SPEF a corner
+# views of the routed slice after its ECO: its LEF abstract, and one Liberty view and SPEF a corner
 slice_views := $(slice_dir)/views
 slice_view_files := $(slice_views)/vpf_slice.lef $(foreach corner,SS TT FF,$(slice_views)/vpf_slice_$(corner).lib)
 
@@ -11,8 +11,8 @@ slice_view_files := $(slice_views)/vpf_slice.lef $(foreach corner,SS TT FF,$(sli
 views-slice: $(slice_view_files)
 
 # the views keep their stamp and logs in their own folder
-$(slice_views)/stamps/views: $(slice_dir)/routed.odb FORCE
-	$(call stamp,$(slice_dir)/routed.odb $(slice_flow) flow/vpf_slice/views.tcl $(slice_sdc))
+$(slice_views)/stamps/views: $(slice_dir)/eco.odb FORCE
+	$(call stamp,$(slice_dir)/eco.odb $(slice_flow) flow/vpf_slice/views.tcl $(slice_sdc))
 
 $(slice_views)/vpf_slice.lef: $(slice_views)/stamps/views
 	@mkdir -p $(slice_views)/logs
@@ -55,13 +55,23 @@ $(top_dir)/stamps/route: $(top_dir)/clock.odb FORCE
 $(top_dir)/routed.odb: $(top_dir)/stamps/route
 	FLOW_DIR=$(top_dir) THREADS=$(THREADS) $(call layout,flow/vpf_top/route.tcl) 2>&1 | tee $(top_dir)/logs/route.log
 
+# hold buffers that setup cannot afford taken out, and their nets routed again
+.PHONY: eco-top
+eco-top: $(top_dir)/eco.odb
+
+$(top_dir)/stamps/eco: $(top_dir)/routed.odb FORCE
+	$(call stamp,$(top_dir)/routed.odb $(top_flow) flow/vpf_top/eco.tcl $(top_sdc) constraints/vpf_top.shift.sdc)
+
+$(top_dir)/eco.odb: $(top_dir)/stamps/eco
+	FLOW_DIR=$(top_dir) THREADS=$(THREADS) $(call layout,flow/vpf_top/eco.tcl) 2>&1 | tee $(top_dir)/logs/eco.log
+
 .PHONY: final-top gds-top feed-points-top
 final-top: $(top_dir)/final/vpf_top.odb
 gds-top: $(top_dir)/final/vpf_top.gds
 
 # fill, supplies joined, final database, DEF and netlist
-$(top_dir)/stamps/final: $(top_dir)/routed.odb FORCE
-	$(call stamp,$(top_dir)/routed.odb $(top_flow) flow/vpf_top/final.tcl $(top_sdc))
+$(top_dir)/stamps/final: $(top_dir)/eco.odb FORCE
+	$(call stamp,$(top_dir)/eco.odb $(top_flow) flow/vpf_top/final.tcl $(top_sdc))
 
 $(top_dir)/final/vpf_top.odb: $(top_dir)/stamps/final
 	FLOW_DIR=$(top_dir) THREADS=$(THREADS) $(call layout,flow/vpf_top/final.tcl) 2>&1 | tee $(top_dir)/logs/final.log
