@@ -117,3 +117,9 @@ signoff-slice: $(slice_dir)/final/vpf_slice.gds $(slice_view_files)
 
 signoff-top: $(top_dir)/final/vpf_top.gds
 	signoff run signoff/vpf_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# pictures of each level's final layout
+.PHONY: pictures-final
+pictures-final: $(slice_dir)/final/vpf_slice.def $(top_dir)/final/vpf_top.def
+	FLOW_DIR=$(slice_dir) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/vpf_slice/picture_final.tcl
+	FLOW_DIR=$(top_dir) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/vpf_top/picture_final.tcl

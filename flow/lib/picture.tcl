@@ -49,3 +49,17 @@ proc flow_pictures { def congestion prefix } {
   save_image -resolution 0.08 {*}$hidden ${prefix}_congestion.png
   puts "picture: ${prefix}_congestion.png, $count congested gcells"
 }
+
+# The final layout, without the layers that cover it all: the rails and, at a level
+# with an M8 and M9 mesh, the mesh.
+proc flow_picture_final { def lefs prefix resolution } {
+  flow_read_lefs
+  foreach lef $lefs { read_lef $lef }
+  read_def $def
+  set hidden {}
+  foreach layer { M1 M2 M8 M9 V7 V8 } {
+    lappend hidden -display_option [list Layers/$layer false]
+  }
+  save_image -resolution $resolution {*}$hidden ${prefix}_final.png
+  puts "picture: ${prefix}_final.png"
+}
