@@ -122,7 +122,7 @@ Port              Dir    Width Description
 ``apb_penable``   in     1
 ``apb_pwrite``    in     1
 ``apb_pwdata``    in     32
-``apb_pstrb``     in     4     Byte enables of a write
+``apb_pstrb``     in     4     Byte enables of a write; a read ignores them
 ``apb_pprot``     in     3     Ignored
 ``apb_prdata``    out    32
 ``apb_pready``    out    1

@@ -532,6 +532,14 @@ module vpf_top_tb;
   ch_wr_word_t write_stalled_word[N_CHAN];
   int write_stall_reset[N_CHAN];
 
+  // the page's last data word left at the last edge, so its first parity word is due
+  bit parity_due[N_CHAN];
+  longint parity_follow_checked[N_CHAN];
+
+  // The check holds where the page's last sector reached its engine with no gap, so that
+  // its last word was read straight from the bus; a test sets it for such pages.
+  bit parity_follow_check[N_CHAN];
+
   function automatic ch_wr_word_t channel_write_word(int k);
     ch_wr_word_t word;
     word.data = ch_wr_data[WORD_W*k +: WORD_W];
@@ -595,9 +603,22 @@ module vpf_top_tb;
       write_stalled_word[k] = seen;
       write_stall_reset[k] = core_reset_count;
 
+      // With the channel ready, the first parity word leaves in the cycle after the page's
+      // last data word.
+      if (parity_follow_check[k] && parity_due[k] && ch_wr_ready[k] === 1'b1 && rst_n === 1'b1) begin
+        parity_follow_checked[k]++;
+        if (ch_wr_valid[k] !== 1'b1) begin
+          fail($sformatf("channel %0d: no word in the cycle after a page's last data word, expected its first parity word",
+                         k));
+        end
+      end
+      parity_due[k] = 1'b0;
+
       // transfer at this edge
       if (ch_wr_valid[k] === 1'b1 && ch_wr_ready[k] === 1'b1 && rst_n === 1'b1) begin
         check_channel_write(k, seen);
+        parity_due[k] = !seen.parity && model[k].ch_wr_expected.size() > 0 &&
+                        model[k].ch_wr_expected[0].parity && model[k].ch_wr_expected[0].off == '0;
       end
       if (write_latency_state[k] == 2 && ch_wr_valid[k] === 1'b1) begin
         write_latency[k] = int'(cycle - write_latency_start[k]);
@@ -890,6 +911,9 @@ module vpf_top_tb;
       write_idle_in_stream[k] = 0;
       write_stalled[k] = 1'b0;
       write_stall_reset[k] = 0;
+      parity_due[k] = 1'b0;
+      parity_follow_checked[k] = 0;
+      parity_follow_check[k] = 1'b0;
       host_beats_read_per_channel[k] = 0;
       rebuilt_codewords[k] = 0;
     end
@@ -959,8 +983,8 @@ module vpf_top_tb;
     apb_penable <= 1'b0;
     apb_pwrite <= write;
     apb_paddr <= addr;
-    apb_pwdata <= write ? wdata : random_word();
-    apb_pstrb <= write ? strb : 4'h0;
+    apb_pwdata <= (write || strb != 4'h0) ? wdata : random_word();
+    apb_pstrb <= strb;
     apb_pprot <= 3'(random_word());
     @(posedge pclk);
     if (reset_mark != apb_reset_count) begin
@@ -1167,6 +1191,31 @@ module vpf_top_tb;
     reg_read(addr, data);
   endtask
 
+  // A read driven with pwdata and pstrb set, which an APB4 master keeps low in a read: it
+  // returns the register and writes nothing.
+  task automatic reg_read_strobed(input logic [11:0] addr, input logic [31:0] wdata,
+                                  input logic [3:0] strb);
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit expected_slverr;
+    bit check_value;
+    bit slverr;
+    bit dropped;
+    @(posedge pclk);
+    apb_transfer(1'b0, addr, wdata, strb, data, slverr, dropped);
+    expected_read(addr, expected, expected_slverr, check_value);
+    if (dropped) begin
+      fail($sformatf("APB read of %03h with pstrb %h dropped", addr, strb));
+    end else if (slverr !== expected_slverr) begin
+      fail($sformatf("APB read of %03h with pstrb %h: pslverr %b, expected %b", addr, strb,
+                     slverr, expected_slverr));
+    end else if (check_value && data !== expected) begin
+      fail($sformatf("MISMATCH APB read of %03h with pstrb %h: %08h, expected %08h", addr, strb,
+                     data, expected));
+    end
+    reg_check(addr);
+  endtask
+
   // a write that must be served normally
   task automatic reg_write(input logic [11:0] addr, input logic [31:0] data,
                            input logic [3:0] strb = 4'hF);
@@ -1346,6 +1395,19 @@ module vpf_top_tb;
 
   function automatic bit channel_outputs_idle(int k);
     return model[k].outputs_empty() && rebuilt_ctx[k] < 0;
+  endfunction
+
+  // every host write sent and every channel write word seen
+  function automatic bit write_outputs_done();
+    if (write_presenting) begin
+      return 0;
+    end
+    for (int k = 0; k < N_CHAN; k++) begin
+      if (write_stream[k].size() != 0 || model[k].ch_wr_expected.size() != 0) begin
+        return 0;
+      end
+    end
+    return 1;
   endfunction
 
   function automatic bit all_idle();
@@ -1916,6 +1978,12 @@ module vpf_top_tb;
     reg_check(ADDR_ABORT);
     check_every_register("after the writes");
 
+    $display("registers: reads with pwdata and every pstrb bit set write nothing to CFG, IRQ_EN, ROT");
+    reg_read_strobed(ADDR_CFG, {29'd0, ~cfg_shadow}, 4'hF);
+    reg_read_strobed(ADDR_IRQ_EN, {24'd0, ~irq_en_shadow}, 4'hF);
+    reg_read_strobed(ADDR_ROT + 12'h14, ~rotation_word(2, 1), 4'hF);
+    reg_read_strobed(ADDR_ROT + 12'h38, ~rotation_word(7, 0), 4'hF);
+
     // a rotation entry written before a page, and one changed while a page is open
     $display("registers: channel 0 page with ROT entry 3 set to 11 before the page");
     reg_write(ADDR_ROT + 12'h00, 32'h0000_B000, 4'h2);
@@ -2349,17 +2417,89 @@ module vpf_top_tb;
     check_irq(when);
   endtask
 
-  // write phase: a page in each of three contexts of every channel, sectors alternating
+  // write phase: a page in each of three contexts of every channel, sectors alternating,
+  // up to the last sector; one sector of each page has a bad CRC, so every slice raises ERR 9
   task automatic every_context_pages(int first_ctx, string phase);
-    $display("every_context: %s: pages in contexts %0d to %0d of every channel, sectors of the three alternating",
+    $display("every_context: %s: pages in contexts %0d to %0d of every channel up to their last sector, sectors of the three alternating, one sector of each page with a CRC mismatch",
              phase, first_ctx, first_ctx + 2);
-    for (int s = 1; s < N_DATA_SLOT; s++) begin
+    for (int s = 1; s < N_DATA_SLOT - 1; s++) begin
       for (int k = 0; k < N_CHAN; k++) begin
         for (int c = first_ctx; c < first_ctx + 3; c++) begin
-          queue_sector(k, c, every_page(k, c), 1'b0);
+          queue_sector(k, c, every_page(k, c), 1'b0, s == 1 + (k + c) % (N_DATA_SLOT - 1));
         end
       end
     end
+  endtask
+
+  // The last sector of each page, one sector at a time with ch_wr_ready held 1, so that
+  // the engine takes it with no gap: the page's first parity word must then leave in the
+  // cycle after its last data word.
+  task automatic every_context_page_ends(int first_ctx, string phase);
+    int stall_percent[N_CHAN];
+    $display("every_context: %s: the last sectors of the pages one at a time, ch_wr_ready held 1; each first parity word must follow its last data word at once",
+             phase);
+    while (!write_outputs_done()) begin
+      @(posedge clk);
+    end
+    write_policy = POLICY_SECTOR;
+    for (int k = 0; k < N_CHAN; k++) begin
+      stall_percent[k] = write_stall_percent[k];
+      write_stall_percent[k] = 0;
+      parity_follow_check[k] = 1'b1;
+      for (int c = first_ctx; c < first_ctx + 3; c++) begin
+        queue_sector(k, c, every_page(k, c), 1'b0,
+                     N_DATA_SLOT - 1 == 1 + (k + c) % (N_DATA_SLOT - 1));
+      end
+    end
+    while (!write_outputs_done()) begin
+      @(posedge clk);
+    end
+    for (int k = 0; k < N_CHAN; k++) begin
+      write_stall_percent[k] = stall_percent[k];
+      parity_follow_check[k] = 1'b0;
+    end
+    write_policy = POLICY_RANDOM;
+  endtask
+
+  // On every channel 48 good read pairs, a rebuild opened by one forwarded and accumulated
+  // pair and a second pair, then a new rebuild in the same context whose open abandons it.
+  // All channels forward at once under host_rd_ready stalls, so the read bus of each slice
+  // is held by the west port and the rebuild's last word still waits on it when the open
+  // reaches the checks: the open must wait for that word before the banks are cleared.
+  task automatic abandon_behind_forwarded_pair();
+    ch_rd_word_t words[$];
+    longint target[N_CHAN];
+    int ctx;
+    int lost;
+    int parity_slot;
+    bit passed;
+    $display("every_context: on every channel, a rebuild in context %0d + channel %% 3 abandoned by a new open while its last forwarded pair waits on the read bus",
+             SPLIT_CTX);
+    read_stall_percent = 50;
+    read_stall_longest = 4;
+    for (int k = 0; k < N_CHAN; k++) begin
+      ctx = SPLIT_CTX + k % 3;
+      words.delete();
+      make_good_reads(words, 48);
+      make_pair(words, ctx, (k + 3) % N_SLOT, 0, 1'b1, 1'b1, 1'b1);
+      make_pair(words, ctx, (k + 3) % N_SLOT, 2, 1'b0, 1'b1, 1'b1);
+      target[k] = channel_words_read[k] + words.size() + 16;
+      queue_reads(k, words);
+      pick_slots(lost, parity_slot);
+      queue_rebuild(k, ctx, lost, parity_slot, 0, random_order());
+    end
+
+    // the stalls end once every open has passed the read checks
+    do begin
+      @(posedge clk);
+      passed = 1'b1;
+      for (int k = 0; k < N_CHAN; k++) begin
+        passed &= channel_words_read[k] >= target[k];
+      end
+    end while (!passed);
+    read_stall_percent = 0;
+    wait_idle("every_context, abandoned rebuilds", 40000);
+    check_registers(8'hFF, "after the abandoned rebuilds");
   endtask
 
   ch_rd_word_t held_reads[N_CHAN][$];
@@ -2427,8 +2567,10 @@ module vpf_top_tb;
     read_stall_longest = 4;
     $display("every_context: phase A: each rebuild context of every channel then rebuilds twice in a row");
     every_context_pages(0, "phase A");
+    every_context_page_ends(0, "phase A");
     wait_idle("every_context, phase A", 150000);
     check_registers(8'hFF, "after phase A");
+    abandon_behind_forwarded_pair();
 
     // phase B: every context writes pages; saturated good reads check the arbiter
     $display("every_context: phase B, every context a write context");
@@ -2473,12 +2615,23 @@ module vpf_top_tb;
     check_registers(8'hFF, "with three pages open on every channel");
     clear_each_channel("after phase B openings");
     every_context_pages(SPLIT_CTX, "phase B");
+    every_context_page_ends(SPLIT_CTX, "phase B");
     wait_idle("every_context, phase B", 150000);
     check_registers(8'hFF, "after phase B");
+    for (int k = 0; k < N_CHAN; k++) begin
+      $display("every_context: channel %0d: %0d page ends checked for the first parity word in the next cycle",
+               k, parity_follow_checked[k]);
+      if (parity_follow_checked[k] < 2 * SPLIT_CTX) begin
+        fail($sformatf("every_context: channel %0d: %0d page ends checked, expected %0d", k,
+                       parity_follow_checked[k], 2 * SPLIT_CTX));
+      end
+    end
 
     // Phase C: every context rebuilds, each channel's rebuilds back to back. The channels
     // start 1024 cycles apart, so no two codewords leave at once and the host read port
-    // never slows a rebuild; each rebuild interval then stays within 8192 cycles.
+    // never slows a rebuild; each rebuild interval then stays within 8192 cycles. Each
+    // context takes two rebuilds in a row, the first opening in mid-chunk, and the interval
+    // from the second, a whole rebuild, to the next shows any cycle that the reuse cost.
     $display("every_context: phase C, every context a rebuild context");
     set_cfg(0);
     for (int k = 0; k < N_CHAN; k++) begin
@@ -2486,32 +2639,32 @@ module vpf_top_tb;
       rebuild_open_cycles[k].delete();
       codewords_before[k] = rebuilt_codewords[k];
       read_hold[k] = 1'b1;
-      for (int c = 0; c < SPLIT_CTX; c++) begin
-        for (int r = 0; r < ((c == 0) ? 2 : 1); r++) begin
-          pick_slots(lost, parity_slot);
-          queue_rebuild(k, c, lost, parity_slot, 0, ORDER_PAIR_INTERLEAVED);
-        end
+      for (int c = 0; c < N_CTX; c++) begin
         words.delete();
         make_rebuild_opening_mid_chunk(words, c);
         queue_reads(k, words);
+        pick_slots(lost, parity_slot);
+        queue_rebuild(k, c, lost, parity_slot, 0, ORDER_PAIR_INTERLEAVED);
       end
+      pick_slots(lost, parity_slot);
+      queue_rebuild(k, 0, lost, parity_slot, 0, ORDER_PAIR_INTERLEAVED);
       words.delete();
       make_pair(words, SPLIT_CTX, 2, 128, 1'b0, 1'b0, 1'b1);
       queue_reads(k, words);
     end
-    $display("every_context: phase C: contexts 0, 0, 0, 1, 1, 2, 2 back to back on every channel, channels started 1024 cycles apart, host_rd_ready held 1");
-    $display("every_context: phase C: each second rebuild in a context opens with the pair at offsets 4 and 5; an unopened word (ERR 6) at the end");
+    $display("every_context: phase C: contexts 0, 0, 1, 1, 2, 2, 3, 3, 4, 4, 5, 5, 0 back to back on every channel, channels started 1024 cycles apart, host_rd_ready held 1");
+    $display("every_context: phase C: each first rebuild in a context opens with the pair at offsets 4 and 5; an unopened word (ERR 6) at the end");
     for (int k = 0; k < N_CHAN; k++) begin
       read_hold[k] = 1'b0;
       wait_cycles(1024);
     end
-    wait_idle("every_context, phase C", 80000);
+    wait_idle("every_context, phase C", 140000);
     for (int k = 0; k < N_CHAN; k++) begin
-      if (rebuilt_codewords[k] - codewords_before[k] != 2 * SPLIT_CTX + 1 ||
-          rebuild_open_cycles[k].size() != 2 * SPLIT_CTX + 1) begin
+      if (rebuilt_codewords[k] - codewords_before[k] != 2 * N_CTX + 1 ||
+          rebuild_open_cycles[k].size() != 2 * N_CTX + 1) begin
         fail($sformatf("every_context: channel %0d rebuilt %0d codewords from %0d opens, expected %0d",
                        k, rebuilt_codewords[k] - codewords_before[k],
-                       rebuild_open_cycles[k].size(), 2 * SPLIT_CTX + 1));
+                       rebuild_open_cycles[k].size(), 2 * N_CTX + 1));
       end
       worst = 0;
       intervals = "";
