@@ -47,9 +47,22 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
-# With scan_en at 1 every scan flip-flop takes SI and every clock gate is open, and the
-# synchronizers' first stages take asynchronous data by design, so the data pins and
-# gate enables between clk and pclk have no hold check in this mode. The chains' own
-# crossings, through the lockup latches into SI, keep theirs.
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk] -through [get_pins {*/D */ENA}]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk] -through [get_pins {*/D */ENA}]
+# The crossings between clk and pclk are those of the functional mode: the APB request
+# into its two-stage synchronizer, the held request words, the acknowledge, interrupt
+# and core reset into theirs, and the held response words. Each is bounded by one shift
+# period and has no hold check. The chains' own crossings, through the lockup latches
+# into SI, keep theirs.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_pins u_regfile.u_req_sync.stage1*/D]
+set_false_path -hold -from [get_clocks pclk] -to [get_pins u_regfile.u_req_sync.stage1*/D]
+
+set request_words [get_cells {u_apb_bridge.req_addr* u_apb_bridge.req_write* u_apb_bridge.req_wdata* u_apb_bridge.req_strb*}]
+set_max_delay 10000 -ignore_clock_latency -from $request_words -to [get_clocks clk]
+set_false_path -hold -from $request_words -to [get_clocks clk]
+
+set apb_synchronizers [get_pins {u_apb_bridge.u_ack_sync.stage1*/D u_apb_bridge.u_irq_sync.stage1*/D u_apb_bridge.u_core_rst_sync.stage1*/D}]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to $apb_synchronizers
+set_false_path -hold -from [get_clocks clk] -to $apb_synchronizers
+
+set response_words [get_cells {u_regfile.ack_rdata* u_regfile.ack_error*}]
+set_max_delay 10000 -ignore_clock_latency -from $response_words -to [get_clocks pclk]
+set_false_path -hold -from $response_words -to [get_clocks pclk]

@@ -262,10 +262,11 @@ stage midway along the half.
 Slices route on M1 to M5, the top on M1 to M7, and M8 and M9 carry power only. The slice's
 grid has rails on M1 and M2 and M5 straps over everything, the SRAMs included, a VDD and
 VSS pair of 0.12 um straps every 2.7 um; its supply pins are on M5. The top's mesh on M8 and M9 drops to every slice M5 strap it crosses. The
-M8 straps (1.6 um) repeat with the slices, eleven pairs to a slice pitch of 120.96 um, so
+M8 straps (1.6 um) repeat with the slices, 22 pairs to a slice pitch of 120.96 um, so
 every slice sees the same straps: a VDD strap 0.4 um inside its south edge and another
 0.1 um inside its north edge, beside the SRAM rows that draw most of its current. The M9
-straps (1.6 um) are 10.8 um apart.
+pairs (1.6 um) are 5.4 um apart. M8 and M9 are thin and at most 2 um wide, so the straps
+stand as close as the spacing of wide wires allows.
 
 Power enters through bump pads on M9, 16 um square. Each rail's pads stand on a 40 um grid,
 the closest that a rail's bumps may be, and the VSS grid is offset from the VDD grid by half

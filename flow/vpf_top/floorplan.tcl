@@ -98,13 +98,15 @@ flow_tap_bare_rows $flow(tap) $flow(tap_distance)
 # own cut pitch in these vias breaks the kit's cut spacing on V5, V6 and V8, so the
 # connections give a wider one.
 #
-# The M8 mesh repeats with the slices, eleven pairs of straps to a slice pitch, so
-# every copy sees the same straps: a VDD strap just inside its south edge and
-# another just inside its north edge. Each copy is then fed close to its SRAM rows.
+# The M8 mesh repeats with the slices, 22 pairs of straps to a slice pitch, so every
+# copy sees the same straps: a VDD strap just inside its south edge and another just
+# inside its north edge. Each copy is then fed close to its SRAM rows. M8 and M9 are
+# thin and at most 2 um wide: the straps are 1.6 um, as close as the spacing of wide
+# wires allows, since the eight slices draw most of the die's current through them.
 set m8_width 1.6
-set m8_pitch [expr { floor($pitch / 11 * 1000) / 1000 }]
+set m8_pitch [expr { floor($pitch / 22 * 1000) / 1000 }]
 set m8_offset 0.4
-set m8_last [expr { $m8_offset + 10 * $m8_pitch + $m8_width }]
+set m8_last [expr { $m8_offset + 20 * $m8_pitch + $m8_width }]
 if { $m8_last > $slice_height } { error "floorplan: the last M8 strap of a slice ends at $m8_last um, beyond its north edge" }
 puts [format "floorplan: M8 pitch %.3f um, VDD straps from %.2f to %.2f um of each slice" $m8_pitch $m8_offset $m8_last]
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -117,7 +119,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr { $m8_pitch / 2 - $m8_width }] \
   -pitch $m8_pitch -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid core -layers { M1 M2 }
 add_pdn_connect -grid core -layers { M2 M5 }
 add_pdn_connect -grid core -layers { M5 M8 } -cut_pitch 0.078
