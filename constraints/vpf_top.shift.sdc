@@ -52,17 +52,21 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # and core reset into theirs, and the held response words. Each is bounded by one shift
 # period and has no hold check. The chains' own crossings, through the lockup latches
 # into SI, keep theirs.
+# APB request into its synchronizer
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_pins u_regfile.u_req_sync.stage1*/D]
 set_false_path -hold -from [get_clocks pclk] -to [get_pins u_regfile.u_req_sync.stage1*/D]
 
+# held request words, taken behind the synchronized request
 set request_words [get_cells {u_apb_bridge.req_addr* u_apb_bridge.req_write* u_apb_bridge.req_wdata* u_apb_bridge.req_strb*}]
 set_max_delay 10000 -ignore_clock_latency -from $request_words -to [get_clocks clk]
 set_false_path -hold -from $request_words -to [get_clocks clk]
 
+# acknowledge, interrupt and core reset into their synchronizers
 set apb_synchronizers [get_pins {u_apb_bridge.u_ack_sync.stage1*/D u_apb_bridge.u_irq_sync.stage1*/D u_apb_bridge.u_core_rst_sync.stage1*/D}]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to $apb_synchronizers
 set_false_path -hold -from [get_clocks clk] -to $apb_synchronizers
 
+# held response words, taken behind the synchronized acknowledge
 set response_words [get_cells {u_regfile.ack_rdata* u_regfile.ack_error*}]
 set_max_delay 10000 -ignore_clock_latency -from $response_words -to [get_clocks pclk]
 set_false_path -hold -from $response_words -to [get_clocks pclk]

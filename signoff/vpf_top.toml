@@ -43,15 +43,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
-# The slices synchronize rst_n themselves, each with its own reset synchronizer, which
-# the slice's own sign-off run checks.
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["g_channel[*].u_slice.rst_n"]
-modes = ["func"]
-reason = "each slice takes rst_n into its own reset synchronizer"
-
 # APB requests and acknowledgements cross by a toggle and two flip-flops each way; the
 # interrupt is synchronized into pclk the same way.
 [[crossing]]

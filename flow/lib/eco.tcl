@@ -2,53 +2,66 @@
 
 # Hold buffers that setup cannot afford. On each path that misses setup at the slow
 # corner, take out its hold buffers, the slowest first, while every hold check through
-# each one keeps the margin at both corners in both modes. Returns the nets to route.
+# each one keeps the margin at both corners in both modes. The paths are found again
+# after each buffer comes out, since its pins are gone. Returns the nets to route.
 proc flow_eco_trim_hold_buffers { margin } {
   set nets {}
+  set kept {}
   set removed 0
-  set ends [find_timing_paths -path_delay max -scenes ss -slack_max 0 -sort_by_slack \
-    -group_path_count 1000 -endpoint_path_count 1]
-  puts "eco: [llength $ends] endpoints miss setup at SS"
+  while { 1 } {
+    set ends [find_timing_paths -path_delay max -scenes ss -slack_max 0 -sort_by_slack \
+      -group_path_count 1000 -endpoint_path_count 1]
+    if { !$removed } { puts "eco: [llength $ends] endpoints miss setup at SS" }
+    set name [flow_eco_hold_buffer_to_remove $ends $margin kept]
+    if { $name eq "" } break
+
+    # a load of the buffer finds the joined net once the buffer is out
+    set load ""
+    set output [[[ord::get_db_block] findInst $name] findITerm Y]
+    foreach iterm [[$output getNet] getITerms] {
+      if { [$iterm isInputSignal] } { set load [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]] }
+    }
+    remove_buffers [get_cells $name]
+    if { $load ne "" } {
+      lappend nets [[[[ord::get_db_block] findInst [lindex $load 0]] findITerm [lindex $load 1]] getNet]
+    }
+    incr removed
+  }
+  puts "eco: $removed hold buffers taken out"
+  return $nets
+}
+
+# The first hold buffer on a failing path that can go with the hold margin kept, or ""
+proc flow_eco_hold_buffer_to_remove { ends margin kept_name } {
+  upvar $kept_name kept
   foreach end $ends {
-    # hold buffers on the path, with the delay each adds at the fast corner
-    set buffers {}
     foreach point [get_property $end points] {
       set pin [get_property $point pin]
       if { [get_property $pin direction] ne "output" } continue
       set inst [get_cells -of_objects $pin]
       if { ![regexp {^HB} [get_property [get_lib_cells -of_objects $inst] name]] } continue
-      lappend buffers [get_full_name $inst]
-    }
-    foreach name $buffers {
+      set name [get_full_name $inst]
+      if { [lsearch -exact $kept $name] >= 0 } continue
       set hold [find_timing_paths -path_delay min -through [get_pins $name/Y] -scenes { ff ss ff_shift ss_shift } \
         -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
       if { ![llength $hold] } continue
       set slack [get_property [lindex $hold 0] slack]
-      set points [get_property [lindex $hold 0] points]
       set delay 0
-      foreach point $points {
-        set pin [get_full_name [get_property $point pin]]
-        if { $pin eq "$name/A" } { set in [get_property $point arrival] }
-        if { $pin eq "$name/Y" } { set delay [expr { [get_property $point arrival] - $in }] }
+      foreach hold_point [get_property [lindex $hold 0] points] {
+        set hold_pin [get_full_name [get_property $hold_point pin]]
+        if { $hold_pin eq "$name/A" } { set in [get_property $hold_point arrival] }
+        if { $hold_pin eq "$name/Y" } { set delay [expr { [get_property $hold_point arrival] - $in }] }
       }
-      if { $slack - $delay < $margin } continue
-      # a load of the buffer finds the joined net once the buffer is out
-      set load ""
-      set output [[[ord::get_db_block] findInst $name] findITerm Y]
-      foreach iterm [[$output getNet] getITerms] {
-        if { [$iterm isInputSignal] } { set load [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]] }
+      if { $slack - $delay < $margin } {
+        lappend kept $name
+        continue
       }
       puts [format "eco: %s out of the path to %s, hold %.1f ps less %.1f ps" $name \
         [get_full_name [get_property $end endpoint]] $slack $delay]
-      remove_buffers [get_cells $name]
-      if { $load ne "" } {
-        lappend nets [[[[ord::get_db_block] findInst [lindex $load 0]] findITerm [lindex $load 1]] getNet]
-      }
-      incr removed
+      return $name
     }
   }
-  puts "eco: $removed hold buffers taken out"
-  return $nets
+  return ""
 }
 
 # The ECO stage: hold buffers that setup cannot afford come out, and the nets that

@@ -152,9 +152,10 @@ proc flow_repair_placed { stage } {
 
 # Repair after the clock tree: setup, then hold at both corners and in both modes.
 # Hold repair puts a buffer on most input ports; the ports still bare get one here.
+# scan_en's tree keeps its slew limit in every stage, hence -case_ports.
 proc flow_repair_clocked { stage } {
   global flow
-  repair_design
+  repair_design -case_ports
   repair_timing -setup
   repair_timing -hold -hold_margin $flow(hold_margin)
   puts "ports: [flow_buffer_bare_ports $flow(port_buffer)] ports buffered"

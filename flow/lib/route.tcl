@@ -10,7 +10,9 @@ proc flow_route_violations { report } {
 }
 
 # Global route with the tree, then repair on its wires and route again what changed.
-# Ports that the repairs leave bare get a buffer before the cells are legalized.
+# The timer checks no slew on nets that case analysis holds, so scan_en's tree is
+# repaired with -case_ports. Ports that the repairs leave bare get a buffer before the
+# cells are legalized.
 proc flow_global_route_and_repair { layers adjustment } {
   global flow
   set_global_routing_layer_adjustment $layers $adjustment
@@ -18,6 +20,7 @@ proc flow_global_route_and_repair { layers adjustment } {
   estimate_parasitics -global_routing
   flow_read_modes_again
   global_route -start_incremental
+  repair_design -case_ports
   repair_timing -setup
   repair_timing -hold -hold_margin $flow(hold_margin)
   puts "ports: [flow_buffer_bare_ports $flow(port_buffer)] ports buffered"
@@ -38,7 +41,7 @@ proc flow_detailed_route_and_repair { top_layer } {
   detailed_route {*}$layers -droute_time_limit $flow(route_time_limit) -output_drc $report
   puts [format "route: %d violations after %.1f minutes" [flow_route_violations $report] \
     [expr { ([clock seconds] - $start) / 60.0 }]]
-  repair_routed_timing -more_rounds -hold_margin $flow(hold_margin) -began $start \
+  repair_routed_timing -more_rounds -hold_margin $flow(hold_margin) -began $start -design_args -case_ports \
     -extract_args [list -ext_model_file $flow(platform)/rcx_patterns.rules] \
     -route_args [concat $layers -droute_time_limit $flow(route_time_limit)]
   detailed_route -check_only -output_drc $report
