@@ -44,17 +44,17 @@ Second round
 
 The second round read the plan and the requirements again for hazards between requests.
 
-====== ============================================================= ======== ============================================================ ==========================================
-Item   Failing case                                                  Severity Fix                                                          Covered by
-====== ============================================================= ======== ============================================================ ==========================================
-SR-1   A rebuild that can never complete holds its context; a new     High     An open word on a context that is still accumulating        Slice bench: abandoned rebuild, then a
-       open cleared only the bitmap, so the next rebuild came out              abandons it: the banks and state are cleared before the      fresh rebuild in the same context; ABORT
-       XORed with the old remainder and unflagged. A write page               word is taken, and ERR bit 8 is set. The ABORT register      of a write context, then its reuse
-       that is never finished had no way out but ``rst_n``                    frees and clears any context
-SR-2   A core reset during an APB access cleared the read data        High     The held address, write data and read data have no reset    Top bench: core reset in each ``pclk``
-       register after acknowledge had been captured, so the bridge            and load only through their own enable, which reset         cycle of an APB read and write
-       returned zero without an error; an APB reset at the edge               neither forces nor blocks
-       that loads a request could leave a partly cleared address
-SR-3   With two pages open on one channel, beats of two sectors       High     On each channel a sector's beats are contiguous up to       Top bench: sectors of different channels
-       could alternate, but the CRC unit holds one sector                     ``host_wr_last``; channels may interleave beat by beat      interleaved beat by beat
-====== ============================================================= ======== ============================================================ ==========================================
+==== =========================================================== ======== ======================================================== ========================================
+Item Failing case                                                Severity Fix                                                      Covered by
+==== =========================================================== ======== ======================================================== ========================================
+SR-1 A rebuild that can never complete holds its context; a new  High     An open word on a context that is still accumulating     Slice bench: abandoned rebuild, then a
+     open cleared only the bitmap, so the next rebuild came out           abandons it: the banks and state are cleared before the  fresh rebuild in the same context; ABORT
+     XORed with the old remainder and unflagged. A write page             word is taken, and ERR bit 8 is set. The ABORT register  of a write context, then its reuse
+     that is never finished had no way out but ``rst_n``                  frees and clears any context
+SR-2 A core reset during an APB access cleared the read data     High     The held address, write data and read data have no reset Top bench: core reset in each ``pclk``
+     register after acknowledge had been captured, so the bridge          and load only through their own enable, which reset      cycle of an APB read and write
+     returned zero without an error; an APB reset at the edge             neither forces nor blocks
+     that loads a request could leave a partly cleared address
+SR-3 With two pages open on one channel, beats of two sectors    High     On each channel a sector's beats are contiguous up to    Top bench: sectors of different channels
+     could alternate, but the CRC unit holds one sector                   ``host_wr_last``; channels may interleave beat by beat   interleaved beat by beat
+==== =========================================================== ======== ======================================================== ========================================

@@ -303,12 +303,12 @@ a word for it is held at the slice's input, and the other contexts go on.
 Resets
 ------
 
-=========== ========== ========================= =====================================
-Reset       Domain     Minimum length            Clears
-=========== ========== ========================= =====================================
-``rst_n``   ``clk``    3 ``pclk`` periods (30 ns) Every ``clk`` register, then the banks
-``presetn`` ``pclk``   2 ``pclk`` periods (20 ns) The APB bridge
-=========== ========== ========================= =====================================
+=========== ========== ========================== =====================================
+Reset       Domain     Minimum length             Clears
+=========== ========== ========================== =====================================
+``rst_n``   ``clk``    3 ``pclk`` periods (30 ns)  Every ``clk`` register, then the banks
+``presetn`` ``pclk``   2 ``pclk`` periods (20 ns)  The APB bridge
+=========== ========== ========================== =====================================
 
 ``rst_n`` alone clears the register file, the rotation tables, every context and pipeline,
 and starts the bank clear. The APB bridge keeps running. While the core is in reset the

@@ -162,12 +162,12 @@ channels in turn, among beats that are already at the centre.
 Clocking
 --------
 
-======= ========== ================= ==================================================
-Clock   Period     Source            Registers
-======= ========== ================= ==================================================
-``clk`` 714 ps     west edge, middle All of the core, every slice, the SRAMs
-``pclk`` 10 ns     north edge        APB bridge
-======= ========== ================= ==================================================
+======== ========== ================= ==================================================
+Clock    Period     Source            Registers
+======== ========== ================= ==================================================
+``clk``  714 ps     west edge, middle All of the core, every slice, the SRAMs
+``pclk`` 10 ns      north edge        APB bridge
+======== ========== ================= ==================================================
 
 The clocks are asynchronous. The only paths between them are the request and
 acknowledgement of the APB handshake, each through ``vpf_sync``, the held address, data and

@@ -16,6 +16,8 @@ M5 pair every 5.4 um, M8 repeating with     0.902%       (not read)   a BUFx12 o
 the slices                                                            tree at (137.5, 78.6) um
 M5 pair every 2.7 um, M8 repeating with     0.347%       0.346%       an SRAM's supply pins,
 the slices                                                            (36.7, 91.2) um
+M5 pair every 2.7 um, M8 pair every 5.5 um  0.272%       0.267%       an SRAM clock buffer at
+repeating with the slices (b2c451f)                                   the north edge
 =========================================== ============ ============ =========================
 
 In the first layout the M8 straps of the top fell anywhere on each slice copy, and the
@@ -30,4 +32,7 @@ clock buffer. The drop lay in the M1 and M2 rails between the M5 straps, not alo
 straps, so the M5 pairs now stand every 2.7 um instead of 5.4 um. The slice still routes
 with no violation (setup +46.1 ps at SS in that trial), and the drop fell to 0.35% on both
 rails. The third row is a trial of that grid; the sign-off run of the layout that carries
-it is in ``runs/signoff_slice_2.rst``.
+it is in ``runs/signoff_slice_2.rst``. The top's own drop then made its M8 and M9 straps
+twice as dense (``runs/signoff_top.rst``), which doubled the slice's feed rows (1,300 VDD
+and 1,365 VSS points): the last row, from ``signoff run signoff/vpf_slice.toml --only
+power,ir`` on the slice of commit b2c451f, is the slice's share of the drop.

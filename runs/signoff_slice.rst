@@ -7,7 +7,7 @@ layout), ``signoff run signoff/vpf_slice.toml -j 6``, 13 minutes. The verdict::
     SIGNOFF FAIL vpf_slice (not signed off): 26 passed; failed: ir, electrical, record;
     not applicable: frozen, antenna, rebuilt, levels, faults
 
-Every check of function, logic, timing, layout and decks passed but these:
+Every check of function, logic, timing, layout and decks passed but these::
 
     FAIL  electrical   12 of 13 items passed
         fail port_buffers: 11 ports meet logic with no buffer or pad between: cfg_abort_ctx[2],
@@ -18,19 +18,19 @@ Every check of function, logic, timing, layout and decks passed but these:
 
 Figures of the run (``report.json``):
 
-=============================== ===================
-Figure                          Value
-=============================== ===================
-Setup slack, func, SS           +32.2 ps
-Hold slack, func, FF            +8.5 ps
-Clock latency (SS), skew        247 ps, 17.8 ps
-Clock slew at the registers, TT 29.2 ps
-Port skew                       6.9 ps
-Power (workload ``page_cycles``) 99.6 mW, 82.8 mW of it the SRAMs
-Static drop, VDD / VSS          0.816% / 0.678%
-DRC                             0 markers beyond the stock blocks' rules
-Placed cells                    27,061
-=============================== ===================
+================================ ===================
+Figure                           Value
+================================ ===================
+Setup slack, func, SS            +32.2 ps
+Hold slack, func, FF             +8.5 ps
+Clock latency (SS), skew         247 ps, 17.8 ps
+Clock slew at the registers, TT  29.2 ps
+Port skew                        6.9 ps
+Power (workload ``page_cycles``)  99.6 mW, 82.8 mW of it the SRAMs
+Static drop, VDD / VSS           0.816% / 0.678%
+DRC                              0 markers beyond the stock blocks' rules
+Placed cells                     27,061
+================================ ===================
 
 The run fed each supply at the 330 crossings of the top's M8 straps over the slice's M5
 straps, as placed in ``u_slice_1`` (DR-13). The worst VDD drop lies at the north edge, up to

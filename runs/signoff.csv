@@ -1,0 +1,16 @@
+name,figure,value
+vpf_slice,bench_page_cycles,8192
+vpf_slice,bench_rebuild_cycles,8192
+vpf_slice,cell_area_um2,4327.29
+vpf_slice,core_area_um2,19568
+vpf_slice,die_area_um2,19568
+vpf_slice,excepted_endpoints,24
+vpf_slice,exceptions,10
+vpf_slice,hold_slack_ns,0.011154
+vpf_slice,max_delays_ns,10.714
+vpf_slice,period_ns,0.714
+vpf_slice,power_mw,99.3352
+vpf_slice,setup_slack_ns,0.013863
+vpf_slice,synth_cells,22291
+vpf_slice,timed_endpoints,30382
+vpf_slice,wire_length_um,219829

@@ -7,7 +7,7 @@ and rebuilds a codeword that its decoder failed from its fifteen siblings. The b
 `vpf_top` runs at 1.40 GHz (714 ps) at SS on ASAP7 and holds eight copies of the hardened
 partition `vpf_slice`, one per channel, each with six contexts of two 256 x 64 SRAM banks.
 
-![Slice after global route: SRAM rows north and south, the middle band between them](runs/slice_groute.png)
+![The top's final layout: the spine west, the eight slices in one column east](runs/top_final.png)
 
 The specification is in `doc/plan.rst`, the ports and registers in `doc/interface.rst`, the
 design review in `doc/design_review.rst` and its status in `doc/review.rst`. The run
@@ -15,12 +15,13 @@ records are under `runs/`.
 
 ## Status
 
-The design is not signed off. Both levels are synthesized at full size, placed and
-globally routed. The slice has a clock tree, is routed with no router violation, has a
-GDS, and has had one whole sign-off run: 26 checks pass, and the static IR drop (0.816%
-against its 0.75% share), the port buffers and the record stand open in
-`signoff/pending` (`runs/signoff_slice.rst`). The top's clock tree, routing, GDS and
-sign-off run are not done yet. The RTL is not frozen.
+The design is not signed off. Both levels are routed and have a GDS. The slice passes a
+whole sign-off run (SIGNOFF PASS, `runs/signoff_slice_2.rst`). The top's whole run and the
+project's own checks are in `runs/signoff_top.rst` and `runs/checks.rst`; what is still open
+stands in `signoff/pending` and under Open items below.
+
+The RTL is frozen at commit 8142541. A later RTL change needs a reason from a report, a
+review or a failing test, named in its commit message.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -28,50 +29,70 @@ sign-off run are not done yet. The RTL is not frozen.
 | Rebuild, back to back | 8,192 cycles | 8,192 | slice and top benches, `FIGURE rebuild_cycles` |
 | Write latency, host to channel | 10 cycles | 9 | top bench `test=latency`, channels 0, 7, 3, 4 |
 | Read latency, channel to host | 10 cycles | 9 | top bench `test=latency`, channels 0, 7, 3, 4 |
-| Placed setup slack at SS, slice | no worse than -36 ps | +47.4 ps (+16.8 after global route) | `runs/place_slice.rst`, 26331ff |
-| Placed setup slack at SS, top | no worse than -36 ps | +5.7 ps (+2.1 after global route) | `runs/place_top.rst`, f3c9233 |
-| SLVT share | 25% of cells | slice 7.6%, top 10.1% (placed) | same runs |
-| Slice utilization | 63% | 63.6% at the floorplan, 64.5% placed | `runs/place_slice.rst` |
-| Slice outline | | 174.6 x 112.1 um | `runs/place_slice.rst` |
-| Top outline and aspect | 2.7 to 3.3 | 320.0 x 958.8 um, 3.00 | `runs/place_top.rst` |
-| Channels between slices | 10 um | 8.9 um | `make layout-top` |
-| Slice global-route overflow | 0 | 123 tracks (DR-11 open) | `runs/slice_band.rst` |
-| Routing layers | slice M1-M5, top M1-M7 | as set | `make layout-slice`, `make layout-top` |
-| Static IR drop | 0.75% slice + 2.25% top | slice 0.816% VDD, 0.678% VSS; top not run | `runs/signoff_slice.rst` |
-| Setup and hold, routed slice, both modes | 0 ps | setup +32.2 ps SS, hold +8.5 ps FF (sign-off) | `runs/signoff_slice.rst` |
-| Setup and hold, routed top | 0 ps | not run | |
+| Setup and hold, slice, both modes, SS and FF | 0 ps | setup +13.9 ps, hold +11.2 ps | `runs/signoff_slice_2.rst` |
+| Setup and hold, top, both modes, SS and FF | 0 ps | TOP_TIMING | `runs/signoff_top.rst` |
+| Setup and hold, flat, top with its slices | 0 ps | setup -320.8 ps at SS (1,636 ends), hold -4.0 ps at FF (8 ends): open | `runs/flat_timing.rst` |
+| Uncertainty | setup 21 ps (APB 300), hold 8 ps | as set in every SDC, checked by sign-off | sign-off `sdc` |
+| SLVT share | 25% of cells | slice 5.2%, top 10.2%, whole block 6.2% | `runs/checks.rst` |
+| Slice utilization | 63% | 63.55% at the floorplan, 65.75% final | `runs/checks.rst` |
+| Top outline and aspect | about 3:1 | 320.0 x 958.8 um, 3.00 | `runs/checks.rst` |
+| Channels between slices | 10 um | 8.91 um | `runs/checks.rst` |
+| Routing layers | slice M1-M5, top M1-M7 | as set; no signal above | sign-off `routing` |
+| Static IR drop, slice + top | 3% per rail | IR_FIGURES | `runs/ir_slice.rst`, `runs/signoff_top.rst` |
+| Clock skew at the registers | (own bound: 10% of the period) | slice 22.6 ps, top 56.8 ps at SS | `runs/checks.rst` |
+| Scan chains flushed | every chain shifts | slice 8 of 8, top 70 of 70 | `runs/checks.rst` |
+| Coverage, lines and branches | 90% | slice 99.6% / 99.1%, top 100% / 99.7% | sign-off `coverage` |
+
+The static drop is shared out as 0.75% to the slice and 2.25% to the top. The slice's check
+is fed where the top's M8 straps cross its M5 straps, the top's on the M9 straps under each
+bump pad (DR-13).
 
 ## Size
 
-Synthesis at SS gives the slice about 22,300 cells and 12 SRAMs and the top about 36,600
-cells, so the whole block has about 215,000 cells and 96 SRAMs against the estimate of
-330,000. `N_CTX` stays at 6: it is the only value that gives the required 12 SRAMs per
-slice, and 7 would add about 1,700 cells a slice, still far from 37,000. The corrected
-planned size is 22,300 cells a slice and 36,600 at the top. The design is neither padded
-nor cut.
+Synthesis at SS gives the slice 22,300 cells and 12 SRAMs and the top 36,500 cells, so the
+whole block has about 215,000 cells and 96 SRAMs against the estimate of 330,000. `N_CTX`
+stays at 6: it is the only value that gives the required 12 SRAMs per slice, and 7 would
+add about 1,700 cells a slice, still far from 37,000. The corrected planned size is 22,300
+cells a slice and 36,500 at the top. The design is neither padded nor cut. After layout the
+slice has 27,415 cells and the top 59,072, without fill, taps and decaps.
 
 ## Building
 
 You need the tools named in `tools/README.rst` (synthesis, place and route, the
-four-state simulator and the equivalence checker), Verilator, OpenROAD, Python 3 and the
-ASAP7 platform under `$FLOW_HOME`, and the sign-off command `signoff`, which judges every
-result. Only a `signoff run` that ends in SIGNOFF PASS signs the design off.
+four-state simulator and the equivalence checker), Verilator, OpenROAD, Python 3 with the
+KLayout module, the ASAP7 platform under `$FLOW_HOME`, and the sign-off command `signoff`,
+which judges every result. Only a `signoff run` that ends in SIGNOFF PASS signs the design
+off.
 
     make test              # the test command: benches, sign-off function checks, flow, layout checks
-    make groute-slice      # one stage of one level; stages: synth, floorplan, place, groute
-    make views-slice       # the slice's LEF and Liberty views for the top
-    make groute-top
+    make gds-slice         # one level to GDS; stages synth, floorplan, place, groute, clock, route, eco, final
+    make views-slice       # the slice's LEF, and Liberty and SPEF a corner, for the top
+    make gds-top
+    make signoff           # both levels to GDS, sign-off at each, and the project's own checks
 
-`build/` is a link to a folder outside the checkout. Each stage saves a database and is
-redone only when the content of its inputs changes.
+`make signoff` runs `signoff run` at each level with `--record` (slice first), then
+`measure-*` (utilization, SLVT share, channels, aspect, banned cells, clock skew and
+insertion, clock-path slew), `scan-*` (a flush of every chain in the final netlist) and
+`flat-timing`, and each check's selftest. `build/` is a link to a folder outside the
+checkout. Each stage saves a database and is redone only when the content of its inputs
+changes; with the thread count pinned (`THREADS`, 8 by default) a rebuild repeats exactly.
 
 ## Open items
 
-- The top's clock tree and routing, GDS of both levels, the slice's hand-off views from
-  its routed layout, and the whole sign-off run of both levels.
-- The slice's global route still overflows by 135 tracks before detailed routing (DR-11),
-  though the router then leaves no violation.
-- Static IR drop (DR-13) and the late kit update (DR-14).
-- Coverage and mutants run in CI at both levels: each level's benches catch 29 of 30
-  mutants and 20 of 20 in control logic; line and branch coverage is 99.7% and 99.2% at the slice
-  and 99.8% and 99.5% at the top.
+- Flat timing of the top with its slices misses setup at SS by up to 320.8 ps on the
+  channel inputs into the slices and 124.1 ps on the slices' outputs into the leaves, and
+  hold at FF by 4.0 ps on 8 host read outputs (`runs/flat_timing.rst`). The slices' views
+  hide the wire behind each pin, and the slices' registers come 62 ps after the top's at
+  SS. The next layout needs a buffer beside each slice pin, the east port registers
+  fenced beside the `ch_*` pins, and a top tree balanced to the slices' flat arrival.
+- The top's reset check stops at each slice's `rst_n` pin and cannot see the slice's own
+  reset synchronizer; it stands in `signoff/pending` as a fault of the check, and the
+  slice's own run, whose crossings pass, stands in for it.
+- The top's VDD drop has little margin (see the table), and its setup slack at SS after
+  the ECO is close to zero.
+- The late kit update (DR-14) has not been applied: the slice has 15,872 cells that it
+  bans and the top 26,102, counted by `make measure-slice` and `make measure-top`.
+- One slice mutant survives, argued unreachable from the pair rule but not proved
+  (`runs/signoff_slice_2.rst`).
+- The scan flush runs without delays, so it shows the chains' connections and not their
+  hold timing, which sign-off's shift mode checks.

@@ -15,6 +15,12 @@ timer, and the last row from sign-off's own run. The records below give the repo
 | [route_slice](route_slice.rst) | 65b5061 | slice | detailed route | +30.1 SS | 0 | +27.5 SS, +9.3 FF | 135 | 0 (router) | 174.6 x 112.1 | 65.7% |
 | [route_top_trial](route_top_trial.rst) | 627d443 (trial copy) | top | detailed route | +2.6 SS | 0 | +28.7 SS, +10.4 FF | 15 | 6 (router) | 320.0 x 958.8 | |
 | [signoff_slice](signoff_slice.rst) | 627d443 | slice | GDS, whole sign-off | +32.2 SS | 0 | +8.5 FF | 135 | 0 | 174.6 x 112.1 | 65.7% |
+| [route_top](route_top.rst) | b2c451f | top | GDS | -2.8 routed, +0.6 after the ECO | 0 | +25.7 SS, +9.9 FF | 37 | 0 (router) | 320.0 x 958.8 | 54.3% |
+| [sram_clock](sram_clock.rst) | before 8f6dc0c | slice | GDS, whole sign-off: equiv, rtl, power, ir failed | see record | | | | | | |
+| [ir_slice](ir_slice.rst) | 8f6dc0c | slice | power and ir, three grids | see record | | | | | | |
+| [signoff_slice_2](signoff_slice_2.rst) | b2c451f | slice | GDS, whole sign-off, PASS | +8.2 SS | 0 | +10.9 FF | 177 | 0 | 174.6 x 112.1 | 65.7% |
 
 Pictures: `slice_groute.png` and `slice_congestion.png` (the slice after global route and
-its congested cells over the SRAM outlines), `top_groute.png` and `top_congestion.png`.
+its congested cells over the SRAM outlines), `top_groute.png` and `top_congestion.png`, and
+the final layouts of commit 00769cd, `slice_final.png` and `top_final.png` (rails and the M8
+and M9 mesh left out), drawn by `make pictures-final`.
