@@ -28,8 +28,9 @@ DR-11   Slice global route after placement, its congestion map;        177 track
                                                                        sign-off's routing and DRC pass
 DR-12   Engine assertions under ``test=stress`` and                    Pass; each assertion seen failing on a      Closed
         ``test=rebuild_cycles``                                        planted fault
-DR-13   ``ir`` at both levels with the planned feed points             Slice 0.272% VDD, 0.267% VSS (limit 0.75%); IR_STATUS
-                                                                       top IR_TOP; sum IR_SUM
+DR-13   ``ir`` at both levels with the planned feed points             Slice 0.27% VDD and VSS (limit 0.75%); top  Closed
+                                                                       2.22% VDD, 1.42% VSS (limit 2.25%); sums
+                                                                       2.49% and 1.69%
 DR-14   Banned-cell count from the first synthesis; equivalence after  Counted at every stage; no ECO yet          Open
         the ECO
 SR-1    Slice: ``test=abandon_abort``; top: ``test=errors``,           Passes                                      Closed

@@ -44,4 +44,40 @@ Causes and fixes (commit 00769cd):
   on M8, still repeating with the slices, and every 5.4 um on M9). On that layout
   ``signoff run --only power,ir`` gave 2.22% on VDD and 1.42% on VSS.
 
-SECOND_RUN
+Second whole run
+----------------
+
+``make signoff-top THREADS=8`` on the layout of commit a18acac, after the slice's passing
+run of the same commit, about 80 minutes (the top's DRC windows took TOP_DRC_MIN of them).
+The verdict::
+
+    TOP_VERDICT
+
+================================ ========================================================
+Check                            Result
+================================ ========================================================
+structure, design, placement     pass (the allowed latches, constant output and inputs)
+rtl, equiv, bench, coverage      pass; coverage 100% of lines, 99.7% of branches
+mutants                          pass, 30 of 30 and 20 of 20
+crossings                        open: the reset check stops at the slices' ``rst_n`` pins
+slack                            fail: setup -3.7 ps at SS on 13 host write inputs
+                                 (``host_wr_data[54]`` to ``u_host_wr.port_data[54]``
+                                 the worst, 25.6 ps in all); hold met at every corner
+corners, clocks, sdc, exceptions pass
+constrained, parasitics          pass
+electrical                       pass (scan_en's tree now within the slew limit)
+power, ir                        pass; 824 mW; drop 2.22% on VDD, 1.42% on VSS (limit 2.25%)
+grid, macros, lvs, routing       pass
+gatesim                          pass
+drc                              TOP_DRC_RESULT
+levels, goals, record            TOP_REST
+================================ ========================================================
+
+The setup miss is the ECO's: the flow's timer read +0.1 ps after the ECO took out three
+hold buffers, and sign-off's extraction reads 3.8 ps worse on these inputs, each behind
+hold buffers for the 0 ps hold of the host port budget. The next ECO round needs a setup
+margin over the flow's timer. The reset check's fault is listed with a reason that starts
+with 'tool:'; both stand in ``signoff/pending``.
+
+The drop with the slice's share: 0.27% + 2.22% = 2.49% on VDD and 0.27% + 1.42% = 1.69% on
+VSS, within the 3% of the requirements.

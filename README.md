@@ -30,15 +30,16 @@ review or a failing test, named in its commit message.
 | Write latency, host to channel | 10 cycles | 9 | top bench `test=latency`, channels 0, 7, 3, 4 |
 | Read latency, channel to host | 10 cycles | 9 | top bench `test=latency`, channels 0, 7, 3, 4 |
 | Setup and hold, slice, both modes, SS and FF | 0 ps | setup +13.9 ps, hold +11.2 ps | `runs/signoff_slice_2.rst` |
-| Setup and hold, top, both modes, SS and FF | 0 ps | TOP_TIMING | `runs/signoff_top.rst` |
+| Setup and hold, top, both modes, SS and FF | 0 ps | setup -3.7 ps at SS (13 host inputs): open; hold met | `runs/signoff_top.rst` |
 | Setup and hold, flat, top with its slices | 0 ps | setup -320.8 ps at SS (1,636 ends), hold -4.0 ps at FF (8 ends): open | `runs/flat_timing.rst` |
 | Uncertainty | setup 21 ps (APB 300), hold 8 ps | as set in every SDC, checked by sign-off | sign-off `sdc` |
+| Port budgets | host 357 ps, channel 286 ps, APB 4.5 ns | as set in the top's SDC, checked by sign-off; the slice's channel ports 320 ps, west ports 250 ps | sign-off `sdc`, `slack` |
 | SLVT share | 25% of cells | slice 5.2%, top 10.2%, whole block 6.2% | `runs/checks.rst` |
 | Slice utilization | 63% | 63.55% at the floorplan, 65.75% final | `runs/checks.rst` |
 | Top outline and aspect | about 3:1 | 320.0 x 958.8 um, 3.00 | `runs/checks.rst` |
 | Channels between slices | 10 um | 8.91 um | `runs/checks.rst` |
 | Routing layers | slice M1-M5, top M1-M7 | as set; no signal above | sign-off `routing` |
-| Static IR drop, slice + top | 3% per rail | IR_FIGURES | `runs/ir_slice.rst`, `runs/signoff_top.rst` |
+| Static IR drop, slice + top | 3% per rail | VDD 0.27% + 2.22% = 2.49%, VSS 0.27% + 1.42% = 1.69% | `runs/ir_slice.rst`, `runs/signoff_top.rst` |
 | Clock skew at the registers | (own bound: 10% of the period) | slice 22.6 ps, top 56.8 ps at SS | `runs/checks.rst` |
 | Scan chains flushed | every chain shifts | slice 8 of 8, top 70 of 70 | `runs/checks.rst` |
 | Coverage, lines and branches | 90% | slice 99.6% / 99.1%, top 100% / 99.7% | sign-off `coverage` |
@@ -88,8 +89,10 @@ changes; with the thread count pinned (`THREADS`, 8 by default) a rebuild repeat
 - The top's reset check stops at each slice's `rst_n` pin and cannot see the slice's own
   reset synchronizer; it stands in `signoff/pending` as a fault of the check, and the
   slice's own run, whose crossings pass, stands in for it.
-- The top's VDD drop has little margin (see the table), and its setup slack at SS after
-  the ECO is close to zero.
+- The top misses setup at SS by 3.7 ps on 13 host write inputs, each behind hold buffers
+  that the ECO kept (the flow's own timer read +0.1 ps); it stands in `signoff/pending`.
+  The ECO needs a setup margin over the flow's timer. The top's VDD drop, 2.22% against
+  2.25%, has little margin.
 - The late kit update (DR-14) has not been applied: the slice has 15,872 cells that it
   bans and the top 26,102, counted by `make measure-slice` and `make measure-top`.
 - One slice mutant survives, argued unreachable from the pair rule but not proved
