@@ -48,10 +48,11 @@ Second whole run
 ----------------
 
 ``make signoff-top THREADS=8`` on the layout of commit a18acac, after the slice's passing
-run of the same commit, about 80 minutes (the top's DRC windows took TOP_DRC_MIN of them).
+run of the same commit, 70 minutes (the top's DRC on 615 of its 3,072 windows took 25 of them).
 The verdict::
 
-    TOP_VERDICT
+    SIGNOFF FAIL vpf_top (not signed off): 26 passed; failed: drc, slack; open: crossings;
+    not applicable: frozen, antenna, rebuilt, faults, record
 
 ================================ ========================================================
 Check                            Result
@@ -69,15 +70,27 @@ electrical                       pass (scan_en's tree now within the slew limit)
 power, ir                        pass; 824 mW; drop 2.22% on VDD, 1.42% on VSS (limit 2.25%)
 grid, macros, lvs, routing       pass
 gatesim                          pass
-drc                              TOP_DRC_RESULT
-levels, goals, record            TOP_REST
+drc                              fail: 5,820 markers of M6.W.2 (M6 at most 640 nm wide
+                                 across) and 926 of V7.M7.EN.1 (V7 enclosure by M7), at
+                                 the power via stacks between the spine's M5 and the M8
+                                 straps
+levels, goals                    pass; the slice's run passes; aspect 2.997
+record                           18 figures written to ``runs/signoff.csv``
 ================================ ========================================================
 
 The setup miss is the ECO's: the flow's timer read +0.1 ps after the ECO took out three
 hold buffers, and sign-off's extraction reads 3.8 ps worse on these inputs, each behind
 hold buffers for the 0 ps hold of the host port budget. The next ECO round needs a setup
 margin over the flow's timer. The reset check's fault is listed with a reason that starts
-with 'tool:'; both stand in ``signoff/pending``.
+with 'tool:'.
+
+The DRC markers lie in the spine, where the M8 straps (1.6 um) cross its M5 straps: pdngen
+builds each via stack from M5 to M8 with M6 and M7 pads as wide as the M8 strap, which
+breaks M6's 640 nm width limit across the strap and leaves V7 short of its enclosure. The
+stacks over the slices land on the slices' M5 the same way, so the fix is in the connect
+rules of both grids (fewer rows of cuts, ``add_pdn_connect -max_rows``), followed by a new
+route, since the stacks block M6 and M7 differently. It was found in the last run of this
+pass and is not fixed; the slack miss and both rules stand in ``signoff/pending``.
 
 The drop with the slice's share: 0.27% + 2.22% = 2.49% on VDD and 0.27% + 1.42% = 1.69% on
 VSS, within the 3% of the requirements.

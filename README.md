@@ -16,9 +16,11 @@ records are under `runs/`.
 ## Status
 
 The design is not signed off. Both levels are routed and have a GDS. The slice passes a
-whole sign-off run (SIGNOFF PASS, `runs/signoff_slice_2.rst`). The top's whole run and the
-project's own checks are in `runs/signoff_top.rst` and `runs/checks.rst`; what is still open
-stands in `signoff/pending` and under Open items below.
+whole sign-off run (SIGNOFF PASS, `runs/signoff_slice_2.rst`). The top's whole run of
+commit a18acac fails drc and slack, with crossings open (26 checks pass,
+`runs/signoff_top.rst`); flat timing misses too (`runs/flat_timing.rst`). The project's own
+checks pass (`runs/checks.rst`). What is still open stands in `signoff/pending` and under
+Open items below.
 
 The RTL is frozen at commit 8142541. A later RTL change needs a reason from a report, a
 review or a failing test, named in its commit message.
@@ -86,6 +88,9 @@ changes; with the thread count pinned (`THREADS`, 8 by default) a rebuild repeat
   hide the wire behind each pin, and the slices' registers come 62 ps after the top's at
   SS. The next layout needs a buffer beside each slice pin, the east port registers
   fenced beside the `ch_*` pins, and a top tree balanced to the slices' flat arrival.
+- The top's GDS breaks two rules at the power via stacks from M5 to M8 (5,820 markers
+  of M6.W.2 and 926 of V7.M7.EN.1): pdngen's M6 and M7 pads take the M8 strap's width.
+  Both stand in `signoff/pending` (`runs/signoff_top.rst`).
 - The top's reset check stops at each slice's `rst_n` pin and cannot see the slice's own
   reset synchronizer; it stands in `signoff/pending` as a fault of the check, and the
   slice's own run, whose crossings pass, stands in for it.
