@@ -47,3 +47,11 @@ max = 8192
 [[goal]]
 figure = "bench_max_rebuild_cycles"
 max = 8192
+
+# Outline at the required 63% utilization, from the frozen RTL's placed content at the
+# floorplan (12,436 um2 of cells with scan, taps and SRAMs): 19,740 um2, with about 2% either way
+# for synthesis. The ECO keeps this outline.
+[[goal]]
+figure = "die_area_um2"
+min = 19100
+max = 20150

@@ -113,3 +113,10 @@ figure = "die_aspect"
 value = "die_height_um / die_width_um"
 min = 2.7
 max = 3.3
+
+# Outline given by the slice column at 63% utilization, channels of at most 10 um and the
+# 3:1 aspect: 958.8 x 320.0 um (306,758 um2) with the frozen RTL; about 2% for the slices'
+# synthesis.
+[[goal]]
+figure = "die_area_um2"
+max = 312000
