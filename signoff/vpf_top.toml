@@ -25,6 +25,15 @@ lef = "build/vpf_slice/views/vpf_slice.lef"
 gds = "build/vpf_slice/final/vpf_slice.gds"
 lib = { slow = "build/vpf_slice/views/vpf_slice_SS.lib", typical = "build/vpf_slice/views/vpf_slice_TT.lib", fast = "build/vpf_slice/views/vpf_slice_FF.lib" }
 
+# Each slice synchronizes rst_n itself, behind its pin: the top's check cannot see inside a
+# slice, whose own run checks that synchronizer.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["g_channel[*].u_slice.rst_n"]
+modes = ["func"]
+reason = "core reset into each slice's rst_n pin, where the slice's own two-stage reset synchronizer releases it"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
