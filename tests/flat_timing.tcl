@@ -28,16 +28,20 @@ proc flat_setting { name { default "" } } {
 # One corner and one mode a session, so that no clock latency mixes corners. FLAT_TOP
 # and FLAT_SLICE are sign-off output folders, with layout/final.v and
 # parasitics/CORNER.spef. FLAT_PERIOD_CUT takes that many ps off every clock period,
-# to see the check fail.
+# to see the check fail. A script that sets flat(load_only) before it sources this one
+# gets the linked and constrained design back, with its files named after flat(prefix).
 set flat(corner) [flat_setting FLAT_CORNER SS]
 set flat(mode) [flat_setting FLAT_MODE func]
 set flat(out) [flat_setting FLAT_OUT]
 file mkdir $flat(out)
-set flat(name) $flat(corner)_$flat(mode)
+if { ![info exists flat(prefix)] } { set flat(prefix) "" }
+if { ![info exists flat(load_only)] } { set flat(load_only) 0 }
+set flat(name) $flat(prefix)$flat(corner)_$flat(mode)
 set flat(row) $flat(out)/$flat(name).row
+set flat(notes) $flat(out)/$flat(name).notes
 set flat(report) $flat(out)/$flat(name).rpt
 set flat(paths) $flat(out)/$flat(name)_paths.rpt
-file delete $flat(row) $flat(report) $flat(paths)
+file delete $flat(row) $flat(notes) $flat(report) $flat(paths)
 set flat(top_dir) [flat_setting FLAT_TOP]
 set flat(slice_dir) [flat_setting FLAT_SLICE]
 set flat(period_cut) [flat_setting FLAT_PERIOD_CUT 0]
@@ -47,7 +51,7 @@ if { $flat(corner) ni { SS FF } } { flat_cannot_run "FLAT_CORNER is $flat(corner
 if { $flat(mode) ni { func shift } } { flat_cannot_run "FLAT_MODE is $flat(mode), not func or shift" }
 flat_note "$flat(corner) corner, $flat(mode) mode"
 
-# the levels' settings: the top's, then each block's Vts and macros
+# the levels' settings: the top's, then each block's Vts, macros and scan chains
 if { ![info exists ::env(FLOW_DIR)] } { set ::env(FLOW_DIR) $flat(out) }
 source flow/vpf_top/setup.tcl
 set top_settings [array get flow]
@@ -58,22 +62,27 @@ foreach block $blocks {
   source flow/$block/setup.tcl
   foreach vt $flow(vts) { if { $vt ni $vts } { lappend vts $vt } }
   foreach macro $flow(macros) { if { $macro ni $macros } { lappend macros $macro } }
+  set flat(slice_chains) $flow(scan_chains)
 }
 array set flow $top_settings
 set flow(vts) $vts
 set flow(macros) $macros
 if { [llength $blocks] != 1 } { flat_cannot_run "the top has blocks $blocks; this script takes one" }
 set flat(master) [lindex $blocks 0]
+set flat(top_chains) $flow(scan_chains)
 
-# the inputs, each of which must exist
+# The inputs, each of which must exist. FLAT_TOP_SDC replaces the top's constraints of
+# the mode, and FLAT_LIMITS the limits that lock the clocks' uncertainties.
 set flat(top_netlist) $flat(top_dir)/layout/final.v
 set flat(slice_netlist) $flat(slice_dir)/layout/final.v
 set flat(top_spef) $flat(top_dir)/parasitics/$flat(corner).spef
 set flat(slice_spef) $flat(slice_dir)/parasitics/$flat(corner).spef
-set flat(top_sdc) constraints/$flow(block).$flat(mode).sdc
+set flat(top_sdc) [flat_setting FLAT_TOP_SDC constraints/$flow(block).$flat(mode).sdc]
 set flat(slice_sdc) constraints/$flat(master).$flat(mode).sdc
+set flat(limits) [flat_setting FLAT_LIMITS signoff/$flow(block).limits.toml]
 foreach { kind file } [list netlist $flat(top_netlist) netlist $flat(slice_netlist) SPEF $flat(top_spef) \
-                         SPEF $flat(slice_spef) constraints $flat(top_sdc) constraints $flat(slice_sdc)] {
+                         SPEF $flat(slice_spef) constraints $flat(top_sdc) constraints $flat(slice_sdc) \
+                         limits $flat(limits)] {
   if { ![file readable $file] } { flat_cannot_run "no $kind $file" }
 }
 
@@ -165,19 +174,42 @@ foreach line [split [read $sdc_in] \n] {
 }
 close $sdc_in
 set_propagated_clock [all_clocks]
+flat_note "read $flat(top_sdc)"
 
-# shorten the periods to see the check fail
+# The uncertainty that the timer applies to paths captured by a clock, read from the
+# worst path of the clock's group; empty where the group has no path.
+proc flat_timed_uncertainty { clock side } {
+  if { [catch { with_output_to_variable text {
+    report_checks -path_delay $side -path_group $clock -format full_clock_expanded -group_path_count 1 -digits 3
+  } }] } { return "" }
+  if { ![regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock uncertainty} $text -> value] } { return "" }
+  return [expr { abs($value) }]
+}
+
+# uncertainties as read, before any period is cut
+set clock_names [lmap clock [all_clocks] { get_name $clock }]
+foreach name $clock_names {
+  foreach side { max min } { set timed($name,$side) [flat_timed_uncertainty $name $side] }
+}
+
+# Shorten the periods to see the check fail. A clock made anew loses its uncertainty,
+# which gets the values read above again.
 if { $flat(period_cut) > 0 } {
   foreach clock [all_clocks] {
     set sources [get_property $clock sources]
     if { ![llength $sources] } continue
+    set name [get_name $clock]
     set period [expr { [get_property $clock period] - $flat(period_cut) }]
-    create_clock -name [get_name $clock] -period $period -waveform [list 0 [expr { $period / 2.0 }]] $sources
-    flat_note "period of [get_name $clock] cut by $flat(period_cut) ps to $period ps"
+    create_clock -name $name -period $period -waveform [list 0 [expr { $period / 2.0 }]] $sources
+    if { $timed($name,max) ne "" } { set_clock_uncertainty -setup $timed($name,max) [get_clocks $name] }
+    if { $timed($name,min) ne "" } { set_clock_uncertainty -hold $timed($name,min) [get_clocks $name] }
+    flat_note "period of $name cut by $flat(period_cut) ps to $period ps"
   }
   set_propagated_clock [all_clocks]
+  foreach name $clock_names {
+    foreach side { max min } { set timed($name,$side) [flat_timed_uncertainty $name $side] }
+  }
 }
-flat_note "read $flat(top_sdc)"
 
 # every register and memory must have a clock
 set unclocked {}
@@ -196,106 +228,264 @@ proc flat_level { name } {
   return top
 }
 
-# registers and memories by level
+# Registers, memories and clock gates by level: the cells where paths start and end.
+# A clock gate's enable ends paths at its gating check.
 set level_cells [dict create top {}]
 foreach slice $slices { dict set level_cells $slice {} }
-foreach cell [all_registers -cells] { dict lappend level_cells [flat_level [get_full_name $cell]] $cell }
+set gates [get_cells -hierarchical -quiet -filter "is_clock_gate == 1" *]
+foreach cell [concat [all_registers -cells] $gates] { dict lappend level_cells [flat_level [get_full_name $cell]] $cell }
+set top_cells [dict get $level_cells top]
 set slice_cells {}
 foreach slice $slices { lappend slice_cells {*}[dict get $level_cells $slice] }
-flat_note "registers: [llength [dict get $level_cells top]] at the top, [llength $slice_cells] in the slices"
+flat_note "registers, memories and [llength $gates] clock gates: [llength $top_cells] at the top, [llength $slice_cells] in the slices"
+if { $flat(load_only) } return
 
-# the worst ends of a search, at most five a path group
-proc flat_ends { side args } {
-  find_timing_paths -path_delay $side -sort_by_slack -group_path_count 5 -endpoint_path_count 1 {*}$args
+# Faults other than negative slack; each fails the session.
+set faults {}
+set notes {}
+
+# The locked limits of the mode's clocks: name, hold and setup uncertainty, period,
+# from each [[timing.clock]] entry of the limits file. The first entry that matches
+# a clock binds it.
+set entries {}
+set entry {}
+set limits_in [open $flat(limits)]
+foreach line [split [read $limits_in] \n] {
+  set line [string trim [regsub {#.*$} $line {}]]
+  if { [string match {\[*} $line] } {
+    if { [dict size $entry] } { lappend entries $entry }
+    set entry [expr { $line eq {[[timing.clock]]} ? [dict create names {} modes {}] : {} }]
+    continue
+  }
+  if { ![dict size $entry] } continue
+  if { [regexp {^name\s*=\s*\[(.*)\]$} $line -> list] } { dict set entry names [regexp -all -inline {[^",\s]+} $list] }
+  if { [regexp {^modes\s*=\s*\[(.*)\]$} $line -> list] } { dict set entry modes [regexp -all -inline {[^",\s]+} $list] }
+  if { [regexp {^period_ns\s*=\s*([0-9.]+)} $line -> value] } { dict set entry period [expr { $value * 1000 }] }
+  if { [regexp {^uncertainty_ns\s*=\s*\[\s*([0-9.]+)\s*,\s*([0-9.]+)\s*\]} $line -> hold setup] } {
+    dict set entry min [expr { $hold * 1000 }]
+    dict set entry max [expr { $setup * 1000 }]
+  }
 }
+if { [dict size $entry] } { lappend entries $entry }
+close $limits_in
+
+# each clock's timed uncertainty at least the locked one
+set uncertainty_rows {}
+foreach name $clock_names {
+  set bound {}
+  foreach entry $entries {
+    set modes [dict get $entry modes]
+    if { [llength $modes] && $flat(mode) ni $modes } continue
+    foreach pattern [dict get $entry names] {
+      if { [string match $pattern $name] && ![dict size $bound] } { set bound $entry }
+    }
+  }
+  if { ![dict exists $bound max] } { flat_cannot_run "$flat(limits) locks no uncertainty of $name in the $flat(mode) mode" }
+  foreach side { max min } {
+    set check [dict get { max setup min hold } $side]
+    if { $timed($name,$side) eq "" } { flat_cannot_run "no $check path is captured by $name, so its uncertainty cannot be read" }
+    set locked [dict get $bound $side]
+    lappend uncertainty_rows [list $name $check $locked $timed($name,$side)]
+    if { $timed($name,$side) < $locked - 0.001 } {
+      lappend faults "the $check uncertainty of $name is $timed($name,$side) ps, under the locked $locked ps"
+    }
+  }
+  if { [dict exists $bound period] && $flat(period_cut) == 0 &&
+       [get_property [get_clocks $name] period] > [dict get $bound period] + 0.001 } {
+    lappend faults "the period of $name is [get_property [get_clocks $name] period] ps, over the locked [dict get $bound period] ps"
+  }
+}
+flat_note "uncertainties: [join [lmap row $uncertainty_rows { format {%s %s %.1f ps} {*}[lrange $row 0 1] [lindex $row 3] }] {, }]"
+
+# Paths by class, from the instance of the launching and of the capturing register.
+# A port class takes every path from or to a port of the top.
+set classes { top-top top-slice slice-top inside slice-slice ports all }
+set class_names [dict create top-top "top to top" top-slice "top to slice" slice-top "slice to top" \
+  inside "inside a slice" slice-slice "slice to slice" ports "top ports" all "all paths"]
+set searches(top-top) [list [list -from $top_cells -to $top_cells]]
+set searches(top-slice) [list [list -from $top_cells -to $slice_cells]]
+set searches(slice-top) [list [list -from $slice_cells -to $top_cells]]
+set searches(inside) {}
+set searches(slice-slice) {}
+foreach slice $slices {
+  set own [dict get $level_cells $slice]
+  set others {}
+  foreach other $slices {
+    if { $other ne $slice } { lappend others {*}[dict get $level_cells $other] }
+  }
+  lappend searches(inside) [list -from $own -to $own]
+  lappend searches(slice-slice) [list -from $own -to $others]
+}
+set searches(ports) [list [list -from [all_inputs -no_clocks]] [list -to [all_outputs]]]
+set searches(all) [list {}]
+
+# the port class by the level on the other side, for the report
+set port_parts { ports-slice ports-top slice-ports top-ports port-port }
+dict set class_names ports-slice "  into a slice"
+dict set class_names ports-top "  into the top"
+dict set class_names slice-ports "  out of a slice"
+dict set class_names top-ports "  out of the top"
+dict set class_names port-port "  port to port"
+set searches(ports-slice) [list [list -from [all_inputs -no_clocks] -to $slice_cells]]
+set searches(ports-top) [list [list -from [all_inputs -no_clocks] -to $top_cells]]
+set searches(slice-ports) [list [list -from $slice_cells -to [all_outputs]]]
+set searches(top-ports) [list [list -from $top_cells -to [all_outputs]]]
+set searches(port-port) [list [list -from [all_inputs -no_clocks] -to [all_outputs]]]
 
 proc flat_slack { end } { sta::time_sta_ui [$end slack] }
 
-proc flat_worst_five { ends } {
-  lrange [lsort -real -command { apply {{ a b } { expr { [flat_slack $a] < [flat_slack $b] ? -1 : 1 } }} } $ends] 0 4
+# A path end as a record: slack, startpoint and endpoint names. The timer recycles the
+# objects that a search returns once many more have been made, so none is kept.
+proc flat_record { end } {
+  list [flat_slack $end] [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
 }
 
-# Paths of each kind: crossing (a register of one level to one of another), inside
-# a slice, between a slice and a port, and all paths.
-foreach side { max min } {
-  set kinds($side,crossing) {}
-  set kinds($side,inside) {}
-  set kinds($side,ports) {}
-  set top_cells [dict get $level_cells top]
-  if { [llength $top_cells] } {
-    lappend kinds($side,crossing) {*}[flat_ends $side -from $top_cells -to $slice_cells]
-    lappend kinds($side,crossing) {*}[flat_ends $side -from $slice_cells -to $top_cells]
-  }
-  foreach slice $slices {
-    set own [dict get $level_cells $slice]
-    set others {}
-    foreach other $slices {
-      if { $other ne $slice } { lappend others {*}[dict get $level_cells $other] }
-    }
-    lappend kinds($side,inside) {*}[flat_ends $side -from $own -to $own]
-    if { [llength $others] } { lappend kinds($side,crossing) {*}[flat_ends $side -from $own -to $others] }
-  }
-  lappend kinds($side,ports) {*}[flat_ends $side -from [all_inputs -no_clocks] -to $slice_cells]
-  lappend kinds($side,ports) {*}[flat_ends $side -from $slice_cells -to [all_outputs]]
-  set kinds($side,all) [flat_ends $side]
-  foreach kind { crossing inside ports all } { set kinds($side,$kind) [flat_worst_five $kinds($side,$kind)] }
+# a port or pin by its name
+proc flat_object { name } {
+  set port [get_ports -quiet $name]
+  if { [llength $port] } { return $port }
+  get_pins $name
 }
-flat_note "searched the paths of each kind"
+
+# a search's arguments name no empty list of objects
+proc flat_search_valid { arguments } {
+  foreach { key value } $arguments { if { $key in { -from -to } && ![llength $value] } { return 0 } }
+  return 1
+}
+
+proc flat_worst_five { records } {
+  set kept {}
+  set seen [dict create]
+  foreach record [lsort -real -index 0 $records] {
+    set key [lrange $record 1 2]
+    if { [dict exists $seen $key] } continue
+    dict set seen $key 1
+    lappend kept $record
+    if { [llength $kept] == 5 } break
+  }
+  return $kept
+}
+
+# the five worst ends of each class, and its ends with negative slack
+foreach side { max min } {
+  foreach class [concat $classes $port_parts] {
+    set found {}
+    set failing($side,$class) [dict create]
+    foreach arguments $searches($class) {
+      if { ![flat_search_valid $arguments] } continue
+      foreach end [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 5 \
+                     -endpoint_path_count 1 {*}$arguments] {
+        lappend found [flat_record $end]
+      }
+      foreach end [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 \
+                     -endpoint_path_count 1 {*}$arguments] {
+        set slack [flat_slack $end]
+        if { $slack >= 0 } continue
+        set endpoint [get_full_name [get_property $end endpoint]]
+        if { ![dict exists $failing($side,$class) $endpoint] || [dict get $failing($side,$class) $endpoint] > $slack } {
+          dict set failing($side,$class) $endpoint $slack
+        }
+      }
+    }
+    set worst($side,$class) [flat_worst_five $found]
+  }
+  flat_note "searched the [dict get { max setup min hold } $side] paths of each class"
+}
+
+# Each end with negative slack must fall into some class.
+foreach side { max min } {
+  set failing($side,other) [dict create]
+  dict for { endpoint slack } $failing($side,all) {
+    set covered 0
+    foreach class [lrange $classes 0 end-1] {
+      if { [dict exists $failing($side,$class) $endpoint] } { set covered 1; break }
+    }
+    if { !$covered } { dict set failing($side,other) $endpoint $slack }
+  }
+  if { [dict size $failing($side,other)] } {
+    set check [dict get { max setup min hold } $side]
+    lappend faults "[dict size $failing($side,other)] $check ends with negative slack fall into no class, first [lindex [dict keys $failing($side,other)] 0]"
+  }
+}
+
+# The scan chains in the shift mode: each scan port must have a setup and a hold path
+# that a clock times (not only a bound), into or out of its own level. The top's chains
+# come first, then each slice's in the order of its index.
+set scan_rows {}
+if { $flat(mode) eq "shift" } {
+  set ordered [lsort -integer -index 0 [lmap slice $slices {
+    if { ![regexp {\[(\d+)\]} $slice -> index] } { flat_cannot_run "no index in the name of $slice" }
+    list $index $slice
+  }]]
+  set expected {}
+  for { set chain 0 } { $chain < $flat(top_chains) } { incr chain } { lappend expected top }
+  foreach item $ordered {
+    for { set chain 0 } { $chain < $flat(slice_chains) } { incr chain } { lappend expected [lindex $item 1] }
+  }
+  set scan_inputs [llength [get_ports -quiet scan_in*]]
+  set scan_outputs [llength [get_ports -quiet scan_out*]]
+  if { $scan_inputs != [llength $expected] || $scan_outputs != [llength $expected] } {
+    lappend faults "$scan_inputs scan inputs and $scan_outputs scan outputs, not [llength $expected] ($flat(top_chains) chains at the top, $flat(slice_chains) in each slice)"
+  }
+  set timed_ports 0
+  for { set chain 0 } { $chain < [llength $expected] } { incr chain } {
+    set level [lindex $expected $chain]
+    foreach { port direction } [list scan_in\[$chain\] -from scan_out\[$chain\] -to] {
+      set object [get_ports -quiet $port]
+      if { ![llength $object] } continue
+      set good 1
+      foreach side { max min } {
+        set check [dict get { max setup min hold } $side]
+        set ends {}
+        foreach end [find_timing_paths -path_delay $side $direction $object -group_path_count 1 \
+                       -endpoint_path_count 1 -sort_by_slack] {
+          if { ![$end is_path_delay] } { lappend ends $end }
+        }
+        if { ![llength $ends] } {
+          lappend faults "$port has no $check path that a clock times"
+          set good 0
+          continue
+        }
+        set end [lindex $ends 0]
+        set register [get_full_name [get_property $end [expr { $direction eq "-from" ? "endpoint" : "startpoint" }]]]
+        if { [flat_level $register] ne $level } {
+          lappend faults "$port reaches $register, not a register of $level"
+          set good 0
+        }
+        lappend scan_rows [list $port $check $level $register [flat_slack $end]]
+      }
+      incr timed_ports $good
+    }
+  }
+  set scan_note "scan chains: $timed_ports of [expr { 2 * [llength $expected] }] scan ports timed for setup and hold into their own level ($flat(top_chains) chains at the top, $flat(slice_chains) in each of [llength $slices] slices)"
+  lappend notes $scan_note
+  flat_note $scan_note
+}
+
+# worst slack of a list of ends, or a dash
+proc flat_worst { records } {
+  if { ![llength $records] } { return - }
+  format %.1f [lindex $records 0 0]
+}
+
+proc flat_end_line { record } {
+  format "%9.1f  %-60s %s" {*}$record
+}
 
 # worst slack of each path group
 foreach side { max min } {
   set groups($side) [dict create]
   foreach end [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 -endpoint_path_count 1] {
-    dict set groups($side) [$end path_group_name] $end
+    dict set groups($side) [$end path_group_name] [flat_record $end]
   }
 }
 
-# endpoints with negative slack
-foreach side { max min } {
-  set failing($side) [dict create]
-  foreach end [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
-    if { [flat_slack $end] < 0 } { dict set failing($side) [get_full_name [get_property $end endpoint]] 1 }
-  }
-}
-
-# Clock arrival at the rising-edge registers of each level, midway between early
-# and late as the constraints' mean arrival takes it; memories apart.
-set balance {}
-foreach clock [all_clocks] {
-  if { ![llength [get_property $clock sources]] } continue
-  set arrivals [dict create]
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if { $early eq "" || $late eq "" } continue
-    set cell [get_property $pin instance]
-    set level [flat_level [get_full_name $pin]]
-    set group [expr { $level eq "top" ? "top" : "slices" }]
-    if { [get_property $cell is_memory] } { set group "$group memories" }
-    set time [expr { ($early + $late) / 2.0 }]
-    dict lappend arrivals $group $time
-    if { $level ne "top" && ![get_property $cell is_memory] } { dict lappend arrivals $level $time }
-  }
-  foreach group [concat { top slices {slices memories} {top memories} } $slices] {
-    if { ![dict exists $arrivals $group] } continue
-    set times [dict get $arrivals $group]
-    set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
-    set low [tcl::mathfunc::min {*}$times]
-    set high [tcl::mathfunc::max {*}$times]
-    lappend balance [list [get_name $clock] $group [llength $times] $mean $low $high]
-  }
-}
-flat_note "measured the clock arrivals"
-
-# worst slack of a list of ends, or a dash
-proc flat_worst { ends } {
-  if { ![llength $ends] } { return - }
-  format %.1f [flat_slack [lindex $ends 0]]
-}
-
-proc flat_end_line { end } {
-  format "%9.1f  %-60s %s" [flat_slack $end] [get_full_name [get_property $end startpoint]] \
-    [get_full_name [get_property $end endpoint]]
+# the verdict of a class: FAIL with negative slack, a dash without paths
+proc flat_class_verdict { class } {
+  global failing worst
+  if { [dict size $failing(max,$class)] || [dict size $failing(min,$class)] } { return FAIL }
+  if { ![llength $worst(max,$class)] && ![llength $worst(min,$class)] } { return - }
+  return pass
 }
 
 # the report of this corner and mode
@@ -307,6 +497,10 @@ puts $out "constraints: $flat(top_sdc), derates on macros from $flat(slice_sdc)"
 if { $flat(period_cut) > 0 } { puts $out "periods cut by $flat(period_cut) ps" }
 puts $out "drivers without parasitics: [llength $unannotated], of loaded nets: [llength $loaded]"
 puts $out ""
+puts $out "Clock uncertainty as timed, against the locked limits of $flat(limits)"
+puts $out [format "%-6s %-6s %8s %8s" clock check locked timed]
+foreach row $uncertainty_rows { puts $out [format "%-6s %-6s %8.1f %8.1f" {*}$row] }
+puts $out ""
 puts $out "Worst slack by path group"
 puts $out [format "%-14s %10s %10s" group setup hold]
 foreach group [lsort -unique [concat [dict keys $groups(max)] [dict keys $groups(min)]]] {
@@ -317,63 +511,78 @@ foreach group [lsort -unique [concat [dict keys $groups(max)] [dict keys $groups
   puts $out [format "%-14s %10s %10s" $group {*}$values]
 }
 puts $out ""
-puts $out "Worst slack by kind of path"
-puts $out [format "%-14s %10s %10s" kind setup hold]
-foreach { kind label } { crossing "crossing" inside "inside slice" ports "slice ports" all "all" } {
-  puts $out [format "%-14s %10s %10s" $label [flat_worst $kinds(max,$kind)] [flat_worst $kinds(min,$kind)]]
+puts $out "Worst slack and ends with negative slack by class (launching and capturing register)"
+puts $out [format "%-15s %10s %10s %10s %10s  %s" class setup hold "setup<0" "hold<0" verdict]
+foreach class [concat [lrange $classes 0 end-1] $port_parts all] {
+  puts $out [format "%-15s %10s %10s %10d %10d  %s" [dict get $class_names $class] [flat_worst $worst(max,$class)] \
+    [flat_worst $worst(min,$class)] [dict size $failing(max,$class)] [dict size $failing(min,$class)] \
+    [flat_class_verdict $class]]
+}
+foreach side { max min } {
+  if { [dict size $failing($side,other)] } {
+    puts $out "[dict size $failing($side,other)] [dict get { max setup min hold } $side] ends with negative slack in no class: [join [lrange [dict keys $failing($side,other)] 0 9] {, }]"
+  }
 }
 puts $out ""
-puts $out "Endpoints with negative slack: setup [dict size $failing(max)], hold [dict size $failing(min)]"
-puts $out ""
-puts $out "Clock arrival at rising-edge registers (ps)"
-puts $out [format "%-6s %-24s %7s %8s %8s %8s %8s" clock registers count mean min max spread]
-foreach row $balance {
-  lassign $row clock group count mean low high
-  puts $out [format "%-6s %-24s %7d %8.1f %8.1f %8.1f %8.1f" $clock $group $count $mean $low $high [expr { $high - $low }]]
+if { [llength $scan_rows] } {
+  puts $out "Scan ports, worst path timed by a clock"
+  foreach row $scan_rows { puts $out [format "%-14s %-6s %-22s %9.1f  %s" [lindex $row 0] [lindex $row 1] [lindex $row 2] [lindex $row 4] [lindex $row 3]] }
+  puts $out ""
 }
-puts $out ""
+foreach fault $faults { puts $out "FAIL $fault" }
+if { [llength $faults] } { puts $out "" }
 foreach side { max min } {
   set check [dict get { max setup min hold } $side]
-  foreach kind { crossing inside ports all } {
-    puts $out "Five worst $check ends, $kind"
-    foreach end $kinds($side,$kind) { puts $out [flat_end_line $end] }
+  foreach class $classes {
+    puts $out "Five worst $check ends, [dict get $class_names $class]"
+    foreach record $worst($side,$class) { puts $out [flat_end_line $record] }
     puts $out ""
   }
 }
 close $out
 
-# the five worst paths of each kind in full
+# the five worst paths of each class in full
 set out [open $flat(paths) w]
-puts $out "Five worst paths of each kind, $flow(block) flat, corner $flat(corner), mode $flat(mode)"
+puts $out "Five worst paths of each class, $flow(block) flat, corner $flat(corner), mode $flat(mode)"
 close $out
 foreach side { max min } {
   set check [dict get { max setup min hold } $side]
-  foreach kind { crossing inside ports all } {
+  foreach class $classes {
     set number 0
-    foreach end $kinds($side,$kind) {
+    foreach record $worst($side,$class) {
       incr number
       set out [open $flat(paths) a]
-      puts $out "\n#### $check, $kind, path $number of [llength $kinds($side,$kind)]: slack [format %.1f [flat_slack $end]] ps"
+      puts $out "\n#### $check, [dict get $class_names $class], path $number of [llength $worst($side,$class)]: slack [format %.1f [lindex $record 0]] ps"
       close $out
-      report_checks -path_delay $side -from [get_property $end startpoint] -to [get_property $end endpoint] \
+      report_checks -path_delay $side -from [flat_object [lindex $record 1]] -to [flat_object [lindex $record 2]] \
         -format full_clock_expanded -fields { slew capacitance fanout } -digits 1 >> $flat(paths)
     }
   }
 }
+flat_note "wrote $flat(report) and $flat(paths)"
 
-# the summary row, and the verdict
-set setup [flat_worst $kinds(max,all)]
-set hold [flat_worst $kinds(min,all)]
-set negative [expr { [dict size $failing(max)] + [dict size $failing(min)] }]
-set verdict [expr { $negative ? "FAIL" : "pass" }]
+# the summary rows, one a class, and the notes
 set out [open $flat(row) w]
-puts $out [format "%-6s %-6s %9s %9s %9s %9s %9s %9s %6d %6d  %s" $flat(corner) $flat(mode) $setup $hold \
-  [flat_worst $kinds(max,crossing)] [flat_worst $kinds(min,crossing)] [flat_worst $kinds(max,inside)] \
-  [flat_worst $kinds(min,inside)] [dict size $failing(max)] [dict size $failing(min)] $verdict]
-close $out
-flat_note "setup $setup ps, hold $hold ps, crossing [flat_worst $kinds(max,crossing)]/[flat_worst $kinds(min,crossing)] ps, inside [flat_worst $kinds(max,inside)]/[flat_worst $kinds(min,inside)] ps; see $flat(report)"
-if { $negative } {
-  flat_note "FAIL $flat(corner) $flat(mode): negative slack at [dict size $failing(max)] setup and [dict size $failing(min)] hold endpoints"
-  exit 1
+foreach class $classes {
+  puts $out [format "%-6s %-6s %-15s %9s %9s %7d %7d  %s" $flat(corner) $flat(mode) [dict get $class_names $class] \
+    [flat_worst $worst(max,$class)] [flat_worst $worst(min,$class)] [dict size $failing(max,$class)] \
+    [dict size $failing(min,$class)] [flat_class_verdict $class]]
 }
+close $out
+set out [open $flat(notes) w]
+foreach note $notes { puts $out "$flat(corner) $flat(mode): $note" }
+foreach fault $faults { puts $out "$flat(corner) $flat(mode): FAIL $fault" }
+close $out
+
+# the verdict
+foreach class $classes {
+  flat_note [format "%-15s setup %7s ps, hold %7s ps, negative at %d setup and %d hold ends" [dict get $class_names $class] \
+    [flat_worst $worst(max,$class)] [flat_worst $worst(min,$class)] [dict size $failing(max,$class)] [dict size $failing(min,$class)]]
+}
+foreach fault $faults { flat_note "FAIL $fault" }
+set negative [expr { [dict size $failing(max,all)] + [dict size $failing(min,all)] }]
+if { $negative } {
+  flat_note "FAIL $flat(corner) $flat(mode): negative slack at [dict size $failing(max,all)] setup and [dict size $failing(min,all)] hold endpoints"
+}
+if { $negative || [llength $faults] } { exit 1 }
 flat_note "pass $flat(corner) $flat(mode)"
