@@ -47,7 +47,7 @@ $$($(1)_dir)/synth/$(2).v: $$($(1)_dir)/stamps/synth
 
 # floorplan, pins, taps, power grid and scan flip-flops
 $$($(1)_dir)/stamps/floorplan: $$($(1)_dir)/synth/$(2).v FORCE
-	$$(call stamp,$$($(1)_dir)/synth/$(2).v $$($(1)_flow) flow/$(2)/floorplan.tcl $$($(1)_sdc))
+	$$(call stamp,$$($(1)_dir)/synth/$(2).v $$($(1)_flow) flow/$(2)/floorplan.tcl flow/$(2)/pin_order.txt $$($(1)_sdc))
 
 $$($(1)_dir)/floorplan.odb: $$($(1)_dir)/stamps/floorplan
 	@mkdir -p $$($(1)_dir)/logs
@@ -95,12 +95,15 @@ include tests/tests.mk
 include tests/measure.mk
 include tests/scan.mk
 include tests/flat.mk
+include tests/pins.mk
+include flow/kit/kit.mk
+include flow/eco/eco.mk
 
 # Sign-off: every level to GDS, the sign-off command at each level, slice first, and the
 # project's own checks. Every step runs; the target fails if any of them failed.
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_STEPS := signoff-slice measure-slice scan-slice signoff-top measure-top scan-top flat-timing \
-  measure-selftest scan-selftest flat-selftest
+SIGNOFF_STEPS := signoff-slice measure-slice scan-slice pins-slice signoff-top measure-top scan-top pins-top \
+  flat-timing flat-clocks measure-selftest scan-selftest flat-selftest pins-selftest
 
 .PHONY: signoff signoff-slice signoff-top
 signoff:

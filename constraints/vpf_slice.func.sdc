@@ -25,29 +25,47 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 2 [all_outputs]
 
 # port groups
-set west_inputs [get_ports {hs_wr_valid hs_wr_data* hs_wr_ctx* hs_wr_page* hs_wr_pslot* hs_wr_first hs_wr_last hs_wr_crc* hs_rd_ready cfg_*}]
-set west_outputs [get_ports {hs_wr_ready hs_rd_valid hs_rd_data* hs_rd_ctx* hs_rd_slot* hs_rd_off* hs_rd_rebuilt sts_*}]
-set east_inputs [get_ports {ch_wr_ready ch_rd_valid ch_rd_data* ch_rd_ctx* ch_rd_slot* ch_rd_off* ch_rd_open ch_rd_fwd ch_rd_acc}]
-set east_outputs [get_ports {ch_rd_ready ch_wr_valid ch_wr_data* ch_wr_ctx* ch_wr_slot* ch_wr_off* ch_wr_parity ch_wr_crc_err}]
+set west_inputs [get_ports {hs_wr_data* hs_wr_ctx* hs_wr_page* hs_wr_pslot* hs_wr_first hs_wr_last hs_wr_crc*}]
+set west_outputs [get_ports {hs_rd_data* hs_rd_ctx* hs_rd_slot* hs_rd_off* hs_rd_rebuilt}]
+set east_inputs [get_ports {ch_rd_data* ch_rd_ctx* ch_rd_slot* ch_rd_off* ch_rd_open ch_rd_fwd ch_rd_acc}]
+set east_outputs [get_ports {ch_wr_data* ch_wr_ctx* ch_wr_slot* ch_wr_off* ch_wr_parity ch_wr_crc_err}]
+set control_inputs [get_ports {hs_wr_valid hs_rd_ready ch_wr_ready ch_rd_valid cfg_*}]
+set control_outputs [get_ports {hs_wr_ready hs_rd_valid sts_*}]
+set east_control_outputs [get_ports {ch_rd_ready ch_wr_valid}]
 
 # budgets from the registers' mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# west edge: leaves, configuration and status
-set_input_delay {*}$outside -max 250 $west_inputs
+# Data ports have their registers beside the pins. The slice keeps 234 ps of each
+# cycle for an input: its buffer, a short wire, a skid buffer's mux, the hold buffers
+# that a minimum delay of 0 needs at FF and the register's setup. An output keeps
+# 274 ps: the clock to output, the buffer, and on the east edge the hold buffers that
+# its 30 ps of extra hold needs. Either allows the port registers' clock to lie up to
+# 30 ps from the mean. The rest of the cycle is the top's.
+set_input_delay {*}$outside -max 480 $west_inputs
 set_input_delay {*}$outside -min 0 $west_inputs
-set_output_delay {*}$outside -max 250 $west_outputs
+set_output_delay {*}$outside -max 440 $west_outputs
 set_output_delay {*}$outside -min 0 $west_outputs
-
-# East edge: channel codec through the top's port strip. The codec's hold time is
-# zero at the top's pins, but the top's tree brings its own registers up to 30 ps ahead
-# of the slice's, so the slice's outputs hold 30 ps longer than the codec needs. Hold at
-# the inputs is the top's to mend, where the slice's view gives it.
-set_input_delay {*}$outside -max 320 $east_inputs
+set_input_delay {*}$outside -max 480 $east_inputs
 set_input_delay {*}$outside -min 0 $east_inputs
-set_output_delay {*}$outside -max 320 $east_outputs
+set_output_delay {*}$outside -max 440 $east_outputs
+
+# Handshakes, configuration and status keep 314 ps. A ready enables every register of
+# its port (about 80), a valid or ready output passes the reset gate from the one
+# reset synchronizer, and configuration and status reach the context table.
+set_input_delay {*}$outside -max 400 $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
+set_output_delay {*}$outside -max 400 $control_outputs
+set_output_delay {*}$outside -min 0 $control_outputs
+set_output_delay {*}$outside -max 400 $east_control_outputs
+
+# The codec's hold time is zero at the top's pins, but the top's tree brings its own
+# registers up to 30 ps ahead of the slice's, so the slice's channel outputs hold 30 ps
+# longer than the codec needs. Hold at the inputs is the top's to mend, where the
+# slice's view gives it.
 set_output_delay {*}$outside -min -30 $east_outputs
+set_output_delay {*}$outside -min -30 $east_control_outputs
 
 # The scan chains carry no functional data in this mode, where scan_en holds them,
 # so their ports are only bounded by one period; the shift mode gives them budgets.

@@ -83,13 +83,13 @@ proc flow_clock_source { iterm } {
 # Stitch the scan flip-flops into chains by place. The flops are cut by height into
 # as many bands as chains, in equal numbers, chain 0 in the north. Each chain runs
 # east along the lower half of its band and back west along the upper half, between
-# its ports on the west edge. The clock with the most flops of the band holds both
+# its ports, which the floorplan placed in the committed pin order. The clock with the most flops of the band holds both
 # ends of the chain, and the flops of any other clock follow one another at the turn.
 # A lockup latch joins each change of clock: it is clocked by the flops before it and
 # open while their clock is low, so the next flop takes their value half a period
 # later whatever the skew between the clocks. SDFH has only QN, so each stage
 # inverts the shifted value.
-proc flow_scan_stitch_bands { chains scan_in scan_out lockup layer } {
+proc flow_scan_stitch_bands { chains scan_in scan_out lockup } {
   set block [ord::get_db_block]
   set latch [[ord::get_db] findMaster $lockup]
   set flops [lsort -real -decreasing -index 2 [flow_scan_flops]]
@@ -141,42 +141,11 @@ proc flow_scan_stitch_bands { chains scan_in scan_out lockup layer } {
       }
     }
     flow_scan_drive_port [format $scan_out $chain] $previous
-
-    # ports on the west edge, near the middle of the band
-    set middle [expr { ([lindex $band 0 2] + [lindex $band end 2]) / 2 }]
-    set die [$block getDieArea]
-    foreach port [list [format $scan_in $chain] [format $scan_out $chain]] {
-      set y [flow_free_west_place $port $middle]
-      place_pin -pin_name $port -layer $layer -location [list [um [$die xMin]] $y] -force_to_die_boundary
-    }
     set first [lindex $order 0 0 0]
     puts $report "$chain [llength $band] [join $clocks ,] [expr { $latches - $before }] [$first getName] [[lindex $last 0] getName]"
   }
   close $report
   puts "scan: stitched $total flops into $chains chains with $latches lockup latches"
-}
-
-# the height nearest y on the west edge with no pin within a micron, the port's own aside
-proc flow_free_west_place { port y } {
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set taken {}
-  foreach bterm [$block getBTerms] {
-    if { [$bterm getName] eq $port } continue
-    foreach bpin [$bterm getBPins] {
-      set box [$bpin getBBox]
-      if { [$box xMin] == [$die xMin] } { lappend taken [um [expr { ([$box yMin] + [$box yMax]) / 2 }]] }
-    }
-  }
-  for { set step 0 } { $step < 10000 } { incr step } {
-    set candidate [expr { $y + ($step % 2 ? 1 : -1) * ($step + 1) / 2 }]
-    set free 1
-    foreach other $taken {
-      if { abs($other - $candidate) < 1.0 } { set free 0; break }
-    }
-    if { $free } { return $candidate }
-  }
-  error "no free place on the west edge near $y"
 }
 
 # instances of no fence whose names fit the patterns

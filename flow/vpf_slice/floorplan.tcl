@@ -51,20 +51,22 @@ foreach row [list $north $south] y [list [expr { $height - $ram_height }] 0] {
 }
 puts "floorplan: [llength $north] pairs north, [llength $south] south"
 
-# west edge: clock in the middle on an M4 track, write stream north of it, read stream south,
-# resets, test controls and scan ends beside the clock
+# Pins in the committed order. West edge: the write stream north of the clock, the
+# read stream south of it, configuration and status north of both, resets, test
+# controls and scan ends just south of the clock. East edge: the channel's write port
+# north of the middle, its read port south. Each stream spreads over the band's height,
+# so that its buffers and port registers stand one or two to a row.
+set order [flow_read_pin_order flow/vpf_slice/pin_order.txt]
 set middle [expr { $height / 2 }]
-set clock_y [expr { 0.012 + round(($middle - 0.012) / 0.048) * 0.048 }]
-place_pin -pin_name clk -layer M4 -location [list 0 $clock_y] -force_to_die_boundary
-flow_pin_group { rst_n scan_en test_mode scan_in* scan_out* } left [expr { $middle - 3.5 }] [expr { $middle - 0.5 }]
-flow_pin_group { hs_wr_* } left [expr { $middle + 4 }] [expr { $middle + 30 }]
-flow_pin_group { hs_rd_* } left [expr { $middle - 30 }] [expr { $middle - 4 }]
-flow_pin_group { cfg_* sts_* } left [expr { $middle + 32 }] [expr { $middle + 44 }]
-
-# east edge: channel write port north, read port south
-flow_pin_group { ch_wr_* } right [expr { $middle + 2 }] [expr { $middle + 30 }]
-flow_pin_group { ch_rd_* } right [expr { $middle - 30 }] [expr { $middle - 2 }]
-place_pins -hor_layers M4 -ver_layers M5
+flow_place_pin_line $order configuration [expr { $middle + 40 }] [expr { $middle + 44 }]
+flow_place_pin_line $order status [expr { $middle + 32 }] [expr { $middle + 39 }]
+flow_place_pin_line $order host_write [expr { $middle + 3 }] [expr { $middle + 31 }]
+flow_place_pin_line $order clock [expr { $middle - 0.1 }] [expr { $middle + 0.1 }]
+flow_place_pin_line $order test [expr { $middle - 2.5 }] [expr { $middle - 0.5 }]
+flow_place_pin_line $order host_read [expr { $middle - 30 }] [expr { $middle - 3 }]
+flow_place_pin_line $order channel_write [expr { $middle + 2 }] [expr { $middle + 30 }]
+flow_place_pin_line $order channel_read [expr { $middle - 30 }] [expr { $middle - 2 }]
+flow_check_pin_order $order
 
 # taps, and those that short rows beside the macros miss
 tapcell -distance $flow(tap_distance) -tapcell_master $flow(tap) -endcap_master $flow(tap) \

@@ -12,6 +12,9 @@ set flow(shift_sdc) constraints/vpf_slice.shift.sdc
 # block alone. Detailed routing that has not converged in an hour stops with its
 # violations left.
 set flow(hold_margin) 8
+# Setup keeps 5 ps over the flow's own timer, which read 3.8 ps better than
+# sign-off's extraction on the top's routed layout of the first pass.
+set flow(setup_margin) 5
 set flow(route_time_limit) 3600
 
 # cells: slow corner, LVT and RVT from synthesis, SLVT only where repair needs it
@@ -44,8 +47,20 @@ set flow(tap_distance) 25
 set flow(scan_chains) 8
 set flow(scan_exclude) { *u_reset_sync.* *u_sync.* }
 
-# a buffer for each port that would otherwise meet logic
-set flow(port_buffer) BUFx2_ASAP7_75t_R
+# A buffer beside each pin: the port's net is then one short wire to one gate, which
+# the level's timing view describes as it is.
+set flow(port_input_buffer) BUFx2_ASAP7_75t_R
+set flow(port_output_buffer) BUFx4_ASAP7_75t_R
+set flow(port_distance) 5.0
+
+# Port registers stand in fences beside their pins: the east strip for the channel's
+# ports, a strip of the west edge for the leaves' ports. A port register is a flip-flop
+# within three gates of the port's buffer. Each fence spans its edge's pins (um from
+# the middle) and is as deep as its cells need at the fence density.
+set flow(port_fence_span) { { -32 32 } { -32 32 } }
+set flow(port_fence_gates) 3
+set flow(port_fence_depth) 4.0
+set flow(fence_density) 0.5
 
 # placement, and the share of each layer's tracks that global routing keeps free
 set flow(density) 0.60

@@ -45,33 +45,25 @@ foreach inst $slices index [lsearch -all $slices *] {
   $inst setPlacementStatus FIRM
 }
 
-# West edge: clock in the middle, host write port north of it, read port south,
-# resets, test controls and the top's scan ends beside the clock, and each slice's
-# scan ends level with its own.
+# Pins in the committed order. West edge: clock in the middle, host write port north
+# of it, read port south, resets, test controls and the top's scan ends just south of
+# the clock, and each slice's scan ends level with its own. North edge: APB over the
+# spine, between the spine's M5 straps. East edge: each channel's ports level with its
+# slice's pins.
+set order [flow_read_pin_order flow/vpf_top/pin_order.txt]
 set middle [expr { $height / 2 }]
-place_pin -pin_name clk -layer M4 -location [list 0 $middle] -force_to_die_boundary
-flow_pin_group { rst_n scan_en test_mode } left [expr { $middle - 3 }] [expr { $middle - 0.5 }]
-set chains [lmap chain [lsearch -all [lrepeat $flow(scan_chains) 0] 0] { list "scan_in\[$chain\]" "scan_out\[$chain\]" }]
-set_io_pin_constraint -pin_names [concat {*}$chains] -region left:[expr { $middle - 6 }]-[expr { $middle - 3.5 }] -group -order
-flow_pin_group { host_wr_* } left [expr { $middle + 4 }] [expr { $middle + 64 }]
-flow_pin_group { host_rd_* } left [expr { $middle - 64 }] [expr { $middle - 7 }]
+flow_place_pin_line $order clock [expr { $middle - 0.1 }] [expr { $middle + 0.1 }]
+flow_place_pin_line $order test [expr { $middle - 6 }] [expr { $middle - 0.5 }]
+flow_place_pin_line $order host_write [expr { $middle + 4 }] [expr { $middle + 50 }]
+flow_place_pin_line $order host_read [expr { $middle - 50 }] [expr { $middle - 8 }]
 foreach inst $slices {
   flow_pins_level_with $inst { scan_in* scan_out* } left M4
-}
-
-# North edge: APB over the spine. The pins spread between the M5 straps, so they
-# form no group, which would keep them in one unbroken run.
-set_io_pin_constraint -pin_names [flow_ports { pclk presetn apb_* }] \
-  -region top:[format %.3f [expr { 0.1 * $spine }]]-[format %.3f [expr { 0.9 * $spine }]]
-
-# east edge: each channel's ports level with its slice's pins
-foreach inst $slices {
   flow_pins_level_with $inst { ch_* } right M4
 }
 
 # The north edge's M5 pins keep clear of the spine's M5 straps, which the grid below
 # puts every m5_pitch from m5_offset: each pair of straps, with room for the pin's
-# spacing, is left out of the edge.
+# spacing, is kept out.
 set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 5.4
@@ -79,11 +71,11 @@ set m5_offset 0.3
 set pin_clearance 0.1
 set straps {}
 for { set x $m5_offset } { $x < $width } { set x [expr { $x + $m5_pitch }] } {
-  set from [expr { max(0, $x - $pin_clearance) }]
-  set to [expr { min($width, $x + 2 * $m5_width + $m5_spacing + $pin_clearance) }]
-  lappend straps -exclude top:[format %.3f $from]-[format %.3f $to]
+  lappend straps [list [expr { $x - $pin_clearance }] [expr { $x + 2 * $m5_width + $m5_spacing + $pin_clearance }]]
 }
-place_pins -hor_layers M4 -ver_layers M5 {*}$straps
+# The APB pins end short of slice 0's leaf fence, which keeps their buffers out.
+flow_place_pin_line $order apb [expr { 0.1 * $spine }] [expr { 0.8 * $spine }] $straps
+flow_check_pin_order $order
 
 # Taps, and those that the short rows of the strip miss. The halo above and below the
 # slices spans the channels, so these keep no rows and stay plain.
@@ -101,8 +93,15 @@ flow_tap_bare_rows $flow(tap) $flow(tap_distance)
 # The M8 mesh repeats with the slices, 22 pairs of straps to a slice pitch, so every
 # copy sees the same straps: a VDD strap just inside its south edge and another just
 # inside its north edge. Each copy is then fed close to its SRAM rows. M8 and M9 are
-# thin and at most 2 um wide: the straps are 1.6 um, as close as the spacing of wide
-# wires allows, since the eight slices draw most of the die's current through them.
+# thin and at most 2 um wide: the M8 straps are 1.6 um, as close as the spacing of
+# wide wires allows at the slice's pitch, and the M9 straps 2 um, since the eight
+# slices draw most of the die's current through them.
+#
+# The stacks from M5 to M8 hold seven rows of cuts: their M6 pads are then 0.52 um
+# tall, within M6's largest width of 0.64 um, and each row of V7 lies inside the M7
+# pad that the V6 rows below it give. With the M8 strap's full width the pads broke
+# both rules. Seven rows of the three cuts add about 4 ohm to a stack, which carries
+# a tenth of a milliampere.
 set m8_width 1.6
 set m8_pitch [expr { floor($pitch / 22 * 1000) / 1000 }]
 set m8_offset 0.4
@@ -119,13 +118,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr { $m8_pitch / 2 - $m8_width }] \
   -pitch $m8_pitch -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid core -layers { M1 M2 }
 add_pdn_connect -grid core -layers { M2 M5 }
-add_pdn_connect -grid core -layers { M5 M8 } -cut_pitch 0.078
+add_pdn_connect -grid core -layers { M5 M8 } -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid core -layers { M8 M9 } -cut_pitch 0.114
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $flow(slice) -halo $flow(halo)
-add_pdn_connect -grid slices -layers { M5 M8 } -cut_pitch 0.078
+add_pdn_connect -grid slices -layers { M5 M8 } -cut_pitch 0.078 -max_rows 7
 pdngen
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning

@@ -5,28 +5,22 @@ flow_load_with_blocks floorplan
 
 # a first placement gives the flops' places for the scan order
 global_placement -timing_driven -density $flow(density)
-flow_scan_stitch_bands $flow(scan_chains) {scan_in[%d]} {scan_out[%d]} $flow(lockup) M4
+flow_scan_stitch_bands $flow(scan_chains) {scan_in[%d]} {scan_out[%d]} $flow(lockup)
 
 # the constraints name the lockup latches, which exist from here on
 read_sdc $flow(sdc)
 
-# A buffer at each port, in the strip for the channel ports. buffer_ports passes over
-# scan_en and test_mode, which are constant in this mode, and the repairs would size
-# or remove the buffers, so they are kept as they are.
-buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
-foreach port { scan_en test_mode } {
-  insert_buffer -net $port -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${port}_input -net_name ${port}_buffered
+# a buffer beside every pin, then the host ports' registers fenced beside the west edge
+flow_port_buffers $flow(port_input_buffer) $flow(port_output_buffer)
+set block [ord::get_db_block]
+set middle [expr { [um [[$block getDieArea] dy]] / 2 }]
+set registers {}
+foreach inst [flow_port_registers { host_* } $flow(port_fence_gates) $flow(scan_exclude)] {
+  if { [$inst getGroup] eq "NULL" } { lappend registers $inst }
 }
-set port_buffers {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if { $net eq "NULL" } continue
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if { [[$inst getMaster] getName] eq "BUFx2_ASAP7_75t_R" } { lappend port_buffers [$inst getName] }
-  }
-}
-set_dont_touch $port_buffers
+lassign $flow(host_fence_span) from to
+set depth [expr { [flow_area_of $registers] / ($to - $from) / $flow(fence_density) }]
+flow_fence host_ports $registers 0 [expr { $middle + $from }] $depth [expr { $middle + $to }]
 
 # timing-driven placement from those places
 global_placement -timing_driven -skip_initial_place -density $flow(density)

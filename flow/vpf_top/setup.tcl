@@ -12,6 +12,9 @@ set flow(shift_sdc) constraints/vpf_top.shift.sdc
 # read a few ps worse in flat timing. Detailed routing that has not converged in an
 # hour stops with its violations left.
 set flow(hold_margin) 8
+# Setup keeps 5 ps over the flow's own timer, which read 3.8 ps better than
+# sign-off's extraction on the top's routed layout of the first pass.
+set flow(setup_margin) 5
 set flow(route_time_limit) 3600
 
 # cells: slow corner, LVT and RVT from synthesis, SLVT only where repair needs it
@@ -50,8 +53,17 @@ set flow(scan_chains) 6
 set flow(scan_exclude) { *_sync.* }
 set flow(lockup) DLLx1_ASAP7_75t_R
 
-# a buffer for each port that would otherwise meet logic
-set flow(port_buffer) BUFx2_ASAP7_75t_R
+# A buffer beside each pin: the port's net is then one short wire to one gate, which
+# the level's timing view describes as it is.
+set flow(port_input_buffer) BUFx2_ASAP7_75t_R
+set flow(port_output_buffer) BUFx4_ASAP7_75t_R
+set flow(port_distance) 5.0
+
+# The host ports' registers stand in a fence beside the west edge, spanning the host
+# pins (um from the middle). A port register is a flip-flop within three gates of the
+# port's buffer.
+set flow(host_fence_span) { -52 52 }
+set flow(port_fence_gates) 3
 
 # placement, with fences for the leaves and the spine's second stages, and the share
 # of each layer's tracks that global routing keeps free
