@@ -1,17 +1,17 @@
 # ECO on the routed database
 
-# Hold buffers that setup cannot afford. On each path that misses setup at the slow
-# corner, take out its hold buffers, the slowest first, while every hold check through
+# Hold buffers that setup cannot afford. On each path under the setup margin at the
+# slow corner, take out its hold buffers, the slowest first, while every hold check through
 # each one keeps the margin at both corners in both modes. The paths are found again
 # after each buffer comes out, since its pins are gone. Returns the nets to route.
-proc flow_eco_trim_hold_buffers { margin } {
+proc flow_eco_trim_hold_buffers { margin setup_margin } {
   set nets {}
   set kept {}
   set removed 0
   while { 1 } {
-    set ends [find_timing_paths -path_delay max -scenes ss -slack_max 0 -sort_by_slack \
+    set ends [find_timing_paths -path_delay max -scenes ss -slack_max $setup_margin -sort_by_slack \
       -group_path_count 1000 -endpoint_path_count 1]
-    if { !$removed } { puts "eco: [llength $ends] endpoints miss setup at SS" }
+    if { !$removed } { puts "eco: [llength $ends] endpoints under the setup margin at SS" }
     set name [flow_eco_hold_buffer_to_remove $ends $margin kept]
     if { $name eq "" } break
 
@@ -22,6 +22,12 @@ proc flow_eco_trim_hold_buffers { margin } {
       if { [$iterm isInputSignal] } { set load [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]] }
     }
     remove_buffers [get_cells $name]
+    if { [[ord::get_db_block] findInst $name] ne "NULL" } {
+      # the resizer keeps a buffer whose nets it may not join
+      puts "eco: $name stays, the resizer would not take it out"
+      lappend kept $name
+      continue
+    }
     if { $load ne "" } {
       lappend nets [[[[ord::get_db_block] findInst [lindex $load 0]] findITerm [lindex $load 1]] getNet]
     }
@@ -65,31 +71,46 @@ proc flow_eco_hold_buffer_to_remove { ends margin kept_name } {
 }
 
 # The ECO stage: hold buffers that setup cannot afford come out, and the nets that
-# changed are routed again, with their old wires taken away. A layout that meets
-# setup passes through unchanged.
+# changed are routed again, with their old wires taken away. The incremental global
+# route starts before the edits, so that it sees which nets they change. A layout that
+# meets setup passes through unchanged.
 proc flow_eco { top_layer } {
   global flow
   extract_parasitics -for_timing -ext_model_file $flow(platform)/rcx_patterns.rules
   flow_read_modes_again
-  set nets [flow_eco_trim_hold_buffers $flow(hold_margin)]
+  global_route -start_incremental
+  set nets [flow_eco_trim_hold_buffers $flow(hold_margin) $flow(setup_margin)]
   if { ![llength $nets] } {
-    # extraction drops the router's patches, so the routed files are copied as they are
+    global_route -end_incremental -allow_congestion
     file copy -force $flow(dir)/routed.odb $flow(dir)/eco.odb
     file copy -force $flow(dir)/routed.def $flow(dir)/eco.def
     puts "eco: nothing to change; $flow(dir)/eco.odb is the routed database"
     return
   }
-  flow_eco_route $nets $top_layer
-  flow_save eco
-}
-
-proc flow_eco_route { nets top_layer } {
-  global flow
+  # Taking buffers out leaves every other cell where it is, so nothing is placed again:
+  # legalizing here moved cells under their routed wires.
   foreach net [lsort -unique $nets] {
     if { [$net getWire] ne "NULL" } { odb::dbWire_destroy [$net getWire] }
   }
-  global_route -start_incremental
-  detailed_placement
   global_route -end_incremental -allow_congestion
-  flow_detailed_route_and_repair $top_layer
+
+  # Only the joined nets are routed: a repair round here would reroute its neighbours
+  # as well and leave markers beside them.
+  set report [flow_report_file eco_drc.rpt]
+  detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_drc $report
+  set violations [flow_route_violations $report]
+  puts "eco: [llength $nets] nets routed again, $violations violations; see $report"
+
+  # The router's clean-up after such a route can leave markers on nets nearby. The
+  # edit is then given up and the routed database stands.
+  if { $violations } {
+    file copy -force $flow(dir)/routed.odb $flow(dir)/eco.odb
+    file copy -force $flow(dir)/routed.def $flow(dir)/eco.def
+    puts "eco: edit given up for its $violations router violations; $flow(dir)/eco.odb is the routed database"
+    return
+  }
+
+  # saved ahead of extraction, which drops the router's patches
+  flow_save eco
+  flow_report_extracted eco
 }

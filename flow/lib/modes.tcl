@@ -25,6 +25,7 @@ proc flow_load_modes { stage } {
   read_sdc -mode shift $flow(shift_sdc)
   foreach corner { ss ff } { define_scene ${corner}_shift -mode shift -liberty $libs($corner) }
   set_scene ss
+  set flow(modes) { func shift }
 }
 
 # the hardened blocks of the level, if any
@@ -66,4 +67,27 @@ proc flow_report_corners { stage } {
     report_clock_skew -hold -scenes $scene >> $file
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}
+
+# Slew and load repair on the nets that case analysis holds constant in every mode
+# (scan_en's and test_mode's trees), whose slew the timer otherwise leaves unchecked,
+# behind the ports' buffers too. The constraints are read again afterwards.
+proc flow_repair_held_nets {} {
+  global flow
+  set held [get_ports { scan_en test_mode }]
+  if { [info exists flow(modes)] } {
+    foreach mode $flow(modes) {
+      set_mode $mode
+      unset_case_analysis $held
+    }
+    set_scene ss
+  } else {
+    unset_case_analysis $held
+  }
+  repair_design
+  if { [info exists flow(modes)] } {
+    flow_read_modes_again
+  } else {
+    read_sdc $flow(sdc)
+  }
 }

@@ -132,11 +132,11 @@ proc flow_report_overflow { stage congestion } {
   puts "overflow: $stage $total_tracks tracks on $total_edges gcells; see $file"
 }
 
-# Repair after placement. scan_en and test_mode are constant in the functional mode,
-# so they are buffered only with -case_ports.
+# Repair after placement, scan_en's and test_mode's trees too.
 proc flow_repair_placed { stage } {
   estimate_parasitics -placement
-  repair_design -case_ports
+  flow_repair_held_nets
+  repair_design
   detailed_placement
   estimate_parasitics -placement
   repair_timing -setup
@@ -151,14 +151,15 @@ proc flow_repair_placed { stage } {
 }
 
 # Repair after the clock tree: setup, then hold at both corners and in both modes.
-# Hold repair puts a buffer on most input ports; the ports still bare get one here.
-# scan_en's tree keeps its slew limit in every stage, hence -case_ports.
 proc flow_repair_clocked { stage } {
   global flow
-  repair_design -case_ports
-  repair_timing -setup
+  repair_design
+  repair_timing -setup -setup_margin $flow(setup_margin)
   repair_timing -hold -hold_margin $flow(hold_margin)
-  puts "ports: [flow_buffer_bare_ports $flow(port_buffer)] ports buffered"
+
+  # Setup repair can rebuffer scan_en's tree with small inverters.
+  flow_repair_held_nets
+  flow_check_port_cells $stage
   detailed_placement
   check_placement
 

@@ -10,9 +10,6 @@ proc flow_route_violations { report } {
 }
 
 # Global route with the tree, then repair on its wires and route again what changed.
-# The timer checks no slew on nets that case analysis holds, so scan_en's tree is
-# repaired with -case_ports. Ports that the repairs leave bare get a buffer before the
-# cells are legalized.
 proc flow_global_route_and_repair { layers adjustment } {
   global flow
   set_global_routing_layer_adjustment $layers $adjustment
@@ -20,10 +17,11 @@ proc flow_global_route_and_repair { layers adjustment } {
   estimate_parasitics -global_routing
   flow_read_modes_again
   global_route -start_incremental
-  repair_design -case_ports
-  repair_timing -setup
+  repair_design
+  repair_timing -setup -setup_margin $flow(setup_margin)
   repair_timing -hold -hold_margin $flow(hold_margin)
-  puts "ports: [flow_buffer_bare_ports $flow(port_buffer)] ports buffered"
+  flow_repair_held_nets
+  flow_check_port_cells "global route"
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file [flow_congestion_file route]
   flow_report_overflow route [flow_report_file route_congestion.rpt]
@@ -37,23 +35,29 @@ proc flow_detailed_route_and_repair { top_layer } {
   global flow
   set start [clock seconds]
   set report [flow_report_file route_drc.rpt]
-  set layers [list -bottom_routing_layer M1 -top_routing_layer $top_layer]
+  # Wires and patches on M1 widen the cells' own M1 round their V0 cuts, which the
+  # deck forbids (V0.M1.AUX.3), so routing starts on M2.
+  set layers [list -bottom_routing_layer M2 -top_routing_layer $top_layer]
   detailed_route {*}$layers -droute_time_limit $flow(route_time_limit) -output_drc $report
   puts [format "route: %d violations after %.1f minutes" [flow_route_violations $report] \
     [expr { ([clock seconds] - $start) / 60.0 }]]
-  repair_routed_timing -more_rounds -hold_margin $flow(hold_margin) -began $start -design_args -case_ports \
+  repair_routed_timing -more_rounds -setup_margin $flow(setup_margin) -hold_margin $flow(hold_margin) -began $start -design_args -case_ports \
     -extract_args [list -ext_model_file $flow(platform)/rcx_patterns.rules] \
     -route_args [concat $layers -droute_time_limit $flow(route_time_limit)]
   detailed_route -check_only -output_drc $report
   puts [format "route: %d violations after repair, %.1f minutes in all; see %s" \
     [flow_route_violations $report] [expr { ([clock seconds] - $start) / 60.0 }] $report]
   check_wiring
-  puts "ports: [llength [flow_bare_ports]] ports without a buffer after routing"
+  flow_check_port_cells "detailed route" 0
+}
 
-  # extracted timing at both corners and in both modes
+# Extracted timing at both corners and in both modes. Extraction drops the router's
+# patches, so the database is saved before this.
+proc flow_report_extracted { stage } {
+  global flow
   extract_parasitics -for_timing -ext_model_file $flow(platform)/rcx_patterns.rules
   flow_read_modes_again
-  flow_report_corners route
-  flow_report_timing route
-  flow_report_cells route
+  flow_report_corners $stage
+  flow_report_timing $stage
+  flow_report_cells $stage
 }

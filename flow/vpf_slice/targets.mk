@@ -18,7 +18,8 @@ $(slice_dir)/stamps/route: $(slice_dir)/clock.odb FORCE
 $(slice_dir)/routed.odb: $(slice_dir)/stamps/route
 	FLOW_DIR=$(slice_dir) THREADS=$(THREADS) $(call layout,flow/vpf_slice/route.tcl) 2>&1 | tee $(slice_dir)/logs/route.log
 
-# hold buffers that setup cannot afford taken out, and their nets routed again
+# Hold buffers that setup cannot afford taken out, and their nets routed again. A
+# database copied unchanged keeps the routed one's date, so it is touched.
 .PHONY: eco-slice
 eco-slice: $(slice_dir)/eco.odb
 
@@ -27,6 +28,7 @@ $(slice_dir)/stamps/eco: $(slice_dir)/routed.odb FORCE
 
 $(slice_dir)/eco.odb: $(slice_dir)/stamps/eco
 	FLOW_DIR=$(slice_dir) THREADS=$(THREADS) $(call layout,flow/vpf_slice/eco.tcl) 2>&1 | tee $(slice_dir)/logs/eco.log
+	@touch $@
 
 .PHONY: final-slice gds-slice
 final-slice: $(slice_dir)/final/vpf_slice.odb

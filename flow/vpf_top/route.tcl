@@ -10,3 +10,4 @@ if { [info exists ::env(THREADS)] } { set_thread_count $::env(THREADS) }
 flow_global_route_and_repair M2-M7 $flow(layer_adjustment)
 flow_detailed_route_and_repair M7
 flow_save routed
+flow_report_extracted route

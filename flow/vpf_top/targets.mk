@@ -41,9 +41,10 @@ $(top_dir)/stamps/floorplan: $(slice_view_files)
 clock-top: $(top_dir)/clock.odb
 route-top: $(top_dir)/routed.odb
 
-# clock tree from the globally routed placement, repair at both corners in both modes
-$(top_dir)/stamps/clock: $(top_dir)/groute.odb FORCE
-	$(call stamp,$(top_dir)/groute.odb $(top_flow) flow/vpf_top/clock.tcl $(top_sdc) constraints/vpf_top.shift.sdc)
+# Clock tree from the globally routed placement, repair at both corners in both modes.
+# The slices' clk pins are balanced to the arrival measured at the slice's registers.
+$(top_dir)/stamps/clock: $(top_dir)/groute.odb $(slice_views)/vpf_slice_SS.lib FORCE
+	$(call stamp,$(top_dir)/groute.odb $(top_flow) $(slice_views)/vpf_slice_SS.insertion flow/vpf_top/clock.tcl $(top_sdc) constraints/vpf_top.shift.sdc)
 
 $(top_dir)/clock.odb: $(top_dir)/stamps/clock
 	FLOW_DIR=$(top_dir) $(call layout,flow/vpf_top/clock.tcl) 2>&1 | tee $(top_dir)/logs/clock.log
@@ -55,7 +56,8 @@ $(top_dir)/stamps/route: $(top_dir)/clock.odb FORCE
 $(top_dir)/routed.odb: $(top_dir)/stamps/route
 	FLOW_DIR=$(top_dir) THREADS=$(THREADS) $(call layout,flow/vpf_top/route.tcl) 2>&1 | tee $(top_dir)/logs/route.log
 
-# hold buffers that setup cannot afford taken out, and their nets routed again
+# Hold buffers that setup cannot afford taken out, and their nets routed again. A
+# database copied unchanged keeps the routed one's date, so it is touched.
 .PHONY: eco-top
 eco-top: $(top_dir)/eco.odb
 
@@ -64,6 +66,7 @@ $(top_dir)/stamps/eco: $(top_dir)/routed.odb FORCE
 
 $(top_dir)/eco.odb: $(top_dir)/stamps/eco
 	FLOW_DIR=$(top_dir) THREADS=$(THREADS) $(call layout,flow/vpf_top/eco.tcl) 2>&1 | tee $(top_dir)/logs/eco.log
+	@touch $@
 
 .PHONY: final-top gds-top feed-points-top
 final-top: $(top_dir)/final/vpf_top.odb
