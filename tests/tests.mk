@@ -3,12 +3,13 @@
 # 'make test' runs every step through tests/ci.sh, which counts the steps that pass
 # and fail. Each step is also a target of its own.
 
-TEST_STEPS := lock bench-slice bench-top bench-slice-poppy bench-top-poppy \
+TEST_STEPS := lock bench-slice bench-top bench-slice-poppy bench-top-poppy formal kit kit-selftest \
   function-slice function-top groute-slice layout-slice layout-check-selftest early-slice \
-  route-slice route-check-slice route-check-selftest equiv-slice final-slice scan-slice scan-selftest \
+  route-slice route-check-slice route-check-selftest equiv-slice final-slice pins-slice pins-selftest \
+  scan-slice scan-selftest \
   views-slice groute-top layout-top measure-selftest early-top route-top route-check-top equiv-top
 
-.PHONY: test lock bench-slice bench-top bench-slice-poppy bench-top-poppy function-slice function-top \
+.PHONY: test lock formal bench-slice bench-top bench-slice-poppy bench-top-poppy function-slice function-top \
   layout-slice layout-top layout-check-selftest route-check-slice route-check-top route-check-selftest
 
 test:
@@ -16,6 +17,11 @@ test:
 
 lock:
 	signoff lock
+
+# the engine's bank ready under the pair rule, by k-induction, and its selftest
+formal:
+	OUT=$(BUILD)/formal/pair_rule tests/formal/run.sh
+	OUT=$(BUILD)/formal/selftest tests/formal/selftest.sh
 
 # benches on the RTL, in both simulators
 bench-slice:
