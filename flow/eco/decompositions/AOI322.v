@@ -1,0 +1,8 @@
+// AOI322 from allowed cells
+module eco_AOI322 (A1, A2, A3, B1, B2, C1, C2, Y);
+  input A1, A2, A3, B1, B2, C1, C2;
+  output Y;
+  wire sum;
+  AO322x2_ASAP7_75t_R u_sum (.A1(A1), .A2(A2), .A3(A3), .B1(B1), .B2(B2), .C1(C1), .C2(C2), .Y(sum));
+  INVx1_ASAP7_75t_R u_out (.A(sum), .Y(Y));
+endmodule

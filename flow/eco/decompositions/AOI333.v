@@ -1,0 +1,8 @@
+// AOI333 from allowed cells
+module eco_AOI333 (A1, A2, A3, B1, B2, B3, C1, C2, C3, Y);
+  input A1, A2, A3, B1, B2, B3, C1, C2, C3;
+  output Y;
+  wire sum;
+  AO333x1_ASAP7_75t_R u_sum (.A1(A1), .A2(A2), .A3(A3), .B1(B1), .B2(B2), .B3(B3), .C1(C1), .C2(C2), .C3(C3), .Y(sum));
+  INVx1_ASAP7_75t_R u_out (.A(sum), .Y(Y));
+endmodule

@@ -1,0 +1,67 @@
+# ECO route of the touched nets
+#
+# The nets on every swapped or new cell lose their wires and are routed again, globally
+# and then in detail, around the wires that stay. The router can stop with DRT-1231 (a
+# pin without an access point) on a net that was not touched; that net's cell then has
+# its nets' wires taken too and the route runs again, up to three times. Violations
+# left go to eco_route_clean.
+
+source flow/eco/common.tcl
+eco_load_modes legal
+eco_threads
+set block [ord::get_db_block]
+
+# the touched nets lose their wires
+set nets [eco_nets_of [dict keys [eco_changed]]]
+set signal_nets 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ni { POWER GROUND } } { incr signal_nets }
+}
+proc eco_destroy_wires { nets } {
+  set destroyed 0
+  foreach net $nets {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
+set destroyed [eco_destroy_wires [dict values $nets]]
+puts "eco: [dict size $nets] of $signal_nets signal nets touched, $destroyed lost their wires"
+
+# global route of what lost its wires
+global_route -start_incremental
+global_route -end_incremental -allow_congestion -congestion_report_file [flow_congestion_file eco_route]
+
+# detailed route, again after each stop on a pin without access
+set report [flow_report_file eco_route_drc.rpt]
+set layers [list -bottom_routing_layer M2 -top_routing_layer $eco(top_layer)]
+set start [clock seconds]
+set rerouted [dict size $nets]
+for { set attempt 1 } { 1 } { incr attempt } {
+  if { ![catch { detailed_route {*}$layers -droute_time_limit $flow(route_time_limit) -output_drc $report } message] } break
+  if { $attempt > 3 || ![string match *DRT-1231* $message] } { error "eco: detailed route stopped: $message" }
+  set more [dict create]
+  foreach word [regexp -all -inline {\S+} $message] {
+    set word [string trim $word ".,;:()"]
+    set inst [$block findInst [lindex [split $word /] 0]]
+    if { $inst ne "NULL" } { set more [dict merge $more [eco_nets_of [list [$inst getName]]]] }
+  }
+  if { ![dict size $more] } { error "eco: DRT-1231 names no cell that this stage can find: $message" }
+  set count [eco_destroy_wires [dict values $more]]
+  incr rerouted [dict size $more]
+  puts "eco: DRT-1231 on attempt $attempt; $count more nets lose their wires"
+  global_route -start_incremental
+  global_route -end_incremental -allow_congestion
+}
+set violations [eco_route_clean $report $layers]
+puts [format "eco: %d nets routed again, %d router violations after %.1f minutes; see %s" \
+  $rerouted $violations [expr { ([clock seconds] - $start) / 60.0 }] $report]
+set out [open [flow_report_file eco_route.rpt] w]
+puts $out "signal nets $signal_nets"
+puts $out "nets routed again $rerouted"
+puts $out "router violations $violations"
+close $out
+check_wiring
+flow_save route
