@@ -2,12 +2,8 @@
 
 source flow/vpf_top/setup.tcl
 
-# The tree is built within the slice's bound on skew. A slice's clk pin moves up the
-# tree by up to four buffer levels, of about 20 ps each at SS.
-set flow(clock_buffer) BUFx12_ASAP7_75t_L
+# The tree is built within the slice's bound on skew.
 set flow(clock_skew) 25
-set flow(clock_levels_max) 4
-set flow(clock_level_step) 20
 
 flow_load_modes groute
 
@@ -127,141 +123,10 @@ detailed_placement
 estimate_parasitics -placement
 flow_read_modes_again
 
-# the late rising arrival of clk at a pin in ps, or "" on a pin of another clock
-proc flow_clock_arrival { pin scene } {
-  with_output_to_variable text { report_arrival -scene $scene -digits 1 [get_pins $pin] }
-  if { [regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late] } { return $late }
-  if { [regexp {\((pclk) \^\)} $text] } { return "" }
-  error "clock: no arrival at $pin: $text"
-}
-
-# the slice's mean late insertion to its registers at SS, measured on its routed layout
-# when its views were written
-proc flow_block_insertion { views block } {
-  set file $views/${block}_SS.insertion
-  if { ![file exists $file] } { error "clock: no $file" }
-  set in [open $file]
-  set insertion [string trim [read $in]]
-  close $in
-  return $insertion
-}
-
-# mean late arrival at the top's own registers
-proc flow_register_arrival { scene } {
-  set sum 0.0
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { ![string match SDFH* [[$inst getMaster] getName]] } continue
-    set arrival [flow_clock_arrival [$inst getName]/CLK $scene]
-    if { $arrival eq "" } continue
-    set sum [expr { $sum + $arrival }]
-    incr count
-  }
-  return [expr { $sum / $count }]
-}
-
-# Move a slice's clk pin one buffer level up the tree: the first time onto a buffer of
-# its own beside the pin, fed from the net above the pin's leaf buffer, then that
-# buffer's input one level further up. Returns the net that the pin or buffer left, or
-# "" when no level is left above.
-proc flow_block_clock_up { inst } {
-  global flow
-  set block [ord::get_db_block]
-  set pin [$inst findITerm clk]
-  set name clock_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
-  set buffer [$block findInst $name]
-  set from [expr { $buffer eq "NULL" ? [$pin getNet] : [[$buffer findITerm A] getNet] }]
-  set driver [flow_driver_of $from]
-  if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } { return "" }
-  set above [[$driver findITerm A] getNet]
-  if { $buffer eq "NULL" } {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $flow(clock_buffer)] $name]
-    set tap [odb::dbNet_create $block ${name}_clk]
-    $tap setSigType CLOCK
-    [$buffer findITerm Y] connect $tap
-    $pin disconnect
-    $pin connect $tap
-    lassign [$pin getAvgXY] found x y
-    $buffer setLocation [expr { $x - [dbu $flow(halo)] - [[$buffer getMaster] getWidth] }] $y
-    $buffer setPlacementStatus PLACED
-  } else {
-    [$buffer findITerm A] disconnect
-  }
-  [$buffer findITerm A] connect $above
-  return $from
-}
-
-# Undo the last move: the buffer's input back on the net it left, or after the first
-# move the pin back on its leaf and the buffer gone.
-proc flow_block_clock_down { inst from first } {
-  set block [ord::get_db_block]
-  set pin [$inst findITerm clk]
-  set buffer [$block findInst clock_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]]
-  if { $first } {
-    set tap [[$buffer findITerm Y] getNet]
-    $pin disconnect
-    $pin connect $from
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $tap
-  } else {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $from
-  }
-}
-
-# how much later a slice's registers come than the top's mean, at SS
-proc flow_block_lateness { inst target } {
-  global flow
-  set pin [$inst getName]/clk
-  set insertion [flow_block_insertion $flow(views) $flow(slice)]
-  return [expr { [flow_clock_arrival $pin ss] + $insertion - $target }]
-}
-
-# buffers that drive nothing any more, up the tree from a net
-proc flow_remove_idle_clock_buffers { net } {
-  while { [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]] } {
-    set driver [flow_driver_of $net]
-    if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } return
-    set above [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $above
-  }
-}
-
 # Each slice's clk pin should see the top's mean register arrival less the slice's
-# own insertion at that slew. Its pin is moved up the tree one buffer level at a time
-# while that brings the slice's registers closer to the top's, and the buffers left
-# idle below it come out.
-set target_top [flow_register_arrival ss]
-set report [open [flow_report_file clock_blocks_balance.rpt] w]
-puts $report "slice levels pin_ss insertion_ss registers_ss top_ss"
-foreach inst [flow_insts_of $flow(slice)] {
-  set pin [$inst getName]/clk
-  set leaf [[$inst findITerm clk] getNet]
-  set levels 0
-  set late [flow_block_lateness $inst $target_top]
-  puts [format "clock: %s on its leaf, registers %.1f ps after the top's at SS" [$inst getName] $late]
-  while { $levels < $flow(clock_levels_max) && $late >= $flow(clock_level_step) / 2 } {
-    set from [flow_block_clock_up $inst]
-    if { $from eq "" } break
-    estimate_parasitics -placement
-    set moved [flow_block_lateness $inst $target_top]
-    puts [format "clock: %s %d levels up, registers %.1f ps after the top's at SS" [$inst getName] [expr { $levels + 1 }] $moved]
-    if { abs($moved) >= abs($late) } {
-      flow_block_clock_down $inst $from [expr { $levels == 0 }]
-      estimate_parasitics -placement
-      break
-    }
-    incr levels
-    set late $moved
-  }
-  if { $levels } { flow_remove_idle_clock_buffers $leaf }
-  set insertion [flow_block_insertion $flow(views) $flow(slice)]
-  puts $report [format "%s %d %.1f %.1f %.1f %.1f" [$inst getName] $levels [flow_clock_arrival $pin ss] $insertion \
-    [expr { [flow_clock_arrival $pin ss] + $insertion }] $target_top]
-}
-close $report
+# own insertion.
+source flow/vpf_top/clock_balance.tcl
+flow_balance_block_clocks [flow_register_arrival ss] {} clock_blocks_balance.rpt
 detailed_placement
 estimate_parasitics -placement
 flow_read_modes_again

@@ -149,9 +149,10 @@ foreach inst $slices index [lsearch -all $slices *] {
 }
 set half [expr { [llength $slices] / 2 }]
 foreach side { north south } first [list 0 $half] {
-  set patterns [list "u_distributor.${side}_stage2*" "u_distributor.${side}_cfg_wr_ctx*" "u_distributor.${side}_abort_ctx\\\[*"]
+  # Bus bits carry escaped brackets in the database's names, hence the patterns' \\\[.
+  set patterns [list "u_distributor.${side}_stage2*" "u_distributor.${side}_cfg_wr_ctx*" [format {u_distributor.%s_abort_ctx\\\[*} $side]]
   for { set index $first } { $index < $first + $half } { incr index } {
-    lappend patterns "u_distributor.leaf_write\\\[$index\\\]*" "u_distributor.slice_abort_valid\\\[$index\\\]*"
+    lappend patterns [format {u_distributor.leaf_write\\\[%d\\\]*} $index] [format {u_distributor.slice_abort_valid\\\[%d\\\]*} $index]
   }
   set cells [flow_insts_named $patterns]
   set depth [expr { max($flow(stage_depth), [flow_area_of $cells] / $flow(stage_height) / $flow(fence_density)) }]

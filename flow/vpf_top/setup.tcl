@@ -12,9 +12,9 @@ set flow(shift_sdc) constraints/vpf_top.shift.sdc
 # read a few ps worse in flat timing. Detailed routing that has not converged in an
 # hour stops with its violations left.
 set flow(hold_margin) 8
-# Setup keeps 5 ps over the flow's own timer, which read 3.8 ps better than
-# sign-off's extraction on the top's routed layout of the first pass.
-set flow(setup_margin) 5
+# Setup keeps 10 ps over the flow's own timer: its extraction leaves out coupling,
+# and sign-off read the spine's long status wires up to 9.6 ps slower.
+set flow(setup_margin) 10
 set flow(route_time_limit) 3600
 
 # cells: slow corner, LVT and RVT from synthesis, SLVT only where repair needs it
@@ -43,6 +43,12 @@ set flow(slice_grid) 2.16
 set flow(east_strip) 4.0
 set flow(aspect) 3.0
 set flow(halo) 1.0
+
+# The clock tree is of BUFx12. A slice's clk pin hangs on a buffer of its own, which
+# moves up the tree by up to four buffer levels, of about 20 ps each at SS.
+set flow(clock_buffer) BUFx12_ASAP7_75t_L
+set flow(clock_levels_max) 4
+set flow(clock_level_step) 20
 
 # taps every 25 um keep each cell within 30 um of one
 set flow(tap) TAPCELL_ASAP7_75t_R

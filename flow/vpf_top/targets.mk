@@ -44,7 +44,7 @@ route-top: $(top_dir)/routed.odb
 # Clock tree from the globally routed placement, repair at both corners in both modes.
 # The slices' clk pins are balanced to the arrival measured at the slice's registers.
 $(top_dir)/stamps/clock: $(top_dir)/groute.odb $(slice_views)/vpf_slice_SS.lib FORCE
-	$(call stamp,$(top_dir)/groute.odb $(top_flow) $(slice_views)/vpf_slice_SS.insertion flow/vpf_top/clock.tcl $(top_sdc) constraints/vpf_top.shift.sdc)
+	$(call stamp,$(top_dir)/groute.odb $(top_flow) $(slice_views)/vpf_slice_SS.insertion flow/vpf_top/clock.tcl flow/vpf_top/clock_balance.tcl $(top_sdc) constraints/vpf_top.shift.sdc)
 
 $(top_dir)/clock.odb: $(top_dir)/stamps/clock
 	FLOW_DIR=$(top_dir) $(call layout,flow/vpf_top/clock.tcl) 2>&1 | tee $(top_dir)/logs/clock.log
@@ -62,7 +62,7 @@ $(top_dir)/routed.odb: $(top_dir)/stamps/route
 eco-top: $(top_dir)/eco.odb
 
 $(top_dir)/stamps/eco: $(top_dir)/routed.odb FORCE
-	$(call stamp,$(top_dir)/routed.odb $(top_flow) flow/vpf_top/eco.tcl $(top_sdc) constraints/vpf_top.shift.sdc)
+	$(call stamp,$(top_dir)/routed.odb $(top_flow) $(slice_views)/vpf_slice_SS.insertion flow/vpf_top/eco.tcl flow/vpf_top/clock_balance.tcl $(top_sdc) constraints/vpf_top.shift.sdc)
 
 $(top_dir)/eco.odb: $(top_dir)/stamps/eco
 	FLOW_DIR=$(top_dir) THREADS=$(THREADS) $(call layout,flow/vpf_top/eco.tcl) 2>&1 | tee $(top_dir)/logs/eco.log
