@@ -99,6 +99,10 @@ set_false_path -hold -from $response_words -to [get_clocks pclk]
 set_max_delay 714 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# Of that period a slice keeps 264 ps from its rst_n pin to its own synchronizer (226 ps
+# in its routed layout), so rst_n reaches each slice's pin within 450 ps.
+set_max_delay 450 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {g_channel*/rst_n}]
+
 # presetn is asserted asynchronously. It reaches the APB reset synchronizer and, through
 # its reset gate, apb_pready, so it is bounded by one pclk period instead of a port
 # budget, and has no hold check.

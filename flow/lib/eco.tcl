@@ -43,10 +43,16 @@ proc flow_eco_hold_buffer_to_remove { ends margin kept_name } {
   foreach end $ends {
     foreach point [get_property $end points] {
       set pin [get_property $point pin]
-      if { [get_property $pin direction] ne "output" } continue
-      set inst [get_cells -of_objects $pin]
-      if { ![regexp {^HB} [get_property [get_lib_cells -of_objects $inst] name]] } continue
+      if { ![llength $pin] || [get_property $pin direction] ne "output" } continue
+      set inst [get_cells -quiet -of_objects $pin]
+      if { ![llength $inst] } continue
+      set master [get_lib_cells -quiet -of_objects $inst]
+      if { ![llength $master] || ![regexp {^HB} [get_property $master name]] } continue
       set name [get_full_name $inst]
+
+      # Only what hold repair put in: setup repair also uses delay cells as repeaters,
+      # and one taken out left a NOR4xp25 on 8 fF of wire, 47 ps short.
+      if { ![string match hold* $name] } continue
       if { [lsearch -exact $kept $name] >= 0 } continue
       set hold [find_timing_paths -path_delay min -through [get_pins $name/Y] -scenes { ff ss ff_shift ss_shift } \
         -sort_by_slack -group_path_count 1 -endpoint_path_count 1]

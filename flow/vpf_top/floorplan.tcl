@@ -90,22 +90,23 @@ flow_tap_bare_rows $flow(tap) $flow(tap_distance)
 # own cut pitch in these vias breaks the kit's cut spacing on V5, V6 and V8, so the
 # connections give a wider one.
 #
-# The M8 mesh repeats with the slices, 22 pairs of straps to a slice pitch, so every
+# The M8 mesh repeats with the slices, 44 pairs of straps to a slice pitch, so every
 # copy sees the same straps: a VDD strap just inside its south edge and another just
 # inside its north edge. Each copy is then fed close to its SRAM rows. M8 and M9 are
-# thin and at most 2 um wide: the M8 straps are 1.6 um, as close as the spacing of
-# wide wires allows at the slice's pitch, and the M9 straps 2 um, since the eight
-# slices draw most of the die's current through them.
+# thin and at most 2 um wide. The M9 straps are 2 um, since the eight slices draw most
+# of the die's current through them.
 #
 # The stacks from M5 to M8 hold seven rows of cuts: their M6 pads are then 0.52 um
 # tall, within M6's largest width of 0.64 um, and each row of V7 lies inside the M7
 # pad that the V6 rows below it give. With the M8 strap's full width the pads broke
-# both rules. Seven rows of the three cuts add about 4 ohm to a stack, which carries
-# a tenth of a milliampere.
-set m8_width 1.6
-set m8_pitch [expr { floor($pitch / 22 * 1000) / 1000 }]
+# both rules. Seven rows of the three cuts are about 4 ohm a stack, three times the
+# full strap's, and the stacks over the SRAM rows carry the most: the M8 straps are
+# 0.8 um at twice the density of 1.6 um straps (0.57 um apart, over the 0.5 um that
+# straps of that width need), which doubles the stacks for the same metal.
+set m8_width 0.8
+set m8_pitch [expr { floor($pitch / 44 * 1000) / 1000 }]
 set m8_offset 0.4
-set m8_last [expr { $m8_offset + 20 * $m8_pitch + $m8_width }]
+set m8_last [expr { $m8_offset + floor(($slice_height - $m8_offset - $m8_width) / $m8_pitch) * $m8_pitch + $m8_width }]
 if { $m8_last > $slice_height } { error "floorplan: the last M8 strap of a slice ends at $m8_last um, beyond its north edge" }
 puts [format "floorplan: M8 pitch %.3f um, VDD straps from %.2f to %.2f um of each slice" $m8_pitch $m8_offset $m8_last]
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -116,8 +117,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr { $m8_pitch / 2 - $m8_width }] \
-  -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing 0.57 -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid core -layers { M1 M2 }
 add_pdn_connect -grid core -layers { M2 M5 }
