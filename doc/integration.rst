@@ -2,7 +2,8 @@ Integration notes
 =================
 
 This page tells you what the chip needs to give Cagliari-VPF and what it gets back. The
-ports and registers are in the interface description, the design in the plan.
+ports and registers are in the interface description, the design in the plan. The figures
+come from the run records, which name the commit of each layout.
 
 Clocks and resets
 -----------------
@@ -10,9 +11,19 @@ Clocks and resets
 Drive ``clk`` (714 ps) at the middle of the west edge and ``pclk`` (10 ns) at the north
 edge. The two clocks are asynchronous; no phase relation is assumed. In scan shift both run
 at 10 ns. ``rst_n`` and ``presetn`` may be asserted at any time, asynchronously; hold
-``rst_n`` for at least 30 ns and ``presetn`` for at least 20 ns. After ``rst_n`` the block
-clears its SRAM banks for about 260 cycles before ``host_wr_ready`` and ``ch_rd_ready``
-rise. Keep ``test_mode`` and ``scan_en`` at 0 in functional use.
+``rst_n`` for at least 30 ns (3 ``pclk`` periods) and ``presetn`` for at least 20 ns. After
+``rst_n`` the block clears its SRAM banks for about 260 cycles before ``host_wr_ready`` and
+``ch_rd_ready`` rise. Keep ``test_mode`` and ``scan_en`` at 0 in functional use.
+
+Each slice synchronizes ``rst_n`` itself behind its pin, so the top's reset check sees the
+raw reset reach the top's own synchronizer and the slices' ``rst_n`` pins, and the slice's
+check sees its synchronizer.
+
+The clock tree of the top runs from ``clk`` to the top's registers and to each slice's
+``clk`` pin. A slice's registers come after its pin by the slice's own insertion delay,
+which the slice's views give as the mean arrival at its registers (``vpf_slice_SS.insertion``
+beside the Liberty views); each slice's pin is hung as high up the top's tree as makes its
+registers arrive with the top's.
 
 Port timing
 -----------
@@ -24,34 +35,74 @@ Ports                     Clock        Budget outside    Edge
 ``host_rd_*``
 ``ch_wr_*``, ``ch_rd_*``  ``clk``      286 ps in and out East, channel k beside slice k
 ``apb_*``                 ``pclk``     4.5 ns in and out North
+Scan ports                ``clk``,     25% of 10 ns in   West
+                          ``pclk``     shift mode
 ========================= ============ ================= ===============================
 
-Budgets count from the mean clock arrival at the block's registers. Each port is driven
-through a buffer inside the block. ``host_wr_ready``, ``host_rd_valid``, ``ch_wr_valid``,
-``ch_rd_ready`` and ``apb_pready`` also fall combinationally when their domain's reset is
-asserted; that path is bounded by one clock period.
+Budgets count from the mean clock arrival at the block's registers. Every signal port has
+one buffer beside its pin and nothing else on the net to the pin (BUFx2 at an input, BUFx4
+at an output). ``host_wr_ready``, ``host_rd_valid``, ``ch_wr_valid``, ``ch_rd_ready`` and
+``apb_pready`` also fall combinationally when their domain's reset is asserted; that path
+is bounded by one clock period.
+
+The slice is timed at the top by its views, written from its routed layout one corner a
+session, from its functional constraints without the driving cells and without the case
+analysis of ``scan_en`` and ``test_mode``, so that a view holds the arcs of both modes. The
+slice's own budgets are in the plan's timing section.
+
+Pin orders
+----------
+
+Each level's pins stand in a committed file, ``flow/vpf_slice/pin_order.txt`` and
+``flow/vpf_top/pin_order.txt``: one line an interface with its edge, layer and ports in
+order, the west and east edges read from north to south and the north edge from west to
+east. The floorplan scripts place the pins from these files, and ``make pins-slice`` and
+``make pins-top`` compare each final DEF with its file. The channels' ports stand on the
+top's east edge in channel order, channel 0 at the north, each level with its slice's pins.
 
 Layout
 ------
 
-The block is 320 um wide and 959 um tall and routes signals on M1 to M7. M8 and M9 carry
-power only, in a mesh over the whole block that reaches every slice's M5 straps. Each slice
-is a hardened partition of 174.6 x 112.1 um that routes on M1 to M5 and has its supply pins
-on its M5 straps. The figures are those of the placed layout (see the run records); the
-routed layout and its views are not built yet.
+The block is 319.8 um wide and 958.8 um tall and routes signals on M2 to M7. M8 and M9
+carry power only, in a mesh over the whole block that reaches every slice's M5 straps.
+Each slice is a hardened partition of 174.9 x 112.1 um that routes on M2 to M5 and has its
+supply pins on its M5 straps.
+
+The slices are instantiated in a generate loop as ``g_channel[k].u_slice``, and the leaves
+beside them as ``g_channel[k].u_dist_leaf`` and ``g_channel[k].u_coll_leaf``. In the layout
+databases and DEF files these names carry escaped brackets (``g_channel\[0\].u_slice``), in
+the netlists they are escaped identifiers (``\g_channel[0].u_slice``), and in SPEF paths
+and the sign-off reports they read ``g_channel[0].u_slice``. Every script of the project
+(the flow, the pin, measure, scan and flat-timing checks) finds them by query and handles
+all three forms.
+
+Power
+-----
+
+The top's supply pins are its M9 straps, VDD and VSS pairs of 2 um straps every 6 um. Feed
+them from bump pads of 16 um on a 40 um grid for each rail, the VSS grid offset by half a
+pitch: ``signoff/vpf_top.feed.toml`` lists the points on the straps under each pad that the
+top's drop check uses (written by ``make feed-points-top``). A slice is fed where the top's
+M8 straps cross its M5 straps, the points of ``signoff/vpf_slice.feed.toml`` (``make
+feed-points-slice``). The static drop is shared out as 0.75% to the slice and 2.25% to the
+top.
 
 Scan
 ----
 
 ``scan_in[69:0]`` and ``scan_out[69:0]`` carry 70 chains: chains 0 to 5 are the top's and
-chain ``6 + 8k + j`` is slice ``k``'s chain ``j``. Every stage of a chain inverts the shifted
-value, because the scan flip-flop has only an inverted output. The top's longest chain has
-2,887 flip-flops, a slice's 881.
+chain ``6 + 8k + j`` is slice ``k``'s chain ``j``. Every stage of a chain inverts the
+shifted value, because the scan flip-flop has only an inverted output. The top's chains
+change clock between ``clk`` and ``pclk`` through lockup latches (``scan_lockup_*``). Hold
+``scan_en`` and ``test_mode`` at 1 during shift.
 
-Hand-off views
---------------
+Rebuilding the layouts
+----------------------
 
-``make`` builds each level's database stage by stage under ``build/``; ``make views-slice``
-writes the slice's LEF abstract and its Liberty views at SS, TT and FF, one corner per
-session, from its constraints without driving cells. The GDS, the routed netlist and the
-SPEF of both levels come with detailed routing, which is not done yet.
+From a checkout with the tools of ``tools/README.rst``, ``make gds-slice``, ``make
+views-slice`` and ``make gds-top`` rebuild both routed databases stage by stage under
+``build/`` (synthesis, floorplan, placement, global route, clock tree, detailed route, ECO,
+fill and GDS). ``make kit`` writes the late kit update from the installed kit, and ``make
+kit-eco-slice kit-eco-views-slice kit-eco-top`` applies it to the signed-off databases
+under ``build/vpf_slice/kit_eco`` and ``build/vpf_top/kit_eco``. ``make signoff`` runs the
+sign-off command and the project's own checks on the frozen design.

@@ -227,10 +227,26 @@ its setup and hold 50 ps. The bank output is registered before the XOR, and the 
 is registered before the bank. The bus address reaches the bank through one 4-to-1 mux.
 CRC-32 over 64 bits is about seven levels of XOR2 in one cycle, registered on both sides.
 Port registers sit within a few cells of their pins: host ports have 357 ps of the cycle
-left, channel ports 428 ps. The slice's channel ports take 320 ps outside, since the top's
-port buffers and strip take about 34 ps of the 286, and its west ports 250 ps. The top's
-tree clocks its own registers up to 30 ps ahead of the slices', so the slice's channel
-outputs hold 30 ps longer than the codec's zero hold time needs.
+left, channel ports 428 ps. Every port of either level has a buffer beside its pin (BUFx2 for
+an input, BUFx4 for an output) and nothing else on the net to the pin, so that a level's
+timing view describes the pin as it is. The slice's port registers are fenced beside their
+edge, and its budgets leave it only what they need:
+
+=========================================== ============ =============
+Slice ports                                 Inside       Outside
+=========================================== ============ =============
+Data inputs (``hs_wr_*``, ``ch_rd_*``)      234 ps       480 ps
+Data outputs (``hs_rd_*``, ``ch_wr_*``)     274 ps       440 ps
+Handshakes, ``cfg_*``, ``sts_*``            314 ps       400 ps
+=========================================== ============ =============
+
+An input keeps its buffer, a short wire, a skid buffer's mux, the hold buffers that a minimum
+delay of 0 needs at FF and the register's setup. An output keeps its clock to output and its
+buffer, and on the east edge the hold buffers for 30 ps of extra hold. A ready enables every
+register of its port (about 80), and a valid or ready output passes the reset gate of the one
+reset synchronizer, so handshakes keep more. The channel outputs hold 30 ps longer than the
+codec's zero hold time needs, which allows the whole block's clock to spread by 30 ps across
+the slice boundary.
 
 Floorplan
 ---------
@@ -260,13 +276,16 @@ Each channel's leaves are fenced beside its slice's west edge, and each half's s
 stage midway along the half.
 
 Slices route on M1 to M5, the top on M1 to M7, and M8 and M9 carry power only. The slice's
-grid has rails on M1 and M2 and M5 straps over everything, the SRAMs included, a VDD and
-VSS pair of 0.12 um straps every 2.7 um; its supply pins are on M5. The top's mesh on M8 and M9 drops to every slice M5 strap it crosses. The
-M8 straps (1.6 um) repeat with the slices, 22 pairs to a slice pitch of 120.96 um, so
-every slice sees the same straps: a VDD strap 0.4 um inside its south edge and another
-0.1 um inside its north edge, beside the SRAM rows that draw most of its current. The M9
-pairs (1.6 um) are 5.4 um apart. M8 and M9 are thin and at most 2 um wide, so the straps
-stand as close as the spacing of wide wires allows.
+grid has rails on M1 and M2 and M5 straps over everything, the SRAMs included, a VDD and VSS
+pair of 0.12 um straps every 2.7 um. Its supply pins are on M5. The top's mesh on M8 and M9
+drops to every slice M5 strap it crosses. The M8 straps (0.8 um) repeat with the slices, 44
+pairs to a slice pitch of 120.96 um, so every slice sees the same straps: a VDD strap 0.4 um
+inside its south edge and another 0.9 um inside its north edge, beside the SRAM rows that
+draw most of its current. The M9 straps are 2 um wide, a pair every 6 um. M8 and M9 are thin
+and at most 2 um wide. Each via stack from M5 to M8 has seven rows of cuts, which keeps its
+M6 pad within M6's largest width of 0.64 um and each V7 cut inside the M7 pad below it.
+Such a stack has about three times the resistance of one over a full 1.6 um strap, so the
+M8 straps are half as wide and twice as dense, which doubles the stacks for the same metal.
 
 Power enters through bump pads on M9, 16 um square. Each rail's pads stand on a 40 um grid,
 the closest that a rail's bumps may be, and the VSS grid is offset from the VDD grid by half
@@ -274,9 +293,27 @@ a pitch in both directions. The static IR drop of 3% is shared out as 0.75% to t
 and 2.25% to the top. The top's check feeds each rail on its M9 straps under its own pads,
 and the slice's check feeds it where the top's M8 straps cross its M5 straps.
 
-The clock enters at the middle of the west edge. The top's tree is a trunk down the spine to
-each slice's ``clk`` pin and to the leaves, which are balanced to the slice's insertion
-delay. SRAM clock pins hang on the register tree.
+The clock enters at the middle of the west edge. The top's tree runs down the spine to each
+slice's ``clk`` pin, to the leaves and to the top's registers. A slice's registers come after
+its ``clk`` pin by the slice's own insertion delay, so each slice's pin is hung on a buffer of
+its own beside the pin, fed from as high up the top's tree as makes the slice's registers
+arrive with the top's. SRAM clock pins hang on the register tree.
+
+The top's tree is the tree builder's, of BUFx12 within a skew of 25 ps, and not yet the
+trunk down the spine that this plan first drew. Its insertion at SS is about 590 ps to the
+top's registers: fifteen buffer levels, most of them spent in the short branches that
+balance 17,000 registers spread over the spine, and about 255 ps more behind each slice's
+pin. On-chip variation takes 5% of each path's clock that the launching and capturing
+registers do not share, late on one side and early on the other. A leaf register and its
+slice's register share the tree down to about 300 ps, so about 30 ps of every crossing
+path's setup goes to variation. A trunk of six levels down the spine to taps level with
+each slice would end near 300 ps and share all but the last two levels, which would give
+back about 15 ps of that.
+
+The pins of each level stand in a committed pin order (edge, layer and order of every port,
+by interface), which the floorplan scripts read and the project's pin check compares with
+the final layout. The channels' ports lie on the east edge in channel order, slice 0 at the
+north, each channel level with its slice's pins.
 
 Scan
 ----
@@ -284,3 +321,22 @@ Scan
 Every flip-flop but the synchronizers' is a scan flip-flop. A slice has 8 chains and the top
 6, balanced and stitched by placement, with lockup latches where a chain changes clock.
 Clock gates take ``scan_en`` as test enable.
+
+Late kit update
+---------------
+
+The kit update bans every SLVT XOR2 and XNOR2 cell and every cell below x1 drive in all
+Vts, and raises the ground and coupling capacitance of M1 to M7 by 10%. It is applied by
+ECO to the signed-off databases, and the 63% utilization is the room for it. The banned
+cells are found by rule from the kit's Liberty cell names (``make kit``): 248 cells, of which
+61 are SRAM-Vt cells that the flow never reads. Physical-only cells (fillers, taps and
+decaps) have no Liberty entry and no drive, so the rule does not reach them; ``FILLERxp5``,
+the only one-site filler, stays in use, since without it fill would leave gaps.
+
+Each banned cell becomes the smallest allowed cell of the same function in its own Vt, an
+SLVT XOR2 or XNOR2 the LVT cell of the same size, and a function that the kit has only below
+x1 a small decomposition into allowed cells (``flow/eco/replacements.tsv``, each proved by the
+equivalence checker). Counted from the kit's cell areas, the swap adds 858 um2 to the slice's
+16,908 banned cells, 4.4% of its core, which takes its utilization from 66.0% to about 70.4%,
+and 793 um2 to the top's 26,102 (0.3% of its core). The ECO moves no slice outline, pin or
+macro.

@@ -15,7 +15,10 @@ DR-2    Top: ``test=latency``, channels 0, 7, 3 and 4                  ``rd_late
 DR-3    Slice: ``test=page_cycles``, ``test=rebuild_cycles``; top:     ``page_cycles`` 8192, ``rebuild_cycles``    Closed
         ``test=cycles``                                                8192, same or another context
 DR-4    Slice and top: ``test=contexts``                               Passes                                      Closed
-DR-5    Slice: ``test=cfg_change``; top: ``test=contexts``             Passes                                      Closed
+DR-5    Slice: ``test=cfg_change``; top: ``test=contexts``             Pass; a case beyond them is open:           Open
+                                                                       ``cfg_wr_ctx`` moved while a page's last
+                                                                       word waits on ``ch_wr_ready`` deadlocks
+                                                                       (seen in a bench run not committed)
 DR-6    Slice: ``test=reset_phase`` (two seeds); top:                  Passes                                      Closed
         ``test=reset_core``, ``test=reset_apb``
 DR-7    Slice: ``test=reset_rebuild``; top: ``test=reset_core``        Passes                                      Closed
@@ -28,11 +31,11 @@ DR-11   Slice global route after placement, its congestion map;        177 track
                                                                        sign-off's routing and DRC pass
 DR-12   Engine assertions under ``test=stress`` and                    Pass; each assertion seen failing on a      Closed
         ``test=rebuild_cycles``                                        planted fault
-DR-13   ``ir`` at both levels with the planned feed points             Slice 0.27% VDD and VSS (limit 0.75%); top  Closed
-                                                                       2.22% VDD, 1.42% VSS (limit 2.25%); sums
-                                                                       2.49% and 1.69%
-DR-14   Banned-cell count from the first synthesis; equivalence after  Counted at every stage; no ECO yet          Open
-        the ECO
+DR-13   ``ir`` at both levels with the planned feed points             Slice 0.39% (limit 0.75%), commit a8726af;  Open
+                                                                       the top's figure is in its sign-off record
+DR-14   Banned-cell count from the first synthesis; equivalence after  No banned cell after the ECO; both netlists Open
+        the ECO; sign-off of the ECO's layouts                         proved equal; setup misses
+                                                                       (``runs/kit_eco.rst``)
 SR-1    Slice: ``test=abandon_abort``; top: ``test=errors``,           Passes                                      Closed
         ``test=contexts``
 SR-2    Top: ``test=reset_sweep``, ``test=reset_apb``                  Passes                                      Closed

@@ -2,46 +2,63 @@ Flat timing of the top with its slices
 ======================================
 
 ``make flat-timing`` (``tests/flat_timing.tcl`` in laypnr, one corner and one mode a
-session, 3 threads, about 20 s a session) on the sign-off outputs of commit a18acac: the
-top's ``layout/final.v`` and ``parasitics/CORNER.spef``, and the slice's, read eight times
-with ``read_spef -path`` for each copy. Constraints are the top's, clocks propagated. The
-summary (``build/flat/flat_timing.rpt``)::
+session, 2 threads, about 15 s a session) times the top with its eight slices flat, from
+the sign-off outputs of both levels: the top's ``layout/final.v`` and
+``parasitics/CORNER.spef``, and the slice's, read eight times with ``read_spef -path``.
+The constraints are the top's, with the locked uncertainties and clocks propagated. Paths
+are sorted by the level of their launching and capturing registers.
 
-                            all paths            crossing      inside a slice      negative
-    corner mode       setup      hold     setup      hold     setup      hold  setup   hold  verdict
-    SS     func      -320.8      11.8    -124.1      79.2      33.2      28.3   1636      0  FAIL
-    SS     shift     4234.0      11.8    9161.9      80.3    9319.2      28.3      0      0  pass
-    FF     func        49.8      -4.0     255.6      31.4     323.1      11.2      0      8  FAIL
-    FF     shift     4434.0      -4.0    9555.5      32.6    9609.1      11.2      0      8  FAIL
+Layout of commit a8726af (slice of c115783, top of a8726af), worst slack in ps::
 
-Paths inside the slices meet setup and hold at both corners, as in the slice's own run.
-The top's own sign-off, which times each slice by its Liberty view, meets setup at SS
-(``runs/signoff_top.rst``). Flat timing does not, for three reasons that it shows and the
-views hide.
+    corner mode   class               setup      hold setup<0  hold<0  verdict
+    SS     func   top to top            6.5      21.8       0       0  pass
+    SS     func   top to slice         46.9     175.6       0       0  pass
+    SS     func   slice to top         15.2      78.7       0       0  pass
+    SS     func   inside a slice       45.2      27.0       0       0  pass
+    SS     func   top ports             5.4      44.3       0       0  pass
+    SS     shift  all paths          4158.0      21.8       0       0  pass
+    FF     func   top to top          257.7       9.9       0       0  pass
+    FF     func   top to slice        345.2      68.4       0       0  pass
+    FF     func   slice to top        310.9      30.8       0       0  pass
+    FF     func   inside a slice      311.6       9.9       0       0  pass
+    FF     func   top ports           139.7       2.5       0       0  pass
+    FF     shift  all paths          4396.4       2.6       0       0  pass
 
-Clock balance. The top's tree was built against the views' insertion delay, but flat the
-slices' registers come later than the top's: by 62 ps at SS (mean 606 against 544 ps) and
-39 ps at FF (373 against 333 ps). The top's own registers spread over 58 ps at SS.
+No path misses in either mode at either corner; no path runs from one slice to another.
+Every scan port (6 chains at the top, 8 in each slice) is timed for setup and hold in
+shift mode into its own level. Hold inside a slice reads 9.9 ps at FF flat, against 4.7 ps
+in the slice's own run, whose worst hold is an input into its port register with the
+outside minimum of 0 ps that the slice assumes.
 
-Channel inputs into the slices (1,636 endpoints, worst ``ch_rd_acc[5]`` to
-``g_channel[5].u_slice/u_rd_in.u_skid.port_data[0]``, -320.8 ps). Inside the slice the
-east read port register stands far from its pin, and the wire between them loads the pin
-with 23.8 fF. The slice's view gives the pin the capacitance of its first gate, so the top
-put a chain of four hold buffers in front of it, the last an HB1xp67 that drives the
-hidden wire at a slew of 560 ps and a delay of 240 ps. The slice's own run drives the pin
-with the SDC's BUFx4 and sees no such delay.
+Before
+------
 
-Outputs of the slices into the leaves (worst -124.1 ps, ``hs_rd_valid`` of slice 4 into the
-collector leaf's 50 enables). The slice drives its pin through an INVxp67 over a long wire
-(175 ps slew), and the top's hold buffers before the leaf registers were sized for the
-views' earlier clock.
+=================================== ======================= ============================
+Figure                              a18acac                 a8726af
+=================================== ======================= ============================
+SS setup, all paths                 -320.8 ps (1,636 ends)  +5.4 ps
+SS setup, slice to top              -124.1 ps               +15.2 ps
+FF hold, all paths                  -4.0 ps (8 ends)        +2.5 ps
+=================================== ======================= ============================
 
-At FF, 8 host read outputs miss hold by up to 4.0 ps. Flat, the SDC's mean clock arrival
-counts the slices' later registers too, so the reference of the host port budget moves
-later than in the top's own run; these are the same paths that pass there.
+The causes and fixes, in the order found:
 
-The fixes are for the next layout and are not made here: a buffer beside each slice pin
-(``buffer_ports`` in the slice's placement) and the east port registers fenced to the
-strip beside the ``ch_*`` pins, so that a pin's load is one gate; views that carry each
-pin's wire; and a top tree balanced to the slices' flat arrival. The miss stands in
-``signoff/pending`` under ``flat-timing``.
+- The slice's pins carried hidden wire: 383 of 418 ports had more than one gate or a long
+  net behind the pin (``ch_rd_acc`` 24.9 fF). Each port now has one buffer beside its pin
+  and its port registers fenced by the edge (``runs/slice_boundary.rst``).
+- The slice's Liberty views lacked every wire: the extraction was never handed to the
+  timer, so the views read 65 ps short of the slice's tree and 150 ps short on
+  ``clk`` to ``hs_rd_valid``. They now time on the extracted wires.
+- The slices' registers came 51 to 73 ps after the top's. The top now balances each slice's
+  pin to the slice's measured register arrival (``runs/top_clock.rst``).
+- Two spine-stage registers of each half were never fenced, since their names' escaped
+  brackets did not match the fence patterns: ``u_distributor.slice_abort_valid[7]`` stood
+  510 um from its slice (-237 ps in the flow).
+- ``rst_n`` reached slice 0's synchronizer 62 ps after its one-period bound: the top's SDC
+  now gives the top 450 ps of it to each slice's pin.
+
+``make flat-clocks`` (``tests/flat_clocks.tcl``) still fails on the same layout: the worst
+pair of registers across a slice boundary is 71.7 ps apart at SS and 52.2 ps at FF, over the
+30 ps that the plan's budgets assume, and a top register on a port path lies 30.7 ps from
+the top's mean, over 30 ps. Timing across the boundary is met all the same. The check
+stands in the pending list.

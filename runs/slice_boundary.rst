@@ -19,14 +19,14 @@ the slice's constraints assume. ``make pins-selftest`` feeds it three bad copies
 database (a gate moved 30 um away, a second gate on an input, an output buffer of x1) and
 requires each to fail for its reason.
 
-====================================== ====================== ======================
-Slice ports (418)                      a18acac                this layout
-====================================== ====================== ======================
-Ports failing                          383                    0
-Farthest first gate                    102.3 um (``ch_rd_acc``) 1.23 um (``hs_rd_off[6]``)
-Longest net                            114.5 um               1.31 um
-Most wire capacitance                  24.9 fF                0.20 fF (``scan_out[4]``)
-====================================== ====================== ======================
+====================================== ========================== ============================
+Slice ports (418)                      a18acac                    this layout
+====================================== ========================== ============================
+Ports failing                          383                        0
+Farthest first gate                    102.3 um (``ch_rd_acc``)   1.23 um (``hs_rd_off[6]``)
+Longest net                            114.5 um                   1.31 um
+Most wire capacitance                  24.9 fF                    0.20 fF (``scan_out[4]``)
+====================================== ========================== ============================
 
 Most inputs of a18acac met a hold buffer first, and most outputs were driven by an inverter
 or an HB1xp67 hold buffer.

@@ -1,0 +1,63 @@
+Top clock: the slices' registers against the top's
+====================================================
+
+Flat, the slices' registers came 62 ps after the top's at SS in the layout of commit
+a18acac (``runs/flat_timing.rst`` of that commit), and the top needed chains of hold
+buffers on every path into the slices. The causes, found in this order:
+
+1. The slice's views were written from an extraction that was never handed to the timer,
+   so every arc lacked its wires. The SS view gave the slice's registers an insertion of
+   183 ps (``max_clock_tree_path``) where the slice's own routed timing gives 259 ps, and its
+   ``clk`` to ``hs_rd_valid`` 310 ps where flat timing read 463 ps. The views now time on
+   the extracted wires (commit b4b188a), and the view session writes the mean arrival at the
+   slice's registers beside each Liberty file (``vpf_slice_SS.insertion``, 254.2 ps).
+2. The tree builder counts the view's insertion delay, which is still its own, so the top's
+   clock stage hangs each slice's ``clk`` pin on a buffer of its own and tries it one to four
+   buffer levels up the tree, keeping the level where the slice's registers (pin arrival plus
+   the measured insertion) come closest to the top's mean (``flow/vpf_top/clock_balance.tcl``).
+3. That stage times on estimated wires. In one layout the extracted top then put the slices
+   53 ps late, in another close to the estimate, so the top's ECO stage measures the
+   lateness again on the extracted layout and moves a slice on when it is more than half a
+   level (10 ps) late.
+
+Figures of ``make flat-clocks`` (``tests/flat_clocks.tcl``), mean late-and-early midpoint of
+the slice's 422 registers on its boundary against the 923 top registers they talk to:
+
+======================== ===================== =====================
+Slices' registers         a18acac, SS / FF      664f46e, SS / FF
+======================== ===================== =====================
+Against the top's         +40 to +73 ps /       -36 to -2 ps /
+registers beyond          +26 to +45 ps         -17 to +4 ps
+Worst pair across the     99.9 ps / 65.6 ps     54.7 ps / 28.3 ps
+boundary (bound 30 ps)
+Spread, whole block       129.4 ps / 86.2 ps    76.2 ps / 49.7 ps
+======================== ===================== =====================
+
+The slices now come slightly early, and the balance only moves a slice earlier: a slice
+that is early stays where the clock stage put it. At SS the worst pair across a boundary is
+still 54.7 ps, over the 30 ps that the plan's budgets assume, so ``make flat-clocks`` fails
+and stands in the pending list; at FF it passes. Flat setup and hold across the
+boundaries are met in both modes at both corners (``runs/flat_timing.rst``).
+
+Hold buffers
+------------
+
+Counted in the final netlists by the first cell that each chain of hold buffers reaches:
+
+================================= =========== ===========
+Hold buffers (HB cells)           Slice       Top
+================================= =========== ===========
+a18acac                           2,715       10,358
+664f46e                           2,853       7,332
+into scan inputs (shift mode)     1,244       759
+into registers' D pins            331         2,779
+through logic into registers      681         1,646
+into output ports                 571         2,081
+into SRAM pins or slice pins      26          67
+================================= =========== ===========
+
+The scan hops need them because neighbouring flip-flops of a chain sit on different leaves
+of the tree. The slice's inputs need them because its budget gives them a minimum delay of
+0 ps outside, and its channel outputs because they hold 30 ps longer than the codec needs.
+The top's port paths need them against the codec's and the host's zero hold time, and the
+paths into the slices against the slices' registers that still come early.

@@ -19,7 +19,7 @@ timer, and the last row from sign-off's own run. The records below give the repo
 | [route_top](route_top.rst), final | a18acac | top | GDS | -2.0 routed, +0.1 after the ECO | 0 | +25.2 SS, +10.7 FF | 45 | 0 (router) | 320.0 x 958.8 | 54.4% |
 | [sram_clock](sram_clock.rst) | before 8f6dc0c | slice | GDS, whole sign-off: equiv, rtl, power, ir failed | see record | | | | | | |
 | [ir_slice](ir_slice.rst) | 8f6dc0c | slice | power and ir, three grids | see record | | | | | | |
-| [signoff_slice_2](signoff_slice_2.rst) | b2c451f | slice | GDS, whole sign-off, PASS | +8.2 SS | 0 | +10.9 FF | 177 | 0 | 174.6 x 112.1 | 65.7% |
+| [signoff_slice_2](signoff_slice_2.rst) | a18acac | slice | GDS, whole sign-off, PASS | +13.9 SS | 0 | +11.2 FF | 177 | 0 | 174.6 x 112.1 | 65.7% |
 | [signoff_top](signoff_top.rst), first | b2c451f | top | GDS, whole sign-off, stopped | timing did not finish | | | | not run | 320.0 x 958.8 | 54.3% |
 | [signoff_top](signoff_top.rst), second | a18acac | top | GDS, whole sign-off | -3.7 SS (sign-off) | -25.6 | met | 45 | 6,746 (M6.W.2, V7.M7.EN.1) | 320.0 x 958.8 | 54.4% |
 | [flat_timing](flat_timing.rst) | a18acac | top with slices | flat timing | -320.8 SS | | -4.0 FF | | | | |
