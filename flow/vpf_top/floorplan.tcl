@@ -90,21 +90,21 @@ flow_tap_bare_rows $flow(tap) $flow(tap_distance)
 # own cut pitch in these vias breaks the kit's cut spacing on V5, V6 and V8, so the
 # connections give a wider one.
 #
-# The M8 mesh repeats with the slices, 44 pairs of straps to a slice pitch, so every
+# The M8 mesh repeats with the slices, 33 pairs of straps to a slice pitch, so every
 # copy sees the same straps: a VDD strap just inside its south edge and another just
 # inside its north edge. Each copy is then fed close to its SRAM rows. M8 and M9 are
-# thin and at most 2 um wide. The M9 straps are 2 um, since the eight slices draw most
-# of the die's current through them.
+# thin and at most 2 um wide, and long straps must stand 1 um apart (M8.S.8). The M9
+# straps are 2 um, since the eight slices draw most of the die's current through them.
 #
-# The stacks from M5 to M8 hold seven rows of cuts: their M6 pads are then 0.52 um
+# The stacks from M5 to M8 hold eight rows of cuts: their M6 pads are then 0.60 um
 # tall, within M6's largest width of 0.64 um, and each row of V7 lies inside the M7
 # pad that the V6 rows below it give. With the M8 strap's full width the pads broke
-# both rules. Seven rows of the three cuts are about 4 ohm a stack, three times the
-# full strap's, and the stacks over the SRAM rows carry the most: the M8 straps are
-# 0.8 um at twice the density of 1.6 um straps (0.57 um apart, over the 0.5 um that
-# straps of that width need), which doubles the stacks for the same metal.
-set m8_width 0.8
-set m8_pitch [expr { floor($pitch / 44 * 1000) / 1000 }]
+# both rules. Eight rows of the three cuts are about 3.5 ohm a stack, nearly three
+# times the full strap's, and the stacks over the SRAM rows carry the most: the M8
+# straps are 0.83 um, 33 pairs to the slice pitch where 22 pairs of 1.6 um straps stood
+# before, which gives half as many stacks again.
+set m8_width 0.83
+set m8_pitch [expr { floor($pitch / 33 * 1000) / 1000 }]
 set m8_offset 0.4
 set m8_last [expr { $m8_offset + floor(($slice_height - $m8_offset - $m8_width) / $m8_pitch) * $m8_pitch + $m8_width }]
 if { $m8_last > $slice_height } { error "floorplan: the last M8 strap of a slice ends at $m8_last um, beyond its north edge" }
@@ -117,14 +117,14 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing 0.57 -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing 1.0 -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid core -layers { M1 M2 }
 add_pdn_connect -grid core -layers { M2 M5 }
-add_pdn_connect -grid core -layers { M5 M8 } -cut_pitch 0.078 -max_rows 7
+add_pdn_connect -grid core -layers { M5 M8 } -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers { M8 M9 } -cut_pitch 0.114
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $flow(slice) -halo $flow(halo)
-add_pdn_connect -grid slices -layers { M5 M8 } -cut_pitch 0.078 -max_rows 7
+add_pdn_connect -grid slices -layers { M5 M8 } -cut_pitch 0.078 -max_rows 8
 pdngen
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
