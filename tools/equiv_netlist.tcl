@@ -27,7 +27,9 @@ write_verilog -remove_cells $physical $::env(EQUIV_NETLIST)
 puts "equiv: wrote $::env(EQUIV_NETLIST) without $left_out physical cells"
 
 # The scan outputs are left out of the check: the chains are stitched in the layout
-# alone. The database is not saved, so the ports go from this session only.
+# alone. The database is not saved, so the ports go from this session only, and the
+# port nets' dont_touch, which would refuse that, is lifted here too.
+foreach net [$block getNets] { $net setDoNotTouch 0 }
 set removed 0
 foreach port $::env(EQUIV_REMOVE_PORTS) {
   foreach bterm [$block getBTerms] {
