@@ -241,7 +241,7 @@ proc reaches_port { net port { depth 0 } } {
   foreach other [$net getBTerms] {
     if { [$other getName] eq $port } { return 1 }
   }
-  if { $depth > 8 } { return 0 }
+  if { $depth > 24 } { return 0 }
   foreach iterm [$net getITerms] {
     set master [[[$iterm getInst] getMaster] getName]
     if { ![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} $master] } continue
@@ -251,7 +251,8 @@ proc reaches_port { net port { depth 0 } } {
   return 0
 }
 
-# the next chain stage on a net, through buffers and inverters that repair put in
+# The next chain stage on a net, through the buffers and inverters that repair put in:
+# a scan hop that shares a long data wire can pass a dozen repeaters.
 proc next_stage { net { depth 0 } } {
   foreach iterm [$net getITerms] {
     set mterm [[$iterm getMTerm] getName]
@@ -260,7 +261,7 @@ proc next_stage { net { depth 0 } } {
       return [$iterm getInst]
     }
   }
-  if { $depth > 8 } { return "" }
+  if { $depth > 24 } { return "" }
   foreach iterm [$net getITerms] {
     set master [[[$iterm getInst] getMaster] getName]
     if { ![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} $master] } continue

@@ -35,6 +35,10 @@ if { [info exists ::env(PIN_NETS_PORT)] } {
   set port_net [$bterm getNet]
 }
 
+# the flow keeps repairs off the port cells and their nets; the bad copies may change them
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+foreach cell [$block getInsts] { $cell setDoNotTouch 0 }
+
 switch $change {
   move {
     # 30 um towards the middle of the die, across the edge of the port's pin
