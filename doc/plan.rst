@@ -278,14 +278,16 @@ stage midway along the half.
 Slices route on M1 to M5, the top on M1 to M7, and M8 and M9 carry power only. The slice's
 grid has rails on M1 and M2 and M5 straps over everything, the SRAMs included, a VDD and VSS
 pair of 0.12 um straps every 2.7 um. Its supply pins are on M5. The top's mesh on M8 and M9
-drops to every slice M5 strap it crosses. The M8 straps (0.8 um) repeat with the slices, 44
-pairs to a slice pitch of 120.96 um, so every slice sees the same straps: a VDD strap 0.4 um
-inside its south edge and another 0.9 um inside its north edge, beside the SRAM rows that
-draw most of its current. The M9 straps are 2 um wide, a pair every 6 um. M8 and M9 are thin
-and at most 2 um wide. Each via stack from M5 to M8 has seven rows of cuts, which keeps its
-M6 pad within M6's largest width of 0.64 um and each V7 cut inside the M7 pad below it.
-Such a stack has about three times the resistance of one over a full 1.6 um strap, so the
-M8 straps are half as wide and twice as dense, which doubles the stacks for the same metal.
+drops to every slice M5 strap it crosses. The M8 straps (0.83 um) repeat with the slices,
+33 pairs to a slice pitch of 120.96 um, so every slice sees the same straps: a VDD strap
+0.4 um inside its south edge and another just inside its north edge, beside the SRAM rows
+that draw most of its current. Long M8 straps stand 1 um apart. The M9 straps are 2 um
+wide, a pair every 6 um. M8 and M9 are thin and at most 2 um wide. Each via stack from M5
+to M8 has eight rows of cuts, which keeps its M6 pad (0.60 um) within M6's largest width of
+0.64 um and each V7 cut inside the M7 pad below it. Such a stack has nearly three times
+the resistance of one over a full 1.6 um strap, so the M8 straps are about half as wide
+and 33 pairs stand where 22 pairs of 1.6 um straps stood, which gives half as many stacks
+again.
 
 Power enters through bump pads on M9, 16 um square. Each rail's pads stand on a 40 um grid,
 the closest that a rail's bumps may be, and the VSS grid is offset from the VDD grid by half

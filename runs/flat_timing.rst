@@ -8,7 +8,9 @@ the sign-off outputs of both levels: the top's ``layout/final.v`` and
 The constraints are the top's, with the locked uncertainties and clocks propagated. Paths
 are sorted by the level of their launching and capturing registers.
 
-Layout of commit a8726af (slice of c115783, top of a8726af), worst slack in ps::
+Layout of commit a8726af (slice of c115783, top of a8726af), worst slack in ps. The
+top's M8 straps of that layout broke a spacing rule of the kit's deck, and the layout of
+commit 824ab61, with the straps redrawn, misses by a little (see the end)::
 
     corner mode   class               setup      hold setup<0  hold<0  verdict
     SS     func   top to top            6.5      21.8       0       0  pass
@@ -57,8 +59,22 @@ The causes and fixes, in the order found:
 - ``rst_n`` reached slice 0's synchronizer 62 ps after its one-period bound: the top's SDC
   now gives the top 450 ps of it to each slice's pin.
 
-``make flat-clocks`` (``tests/flat_clocks.tcl``) still fails on the same layout: the worst
-pair of registers across a slice boundary is 71.7 ps apart at SS and 52.2 ps at FF, over the
-30 ps that the plan's budgets assume, and a top register on a port path lies 30.7 ps from
-the top's mean, over 30 ps. Timing across the boundary is met all the same. The check
+Commit 824ab61
+--------------
+
+The top of commit 824ab61 (M8 straps of 0.83 um, 1 um apart, and stacks of eight cut rows)
+misses flat setup at SS on two endpoints, both met in both modes at FF and in shift:
+
+- top to top, -6.8 ps: ``u_collector.g_channel[7].sts_stage1[3]`` to ``sts_stage2[3]``, the
+  status stage from slice 7's leaf up the south half of the spine, a long wire repaired with
+  small buffers;
+- top ports, -0.9 ps: ``ch_wr_ready[1]`` into ``g_channel[1].u_slice``, whose ready enables
+  every register of its port.
+
+Flat timing stands in the pending list with these figures.
+
+``make flat-clocks`` (``tests/flat_clocks.tcl``) still fails on both layouts: the worst
+pair of registers across a slice boundary is 71.7 ps apart at SS and 52.2 ps at FF (58.6 and
+40.4 ps in commit 824ab61), over the 30 ps that the plan's budgets assume, and a top
+register on a port path lies 30.7 ps from the top's mean in commit a8726af. Timing across the boundary is met all the same. The check
 stands in the pending list.
