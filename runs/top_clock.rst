@@ -33,11 +33,13 @@ boundary (bound 30 ps)
 Spread, whole block       129.4 ps / 86.2 ps    76.2 ps / 49.7 ps
 ======================== ===================== =====================
 
-The slices now come slightly early, and the balance only moves a slice earlier: a slice
-that is early stays where the clock stage put it. At SS the worst pair across a boundary is
-still 54.7 ps, over the 30 ps that the plan's budgets assume, so ``make flat-clocks`` fails
-and stands in the pending list; at FF it passes. Flat setup and hold across the
-boundaries are met in both modes at both corners (``runs/flat_timing.rst``).
+In the layout of commit 824ab61 the worst pair is 58.6 ps at SS and 40.4 ps at FF, and the
+spread over the whole block 76.9 ps and 56.7 ps. The slices now come slightly early, and
+the balance only moves a slice earlier: a slice that is early stays where the clock stage
+put it. Both corners are over the 30 ps that the plan's budgets assume, so ``make
+flat-clocks`` fails and stands in the pending list. Flat setup and hold across the
+boundaries are met in both modes at both corners in commit a8726af; in 824ab61 two paths
+miss setup at SS (``runs/flat_timing.rst``).
 
 Hold buffers
 ------------

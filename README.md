@@ -16,15 +16,17 @@ records are under `runs/`.
 ## Status
 
 The design is not signed off. The slice passes a whole sign-off run (SIGNOFF PASS,
-`runs/signoff_slice_3.rst`). The top's whole run fails on setup at SS by 4.3 ps on three
-host write inputs and by 1.2 ps on one scan output in the functional mode, with
-TOPDRC (`runs/signoff_top_3.rst`). Flat timing of the top with its slices is met in both
-modes at both corners (`runs/flat_timing.rst`), but the slices' registers still lie up to
-71.7 ps from the top's registers that they talk to, over the 30 ps that the budgets assume
-(`runs/top_clock.rst`). The late kit update is applied by ECO at both levels with no banned
-cell left; its layouts miss setup (`runs/kit_eco.rst`). What is open stands in
-`signoff/pending` and under Open items below. The figures come from the layouts of commit
-a8726af.
+`runs/signoff_slice_3.rst`). The top's whole run misses setup at SS by 7.7 ps on four
+inputs (`ch_wr_ready` into slice 1, host write inputs) and by 5.3 ps on three slice scan
+outputs bounded by one period in the functional mode, and its check of levels fails because
+no slice run had judged the slice GDS that it read; its DRC, drop, clocks, crossings and
+equivalence pass (`runs/signoff_top_3.rst`). Flat timing of the top with its slices misses setup at SS by
+6.8 ps on two paths and is met elsewhere in both modes at both corners
+(`runs/flat_timing.rst`); the slices' registers lie up to 58.6 ps from the top's registers
+that they talk to, over the 30 ps that the budgets assume (`runs/top_clock.rst`). The late
+kit update is applied by ECO at both levels with no banned cell left; its layouts miss
+setup (`runs/kit_eco.rst`). What is open stands in `signoff/pending` and under Open items
+below. The figures come from the layouts of commit 824ab61 unless a row names another.
 
 The RTL is frozen at commit 8142541. A later RTL change needs a reason from a report, a
 review or a failing test, named in its commit message.
@@ -36,19 +38,19 @@ review or a failing test, named in its commit message.
 | Write latency, host to channel | 10 cycles | 9 | top bench `test=latency`, channels 0, 7, 3, 4 |
 | Read latency, channel to host | 10 cycles | 9 | top bench `test=latency`, channels 0, 7, 3, 4 |
 | Setup and hold, slice, both modes, SS and FF | 0 ps | setup +2.6 ps, hold +4.7 ps | `runs/signoff_slice_3.rst` |
-| Setup and hold, top, both modes, SS and FF | 0 ps | setup -4.3 ps at SS (3 host inputs, 1 scan output): open; hold TOPHOLD | `runs/signoff_top_3.rst` |
-| Setup and hold, flat, top with its slices | 0 ps | setup +5.4 ps at SS, hold +2.5 ps at FF | `runs/flat_timing.rst` |
+| Setup and hold, top, both modes, SS and FF | 0 ps | setup -7.7 ps at SS (4 inputs, 3 scan outputs): open; hold +10.5 ps at FF | `runs/signoff_top_3.rst` |
+| Setup and hold, flat, top with its slices | 0 ps | setup -6.8 ps at SS (2 ends): open; hold +9.5 ps at FF (+5.4 ps and +2.5 ps in commit a8726af) | `runs/flat_timing.rst` |
 | Uncertainty | setup 21 ps (APB 300), hold 8 ps | as set in every SDC, checked by sign-off | sign-off `sdc` |
 | Port budgets | host 357 ps, channel 286 ps, APB 4.5 ns | as set in the top's SDC, checked by sign-off | sign-off `sdc`, `slack` |
-| SLVT share | 25% of cells | slice 13.1%, top 10.6%, whole block 12.7% | `make measure-slice`, `make measure-top` |
+| SLVT share | 25% of cells | slice 13.1%, top 10.6%, whole block 12.7% (commit a8726af) | `make measure-slice`, `make measure-top` |
 | Slice outline at 63% utilization | 19,100 to 20,150 um2 | 174.9 x 112.1 um, 19,598 um2; 63.56% at the floorplan, 66.0% final | sign-off `goals`, `make measure-slice` |
 | Top outline and aspect | at most 312,000 um2, about 3:1 | 319.8 x 958.8 um, 306,604 um2, 3.00 | sign-off `goals` |
 | Channels between slices | 10 um | 8.91 um | `make measure-top` |
 | Routing layers | slice M1-M5, top M1-M7 | signals from M2; none above | sign-off `routing` |
-| Static IR drop, slice + top | 3% per rail | VDD 0.39% + 0.47% = 0.86%, VSS 0.39% + 0.49% = 0.88% | `runs/signoff_slice_3.rst`, `runs/signoff_top_3.rst` |
-| Skew of the whole block (registers across a slice boundary) | 30 ps (own bound, from the slices' 30 ps of output hold) | 71.7 ps at SS, 52.2 ps at FF: open | `runs/top_clock.rst` |
+| Static IR drop, slice + top | 3% per rail | VDD 0.40% + 0.42% = 0.82%, VSS 0.40% + 0.52% = 0.92% (slice 0.75%, top 2.25%) | `runs/signoff_slice_3.rst`, `runs/signoff_top_3.rst` |
+| Skew of the whole block (registers across a slice boundary) | 30 ps (own bound, from the slices' 30 ps of output hold) | 58.6 ps at SS, 40.4 ps at FF: open | `runs/top_clock.rst` |
 | Scan chains flushed | every chain shifts | slice 8 of 8, top 70 of 70 | `make scan-slice`, `make scan-top` |
-| Coverage, lines and branches | 90% | slice 99.6% / 99.1%, top TOPCOV | sign-off `coverage` |
+| Coverage, lines and branches | 90% | slice 99.6% / 99.1%, top 100% / 99.7% | sign-off `coverage` |
 | Banned cells after the kit update | 0 | 0 at both levels | `runs/kit_eco.rst` |
 
 The static drop is shared out as 0.75% to the slice and 2.25% to the top. The slice's check
@@ -93,15 +95,19 @@ pinned (`THREADS`, 8 by default) a rebuild repeats exactly.
 
 ## Open items
 
-- The top misses setup at SS by 4.3 ps on three host write inputs into `u_host_wr`
-  (10.6 ps in all) and by 1.2 ps on `scan_out[13]`, bounded by one period in the functional
-  mode. The host port registers are clocked before the mean arrival that the port budget
-  counts from, and each input carries a hold buffer for its minimum delay of 0 ps. The
-  flow's timer read -2.3 ps with a setup margin of 10 ps that its repair did not reach.
-- The slices' registers lie up to 71.7 ps (SS) and 52.2 ps (FF) from the top's registers
-  that they talk to, and a top register on a port path 30.7 ps from the top's mean, over
-  30 ps (`make flat-clocks`, `runs/top_clock.rst`). The balance moves a slice only earlier,
-  and the slices now come early. Timing across the boundaries is met flat all the same.
+- The top misses setup at SS by 7.7 ps on four inputs (`ch_wr_ready[1]` into slice 1, host
+  write inputs into `u_host_wr`) and by 5.3 ps on three slice scan outputs, bounded by one
+  period in the functional mode. The port registers are clocked before the mean arrival
+  that the port budgets count from, and each input carries a hold buffer for its minimum
+  delay of 0 ps. The flow's timer read -4.5 ps with a setup margin of 10 ps that its
+  repair did not reach. The layout of commit a8726af missed by 4.3 ps on the top's own
+  run and met flat timing, but its M8 straps stood 0.57 um apart, which the kit's deck
+  forbids for long straps (M8.S.8).
+- Flat timing misses setup at SS by 6.8 ps on slice 7's status stage up the south spine
+  and by 0.9 ps on `ch_wr_ready[1]` (`runs/flat_timing.rst`).
+- The slices' registers lie up to 58.6 ps (SS) and 40.4 ps (FF) from the top's registers
+  that they talk to, over 30 ps (`make flat-clocks`, `runs/top_clock.rst`). The balance
+  moves a slice only earlier, and the slices now come early.
 - The top's tree is the tree builder's, of fifteen levels and about 590 ps at SS, not the
   trunk down the spine that the plan first drew (`doc/plan.rst`, Floorplan).
 - After the kit update the slice misses setup at SS by 11.8 ps on 11 inputs into their port

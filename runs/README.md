@@ -22,10 +22,16 @@ timer, and the last row from sign-off's own run. The records below give the repo
 | [signoff_slice_2](signoff_slice_2.rst) | a18acac | slice | GDS, whole sign-off, PASS | +13.9 SS | 0 | +11.2 FF | 177 | 0 | 174.6 x 112.1 | 65.7% |
 | [signoff_top](signoff_top.rst), first | b2c451f | top | GDS, whole sign-off, stopped | timing did not finish | | | | not run | 320.0 x 958.8 | 54.3% |
 | [signoff_top](signoff_top.rst), second | a18acac | top | GDS, whole sign-off | -3.7 SS (sign-off) | -25.6 | met | 45 | 6,746 (M6.W.2, V7.M7.EN.1) | 320.0 x 958.8 | 54.4% |
-| [flat_timing](flat_timing.rst) | a18acac | top with slices | flat timing | -320.8 SS | | -4.0 FF | | | | |
 | [checks](checks.rst) | a18acac | both | own checks | | | | | | | |
+| [slice_boundary](slice_boundary.rst) | c115783 | slice | detailed route, pin nets | +6.0 SS (flow) | 0 | +10.6 FF | | 0 (router) | 174.9 x 112.1 | 66.1% |
+| [signoff_slice_3](signoff_slice_3.rst) | 824ab61 | slice | GDS, whole sign-off, PASS | +2.6 SS | 0 | +4.7 FF | | 0 | 174.9 x 112.1 | 66.0% |
+| [top_clock](top_clock.rst) | a8726af | top with slices | flat clock arrivals | | | | | | | |
+| [flat_timing](flat_timing.rst) | a8726af | top with slices | flat timing | +5.4 SS | | +2.5 FF | | | | |
+| [flat_timing](flat_timing.rst) | 824ab61 | top with slices | flat timing | -6.8 SS (2 ends) | | +9.5 FF | | | | |
+| [signoff_top_3](signoff_top_3.rst) | 824ab61 | top | GDS, whole sign-off | -7.7 SS (sign-off) | | +10.5 FF | | see record | 319.8 x 958.8 | 54.4% |
+| [kit_eco](kit_eco.rst) | a8726af | both | kit update ECO, slice sign-off | slice -11.8 SS (sign-off), top -38.4 SS (flow) | | +8.1 FF (flow) | | 0 (router) | unchanged | slice 70.7% |
 
 Pictures: `slice_groute.png` and `slice_congestion.png` (the slice after global route and
 its congested cells over the SRAM outlines), `top_groute.png` and `top_congestion.png`, and
-the final layouts of commit 00769cd, `slice_final.png` and `top_final.png` (rails and the M8
+the final layouts of commit 824ab61, `slice_final.png` and `top_final.png` (rails and the M8
 and M9 mesh left out), drawn by `make pictures-final`.
