@@ -21,7 +21,7 @@ set start [clock seconds]
 set report [flow_report_file eco_repair_drc.rpt]
 set layers [list -bottom_routing_layer M2 -top_routing_layer $eco(top_layer)]
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin $flow(setup_margin)
 detailed_placement
 global_route -end_incremental -allow_congestion
 detailed_route {*}$layers -droute_time_limit $flow(route_time_limit) -output_drc $report
@@ -29,7 +29,7 @@ puts [format "eco: %d router violations after setup repair" [flow_route_violatio
 
 # hold at both corners and in both modes, limits, and setup again, on the kit's rules
 eco_extract
-repair_routed_timing -more_rounds -hold_margin $flow(hold_margin) -design_args -case_ports \
+repair_routed_timing -more_rounds -setup_margin $flow(setup_margin) -hold_margin $flow(hold_margin) -design_args -case_ports \
   -extract_args [list -ext_model_file $eco(rules)] \
   -route_args [concat $layers -droute_time_limit $flow(route_time_limit)]
 detailed_route -check_only -output_drc $report

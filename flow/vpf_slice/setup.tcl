@@ -12,8 +12,8 @@ set flow(shift_sdc) constraints/vpf_slice.shift.sdc
 # block alone. Detailed routing that has not converged in an hour stops with its
 # violations left.
 set flow(hold_margin) 8
-# Setup keeps 5 ps over the flow's own timer, which read 3.8 ps better than
-# sign-off's extraction on the top's routed layout of the first pass.
+# Setup keeps 5 ps over the flow's own timer, whose extraction leaves out coupling:
+# sign-off read the slice 5.2 ps worse.
 set flow(setup_margin) 5
 set flow(route_time_limit) 3600
 

@@ -14,7 +14,9 @@ read_sdc $flow(sdc)
 flow_port_buffers $flow(port_input_buffer) $flow(port_output_buffer)
 set block [ord::get_db_block]
 set middle [expr { [um [[$block getDieArea] dy]] / 2 }]
-set registers {}
+# The core's reset synchronizer joins them: its output gates host_wr_ready and
+# host_rd_valid, and rst_n enters beside the host pins.
+set registers [flow_insts_named { u_reset_sync.* }]
 foreach inst [flow_port_registers { host_* } $flow(port_fence_gates) $flow(scan_exclude)] {
   if { [$inst getGroup] eq "NULL" } { lappend registers $inst }
 }
