@@ -31,6 +31,11 @@ timer, and the last row from sign-off's own run. The records below give the repo
 | [signoff_top_3](signoff_top_3.rst) | 824ab61 | top | GDS, whole sign-off | -7.7 SS (sign-off) | | +10.5 FF | | see record | 319.8 x 958.8 | 54.4% |
 | [kit_eco](kit_eco.rst) | a8726af | both | kit update ECO, slice sign-off | slice -11.8 SS (sign-off), top -38.4 SS (flow) | | +8.1 FF (flow) | | 0 (router) | unchanged | slice 70.7% |
 
+The layouts named by commit 824ab61 ran on that commit's tree with three flow changes that
+were committed afterwards in 0c08446 (the top's reset synchronizer fenced with the host
+port registers, a comment in the slice's settings and the ECO repair's setup margin), so
+0c08446 rebuilds them.
+
 Pictures: `slice_groute.png` and `slice_congestion.png` (the slice after global route and
 its congested cells over the SRAM outlines), `top_groute.png` and `top_congestion.png`, and
 the final layouts of commit 824ab61, `slice_final.png` and `top_final.png` (rails and the M8
