@@ -374,6 +374,9 @@ package vpf_model_pkg;
     logic [N_SLOT*8-1:0] bitmap[N_CTX];
     bit abort_pending[N_CTX];
 
+    // read words held behind an open on a context whose write page is still open
+    ch_rd_word_t held_reads[$];
+
     // sector at the write input
     int sector_word;
     int sector_ctx;
@@ -456,7 +459,7 @@ package vpf_model_pkg;
     // all expected outputs have been seen
     function bit outputs_empty();
       bit result;
-      result = (ch_wr_expected.size() == 0) && (forward_expected.size() == 0);
+      result = (ch_wr_expected.size() == 0) && (forward_expected.size() == 0) && (held_reads.size() == 0);
       foreach (rebuilt_expected[c]) begin
         result &= (rebuilt_expected[c].size() == 0);
       end
@@ -472,6 +475,7 @@ package vpf_model_pkg;
         abort_pending[ctx] = 1;
       end else begin
         clear_context(ctx);
+        release_held_reads();
       end
     endfunction
 
@@ -551,6 +555,7 @@ package vpf_model_pkg;
           if (abort_pending[ctx]) begin
             clear_context(ctx);
           end
+          release_held_reads();
         end
         sector_word = 0;
       end else begin
@@ -558,15 +563,42 @@ package vpf_model_pkg;
       end
     endfunction
 
+    // An open on a context whose write page is still open (cfg_wr_ctx has made it a rebuild
+    // context since) waits until that page's last data word has been taken or the context is
+    // aborted; the read input waits behind it.
+    function bit opens_on_write_page(ch_rd_word_t word);
+      int ctx;
+      ctx = int'(word.ctx);
+      return word.acc && word.open && ctx < N_CTX && ctx >= cfg_wr_ctx && state[ctx] == CTX_WRITE;
+    endfunction
+
     // one word accepted at ch_rd
     function void read_word(ch_rd_word_t word);
+      read_words++;
+      if (held_reads.size() > 0 || opens_on_write_page(word)) begin
+        held_reads.push_back(word);
+      end else begin
+        take_read_word(word);
+      end
+    endfunction
+
+    // the held read words go on until one waits again
+    function void release_held_reads();
+      ch_rd_word_t word;
+      while (held_reads.size() > 0 && !opens_on_write_page(held_reads[0])) begin
+        word = held_reads.pop_front();
+        take_read_word(word);
+      end
+    endfunction
+
+    // one read word past the wait
+    function void take_read_word(ch_rd_word_t word);
       int ctx;
       int check;
       hs_rd_word_t out;
       int chunks;
 
       // forward whatever the checks say
-      read_words++;
       ctx = int'(word.ctx);
       if (word.fwd) begin
         out.data = word.data;

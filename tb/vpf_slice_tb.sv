@@ -137,6 +137,7 @@ module vpf_slice_tb;
   int hs_rd_ready_percent;
   int ch_wr_stall_left;
   int hs_rd_stall_left;
+  bit ch_wr_hold;
 
   // observations
   int event_seen[N_EVENT];
@@ -297,7 +298,9 @@ module vpf_slice_tb;
 
   // drive the output readies, with stalls of 1 to 8 cycles
   always @(posedge clk) begin
-    if (ch_wr_stall_left > 0) begin
+    if (ch_wr_hold) begin
+      ch_wr_ready <= 1'b0;
+    end else if (ch_wr_stall_left > 0) begin
       ch_wr_stall_left--;
       ch_wr_ready <= 1'b0;
     end else if (int'($urandom % 100) >= ch_wr_ready_percent) begin
@@ -955,6 +958,27 @@ module vpf_slice_tb;
       append_sector(wr_queue, 2, 44, 4, 0);
     end
     wait_quiet("rebuild in context 3", 300);
+
+    // The page's last word leaves the dealer before the engine takes it. ch_wr_ready is held
+    // low from the cycle when the page's word 511-k is presented, k from 0 to 5, so that the
+    // last word waits ahead of the dealer, on the write bus or nowhere, while the context turns
+    // into a rebuild context and a rebuild opens in it.
+    for (int k = 0; k < 6; k++) begin
+      $display("DR-5: cfg_wr_ctx 4, page in context 3, ch_wr_ready held from its word %0d, cfg_wr_ctx 3, rebuild in context 3",
+               SECTOR_WORDS - 1 - k);
+      set_wr_ctx(4);
+      append_page(wr_queue, 3, 60 + k, 1);
+      while (wr_queue.size() > k + 1) begin
+        @(posedge clk);
+      end
+      ch_wr_hold = 1;
+      set_wr_ctx(3);
+      lost = $urandom % N_SLOT;
+      append_rebuild(rd_queue, 3, lost, data_siblings(lost, other_slot(lost)), ORDER_PAIR_INTERLEAVED);
+      repeat (40) @(posedge clk);
+      ch_wr_hold = 0;
+      wait_quiet($sformatf("rebuild in context 3 behind a page held from its word %0d", SECTOR_WORDS - 1 - k), 300);
+    end
     set_wr_ctx(N_CTX - 2);
   endtask
 
@@ -1439,6 +1463,7 @@ module vpf_slice_tb;
     hs_rd_ready_percent = 100;
     ch_wr_stall_left = 0;
     hs_rd_stall_left = 0;
+    ch_wr_hold = 0;
     for (int i = 0; i < N_EVENT; i++) begin
       event_seen[i] = 0;
     end
