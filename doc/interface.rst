@@ -284,6 +284,13 @@ context that is still accumulating abandons that rebuild: the input is held whil
 context's banks and state are cleared (256 cycles), ERR bit 8 is set, and the word then
 opens the context as new.
 
+An open word on a context that still holds an open write page (``cfg_wr_ctx`` has made it a
+rebuild context since the page opened) waits, with the read input held, until the page's
+last data word has been accepted or the context is aborted; it also waits while that last
+word is still on its way from the write input to the context's engine (for instance behind
+a ``ch_wr_ready`` held at 0). It then opens the context like one whose codeword is
+leaving.
+
 Contexts
 --------
 

@@ -15,10 +15,10 @@ DR-2    Top: ``test=latency``, channels 0, 7, 3 and 4                  ``rd_late
 DR-3    Slice: ``test=page_cycles``, ``test=rebuild_cycles``; top:     ``page_cycles`` 8192, ``rebuild_cycles``    Closed
         ``test=cycles``                                                8192, same or another context
 DR-4    Slice and top: ``test=contexts``                               Passes                                      Closed
-DR-5    Slice: ``test=cfg_change``; top: ``test=contexts``             Pass; a case beyond them is open:           Open
-                                                                       ``cfg_wr_ctx`` moved while a page's last
-                                                                       word waits on ``ch_wr_ready`` deadlocks
-                                                                       (seen in a bench run not committed)
+DR-5    Slice: ``test=cfg_change``, with ``ch_wr_ready`` held from     Passes; before the open waited on the       Closed
+        each of a page's last six words while ``cfg_wr_ctx`` makes     write bus, the same case deadlocked
+        its context a rebuild context and a rebuild opens there;       (no transfer for 4,000 cycles)
+        top: ``test=contexts``
 DR-6    Slice: ``test=reset_phase`` (two seeds); top:                  Passes                                      Closed
         ``test=reset_core``, ``test=reset_apb``
 DR-7    Slice: ``test=reset_rebuild``; top: ``test=reset_core``        Passes                                      Closed

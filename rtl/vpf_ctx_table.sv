@@ -27,6 +27,8 @@ module vpf_ctx_table
   input  logic [3:0]              next_data_slot,
   input  logic [2:0]              next_position,
   input  logic [N_CTX-1:0]        sector_busy,
+  input  logic                    wr_bus_valid,
+  input  logic [CTX_W-1:0]        wr_bus_ctx,
 
   // read input
   input  logic                    head_valid,
@@ -104,6 +106,7 @@ module vpf_ctx_table
   logic entry_count_last;
 
   logic             bus_holds_head_ctx;
+  logic             wr_bus_holds_head_ctx;
   logic             range_fail;
   logic             checked;
   logic             wait_clear;
@@ -153,9 +156,13 @@ module vpf_ctx_table
   // An open on a free context, or on one whose codeword is leaving, opens it at once; the
   // engine takes its words once it has read the old codeword. On a context that is still
   // accumulating, the open abandons that rebuild, which clears the banks, so it waits for
-  // a leaving codeword and for the word ahead of it on the bus.
+  // a leaving codeword and for the word ahead of it on the bus. A page's last word leaves the
+  // dealer before its engine takes it: when cfg_wr_ctx has just made that page's context a
+  // rebuild context, the open also waits until the write bus has handed that word on.
+  assign wr_bus_holds_head_ctx = wr_bus_valid & (wr_bus_ctx == head_ctx);
   assign wait_clear = checked & entry_clearing;
-  assign wait_open = checked & head_open & (entry_page_open | (entry_rebuilding & (entry_leaving | bus_holds_head_ctx)));
+  assign wait_open = checked & head_open & (entry_page_open | wr_bus_holds_head_ctx
+                   | (entry_rebuilding & (entry_leaving | bus_holds_head_ctx)));
   assign abandon = head_valid & ~readout_owned & checked & head_open & entry_rebuilding & ~wait_clear & ~wait_open;
   assign pass = checked & ~wait_clear & ~wait_open & ~abandon & ~unopened & ~duplicate;
 

@@ -274,6 +274,8 @@ module vpf_slice
     .next_data_slot    (next_data_slot),
     .next_position     (next_position),
     .sector_busy       (sector_busy),
+    .wr_bus_valid      (wr_bus_valid),
+    .wr_bus_ctx        (wr_bus_ctx),
     .head_valid        (rd_head_valid),
     .head_data         (rd_head_data),
     .head_ctx          (rd_head_ctx),
