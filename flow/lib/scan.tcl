@@ -68,42 +68,31 @@ proc flow_scan_flops {} {
   return $flops
 }
 
-# Stitch the scan flip-flops into chains by place. The flops are cut by x into as
-# many columns as chains, in equal numbers, chain 0 in the west. Each chain leaves the
-# middle of the die northwards along the west half of its column, comes back along the
-# east half, goes on south and returns along the west half, so that both its ends lie
-# at the middle, nearest its pins. Wires between flops of a chain then cross macros
-# upright, on layers above them. SDFH has only QN, so each stage inverts the shifted
-# value.
+# Stitch the scan flip-flops into chains by place. The flops are cut by y into as
+# many bands as chains, in equal numbers, chain 0 in the south. Each chain leaves the
+# west edge eastwards along the north half of its band and comes back westwards along
+# the south half, so that both its ends lie at the west edge, where the scan pins are:
+# cut into columns, the chains of the east columns ended 150 um from their pins, and
+# the slice's clk to scan_out took up to 554 ps of the period at SS. Wires between
+# flops of a chain cross macros on the layers above them. SDFH has only QN, so each
+# stage inverts the shifted value.
 proc flow_scan_stitch { chains scan_in scan_out } {
-  set block [ord::get_db_block]
-  set flops [lsort -real -index 1 [flow_scan_flops]]
+  set flops [lsort -real -index 2 [flow_scan_flops]]
   set total [llength $flops]
   if { $total < 4 * $chains } { error "scan: $total flops for $chains chains" }
-  set die [$block getDieArea]
-  set middle [um [expr { ([$die yMin] + [$die yMax]) / 2 }]]
   set report [open [flow_report_file scan_chains.rpt] w]
   puts $report "chain length first last"
   set start 0
   for { set chain 0 } { $chain < $chains } { incr chain } {
     set end [expr { ($chain + 1) * $total / $chains }]
-    set column [lrange $flops $start [expr { $end - 1 }]]
+    set band [lrange $flops $start [expr { $end - 1 }]]
     set start $end
 
-    # quarters of the column around the middle
-    set half [expr { [llength $column] / 2 }]
-    set quarters [dict create west_north {} east_north {} east_south {} west_south {}]
-    set index 0
-    foreach flop $column {
-      set side [expr { [incr index] <= $half ? "west" : "east" }]
-      set part [expr { [lindex $flop 2] >= $middle ? "north" : "south" }]
-      dict lappend quarters ${side}_$part $flop
-    }
+    # east along the north half, back west along the south half
+    set half [expr { [llength $band] / 2 }]
     set order [concat \
-      [lsort -real -index 2 [dict get $quarters west_north]] \
-      [lsort -real -decreasing -index 2 [dict get $quarters east_north]] \
-      [lsort -real -decreasing -index 2 [dict get $quarters east_south]] \
-      [lsort -real -index 2 [dict get $quarters west_south]]]
+      [lsort -real -index 1 [lrange $band $half end]] \
+      [lsort -real -decreasing -index 1 [lrange $band 0 [expr { $half - 1 }]]]]
 
     # connect scan_in, each QN to the next SI, and the last QN to scan_out
     set previous [flow_port_net [format $scan_in $chain]]
