@@ -76,16 +76,95 @@ proc flow_eco_hold_buffer_to_remove { ends margin kept_name } {
   return ""
 }
 
-# The ECO stage: hold buffers that setup cannot afford come out, and the nets that
-# changed are routed again, with their old wires taken away. The incremental global
-# route starts before the edits, so that it sees which nets they change. A layout that
-# meets setup passes through unchanged.
+# The slower flavour of a cell: SLVT to LVT, LVT to RVT, or "" for none
+proc flow_slower_master { name } {
+  foreach { from to } { _SL _L _L _R } {
+    if { [regsub "${from}\$" $name $to slower] } {
+      set master [[ord::get_db] findMaster $slower]
+      if { $master ne "NULL" } { return $master }
+      return ""
+    }
+  }
+  return ""
+}
+
+# the worst slack of a min or max path to a pin or through it, in ps, over scenes
+proc flow_pin_slack { kind pin side scenes } {
+  set paths [find_timing_paths -path_delay $side -$kind $pin -scenes $scenes -sort_by_slack \
+    -group_path_count 1 -endpoint_path_count 1]
+  if { ![llength $paths] } { return 1e9 }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Hold checks under the margin mended by threshold voltage. Repair adds no hold
+# buffer where its delay at SS would take setup under the setup margin, which left the
+# slice's port registers 2 ps over hold by the flow's timer and 0.4 ps under it by
+# sign-off's. On each such path a cell is swapped for the same cell of the next slower
+# flavour (SLVT to LVT to RVT), which keeps its footprint and wires, where the hold
+# check gains and every setup path through the cell keeps the setup margin at SS.
+# Returns the swapped cells' names.
+proc flow_eco_hold_by_vt { margin setup_margin } {
+  set hold_scenes { ff ss ff_shift ss_shift }
+  set swapped {}
+  set refused [dict create]
+  while { 1 } {
+    set ends [find_timing_paths -path_delay min -scenes $hold_scenes -slack_max $margin -sort_by_slack \
+      -group_path_count 200 -endpoint_path_count 1]
+    set changed 0
+    foreach end $ends {
+      set endpoint [get_full_name [get_property $end endpoint]]
+      set hold [flow_pin_slack to $endpoint min $hold_scenes]
+      if { $hold >= $margin } continue
+      foreach point [lreverse [get_property $end points]] {
+        set pin [get_property $point pin]
+        if { ![llength $pin] || [get_property $pin direction] ne "output" || [get_property $pin is_port] } continue
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if { [dict exists $refused $name] } continue
+        set inst [[ord::get_db_block] findInst $name]
+        if { $inst eq "NULL" || [$inst isDoNotTouch] } continue
+        set old [$inst getMaster]
+        set new [flow_slower_master [$old getName]]
+        if { $new eq "" } continue
+        $inst swapMaster $new
+        set gained [flow_pin_slack to $endpoint min $hold_scenes]
+        set setup [flow_pin_slack through [get_full_name $pin] max ss]
+        if { $gained <= $hold || $setup < $setup_margin } {
+          $inst swapMaster $old
+          dict set refused $name 1
+          continue
+        }
+        puts [format "eco: %s %s to %s, hold at %s %.1f to %.1f ps, setup through it %.1f ps" $name \
+          [$old getName] [$new getName] $endpoint $hold $gained $setup]
+        lappend swapped $name
+        set changed 1
+        break
+      }
+    }
+    if { !$changed } break
+  }
+  puts "eco: [llength $swapped] cells swapped to a slower flavour for hold"
+  return $swapped
+}
+
+# The ECO stage: hold buffers that setup cannot afford come out, hold checks under half
+# the margin are mended by threshold voltage, and the nets that changed are routed
+# again, with their old wires taken away. The incremental global route starts before
+# the edits, so that it sees which nets they change. A layout that meets setup and hold
+# passes through unchanged.
 proc flow_eco { top_layer } {
   global flow
   extract_parasitics -for_timing -ext_model_file $flow(platform)/rcx_patterns.rules
   flow_read_modes_again
   global_route -start_incremental
   set nets [flow_eco_trim_hold_buffers $flow(hold_margin) $flow(setup_margin)]
+  set swapped [flow_eco_hold_by_vt [expr { $flow(hold_margin) / 2.0 }] $flow(setup_margin)]
+  if { ![llength $nets] && [llength $swapped] } {
+    # a swap keeps footprint and wires: nothing to route
+    global_route -end_incremental -allow_congestion
+    flow_save eco
+    flow_report_extracted eco
+    return
+  }
   if { ![llength $nets] } {
     global_route -end_incremental -allow_congestion
     file copy -force $flow(dir)/routed.odb $flow(dir)/eco.odb
