@@ -98,6 +98,7 @@ include tests/flat.mk
 include tests/pins.mk
 include flow/kit/kit.mk
 include flow/eco/eco.mk
+include flow/handoff/handoff.mk
 
 # Sign-off: every level to GDS, the sign-off command at each level, slice first, and the
 # project's own checks. Every step runs; the target fails if any of them failed.

@@ -21,9 +21,11 @@ check sees its synchronizer.
 
 The clock tree of the top runs from ``clk`` to the top's registers and to each slice's
 ``clk`` pin. A slice's registers come after its pin by the slice's own insertion delay,
-which the slice's views give as the mean arrival at its registers (``vpf_slice_SS.insertion``
-beside the Liberty views); each slice's pin is hung as high up the top's tree as makes its
-registers arrive with the top's.
+which the slice's views give as the mean arrival at its registers that talk across its
+pins, midway between early and late (``vpf_slice_SS.insertion`` beside the Liberty views);
+each slice's pin is hung as high up the top's tree, or behind as many delay buffers, as
+makes those registers arrive with the top's registers across its pins, measured again on
+the routed layout.
 
 Port timing
 -----------
@@ -106,3 +108,19 @@ fill and GDS). ``make kit`` writes the late kit update from the installed kit, a
 kit-eco-slice kit-eco-views-slice kit-eco-top`` applies it to the signed-off databases
 under ``build/vpf_slice/kit_eco`` and ``build/vpf_top/kit_eco``. ``make signoff`` runs the
 sign-off command and the project's own checks on the frozen design.
+
+Hand-off
+--------
+
+``make handoff`` builds whatever is missing and copies, for each level before and after the
+kit-update ECO, the GDS, the abstract (LEF), the Liberty views at SS, TT and FF, the
+Verilog netlist, the SPEF of each corner, the SDC of each mode and the pin order into
+``build/handoff/vpf_slice/pre_eco``, ``.../post_eco``, ``build/handoff/vpf_top/pre_eco``
+and ``.../post_eco``. Each folder has a ``MANIFEST.txt`` that names every file with its
+SHA-256, the build file that it was copied from, the make target that wrote it and the
+commit of the checkout (``flow/handoff/manifest.py``, which ``make handoff-selftest`` sees
+refuse a missing file). The slice's views are those that the top was built on. The top's
+views are written from its final database one corner a session, with the slices read by
+their own views of that corner (``make views-top``, and ``make kit-eco-views-top`` after
+the ECO, on the kit's wire values and extraction rules).
+

@@ -125,6 +125,23 @@ $(slice_eco)/views/vpf_slice_%.lib: $(slice_eco)/views/stamps/views
 
 $(top_eco)/stamps/swap $(top_eco)/stamps/route $(top_eco)/stamps/repair $(top_eco)/stamps/fill: $(slice_eco_views)
 
+# the top's views after its ECO, for the chip
+top_eco_views := $(top_eco)/views/vpf_top.lef $(foreach corner,SS TT FF,$(top_eco)/views/vpf_top_$(corner).lib)
+
+.PHONY: kit-eco-views-top
+kit-eco-views-top: $(top_eco_views)
+
+$(top_eco)/views/stamps/views: $(top_eco)/final/vpf_top.odb $(slice_eco_views) FORCE
+	$(call stamp,$(top_eco)/final/vpf_top.odb $(slice_eco_views) $(eco_kit) $(top_flow) $(top_sdc) flow/eco/views.tcl)
+
+$(top_eco)/views/vpf_top.lef: $(top_eco)/views/stamps/views
+	@mkdir -p $(top_eco)/logs
+	$(top_eco_env) VIEW=lef $(call eco_layout,flow/eco/views.tcl) 2>&1 | tee $(top_eco)/logs/views_lef.log
+
+$(top_eco)/views/vpf_top_%.lib: $(top_eco)/views/stamps/views
+	@mkdir -p $(top_eco)/logs
+	$(top_eco_env) VIEW=$* $(call eco_layout,flow/eco/views.tcl) 2>&1 | tee $(top_eco)/logs/views_$*.log
+
 # GDS of each level: the final DEF with the cells' layouts, the top's with the slice's ECO GDS
 $(slice_eco)/stamps/gds: $(slice_eco)/final/vpf_slice.def FORCE
 	$(call stamp,$(slice_eco)/final/vpf_slice.def flow/lib/stream.py $(slice_lefs) $(slice_gds))

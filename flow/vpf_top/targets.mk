@@ -49,9 +49,10 @@ $(top_dir)/stamps/clock: $(top_dir)/groute.odb $(slice_views)/vpf_slice_SS.lib F
 $(top_dir)/clock.odb: $(top_dir)/stamps/clock
 	FLOW_DIR=$(top_dir) $(call layout,flow/vpf_top/clock.tcl) 2>&1 | tee $(top_dir)/logs/clock.log
 
-# global and detailed route on M1 to M7, extracted timing at both corners
+# global and detailed route on M1 to M7, the slices' clocks balanced again on the
+# routed layout, repair and extracted timing at both corners
 $(top_dir)/stamps/route: $(top_dir)/clock.odb FORCE
-	$(call stamp,$(top_dir)/clock.odb $(top_flow) flow/vpf_top/route.tcl $(top_sdc) constraints/vpf_top.shift.sdc)
+	$(call stamp,$(top_dir)/clock.odb $(top_flow) $(slice_views)/vpf_slice_SS.insertion flow/vpf_top/route.tcl flow/vpf_top/clock_balance.tcl $(top_sdc) constraints/vpf_top.shift.sdc)
 
 $(top_dir)/routed.odb: $(top_dir)/stamps/route
 	FLOW_DIR=$(top_dir) THREADS=$(THREADS) $(call layout,flow/vpf_top/route.tcl) 2>&1 | tee $(top_dir)/logs/route.log
@@ -96,3 +97,22 @@ $(top_dir)/final/vpf_top.gds: $(top_dir)/stamps/gds
 feed-points-top: $(top_dir)/floorplan.odb
 	python3 flow/lib/bump_points.py --def $(top_dir)/floorplan.def --pitch 40 --pad 16 --step 2 \
 	  --out signoff/vpf_top.feed.toml
+
+# the top's views for the chip, from its final database: its abstract, and one
+# Liberty view and SPEF a corner, each in a session of its own
+top_views := $(top_dir)/views
+top_view_files := $(top_views)/vpf_top.lef $(foreach corner,SS TT FF,$(top_views)/vpf_top_$(corner).lib)
+
+.PHONY: views-top
+views-top: $(top_view_files)
+
+$(top_views)/stamps/views: $(top_dir)/final/vpf_top.odb $(slice_view_files) FORCE
+	$(call stamp,$(top_dir)/final/vpf_top.odb $(slice_view_files) $(top_flow) flow/vpf_top/views.tcl $(top_sdc))
+
+$(top_views)/vpf_top.lef: $(top_views)/stamps/views
+	@mkdir -p $(top_views)/logs
+	FLOW_DIR=$(top_dir) VIEW=lef $(call layout,flow/vpf_top/views.tcl) 2>&1 | tee $(top_views)/logs/lef.log
+
+$(top_views)/vpf_top_%.lib: $(top_views)/stamps/views
+	@mkdir -p $(top_views)/logs
+	FLOW_DIR=$(top_dir) VIEW=$* $(call layout,flow/vpf_top/views.tcl) 2>&1 | tee $(top_views)/logs/$*.log
