@@ -299,13 +299,25 @@ The clock enters at the middle of the west edge. The top's tree runs down the sp
 slice's ``clk`` pin, to the leaves and to the top's registers. A slice's registers come after
 its ``clk`` pin by the slice's own insertion delay, so each slice's pin is hung on a buffer of
 its own beside the pin, fed from as high up the top's tree as makes the slice's registers
-arrive with the top's. SRAM clock pins hang on the register tree.
+arrive with the top's, and, where the slice still comes early, behind one or more delay
+buffers of the tree's kind. SRAM clock pins hang on the register tree.
 
-The top's tree is the tree builder's, of BUFx12 within a skew of 25 ps, and not yet the
-trunk down the spine that this plan first drew. Its insertion at SS is about 590 ps to the
-top's registers: fifteen buffer levels, most of them spent in the short branches that
-balance 17,000 registers spread over the spine, and about 255 ps more behind each slice's
-pin. On-chip variation takes 5% of each path's clock that the launching and capturing
+The target of each slice is the mean arrival of the top's registers that talk with it
+across its pins (about 920 of them), and the slice's own insertion is the mean arrival at
+its registers that talk across its pins, written beside its views; both are taken midway
+between early and late, as the flat clock check reads them. The clock stage balances each
+slice on estimated wires; the route stage measures again on the extracted layout, moves the
+buffers where a slice is half a level (10 ps) or more off, routes the changed clock nets and
+only then repairs timing on the extraction.
+
+The top's tree is the tree builder's, of BUFx12, built for skew alone and with no skew
+spent on purpose (``-no_timing``, ``-max_skew 0``), so that timing repair keeps it. Built
+to spend skew on the data paths, with repair free to change the tree, the top's registers
+spread over about 75 ps at SS before routing; built for skew alone, over about 40 ps. It is
+not the trunk down the spine that this plan first drew: the balanced builder's tree, with
+each slice's pin set by measurement, keeps the registers on either side of every slice pin
+within the 30 ps that the budgets assume (``make flat-clocks``), and a trunk was not built.
+On-chip variation takes 5% of each path's clock that the launching and capturing
 registers do not share, late on one side and early on the other. A leaf register and its
 slice's register share the tree down to about 300 ps, so about 30 ps of every crossing
 path's setup goes to variation. A trunk of six levels down the spine to taps level with
@@ -322,7 +334,12 @@ Scan
 
 Every flip-flop but the synchronizers' is a scan flip-flop. A slice has 8 chains and the top
 6, balanced and stitched by placement, with lockup latches where a chain changes clock.
-Clock gates take ``scan_en`` as test enable.
+Clock gates take ``scan_en`` as test enable. A slice's chains lie in eight bands across
+the slice, chain 0 in the south: each runs east along the north half of its band and back
+west along the south half, so that both its ends lie at the west edge beside the scan pins.
+Cut into columns instead, the chains of the east columns ended 150 um from their pins, and
+the slice's ``clk`` to ``scan_out`` took up to 611 ps of the 714 ps that the top's
+functional mode gives a scan output.
 
 Late kit update
 ---------------

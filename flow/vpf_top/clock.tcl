@@ -2,8 +2,11 @@
 
 source flow/vpf_top/setup.tcl
 
-# The tree is built within the slice's bound on skew.
-set flow(clock_skew) 25
+# The tree is built for skew alone (-no_timing), with no skew on purpose (-max_skew 0),
+# and timing repair keeps it. Built to spend skew on the data paths within 25 ps, and
+# repair left free to change it, the top's registers spread over 75 ps at SS before
+# routing and up to 72 ps across its slices' pins; built this way, over 39 ps.
+set flow(clock_skew) 0
 
 flow_load_modes groute
 
@@ -11,11 +14,10 @@ flow_load_modes groute
 set_wire_rc -clock -layer M5
 
 # One tree from clk down the spine to the slices' clk pins and the top's registers.
-# The tree builder counts each slice's insertion delay from its view, whose
-# max_clock_tree_path is 70 ps short of the slice's registers' mean arrival: flat, the
-# slices' registers came 51 to 62 ps after the top's at SS. Each slice's pin is moved
-# up the tree below, by the arrival measured in the slice.
-clock_tree_synthesis -root_buf $flow(clock_buffer) -buf_list $flow(clock_buffer) -max_skew $flow(clock_skew)
+# The tree builder counts each slice's insertion delay from its view, which is not the
+# arrival at the slice's registers that talk across its pins: each slice is delayed
+# below by the arrival measured in the slice.
+clock_tree_synthesis -root_buf $flow(clock_buffer) -buf_list $flow(clock_buffer) -max_skew $flow(clock_skew) -no_timing
 
 # the scan element before a pin, through buffers, or "" at a port or other cell
 proc flow_scan_source { iterm } {
@@ -123,10 +125,11 @@ detailed_placement
 estimate_parasitics -placement
 flow_read_modes_again
 
-# Each slice's clk pin should see the top's mean register arrival less the slice's
-# own insertion.
+# Each slice's registers across its pins should see the clock midway between the
+# earliest and the latest of the top's registers across them: the pin's arrival plus
+# the slice's own insertion to them.
 source flow/vpf_top/clock_balance.tcl
-flow_balance_block_clocks [flow_register_arrival ss] {} clock_blocks_balance.rpt
+flow_balance_block_clocks [flow_block_targets] {} clock_blocks_balance.rpt
 detailed_placement
 estimate_parasitics -placement
 flow_read_modes_again

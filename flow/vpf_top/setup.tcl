@@ -44,11 +44,12 @@ set flow(east_strip) 4.0
 set flow(aspect) 3.0
 set flow(halo) 1.0
 
-# The clock tree is of BUFx12. A slice's clk pin hangs on a buffer of its own, which
-# moves up the tree by up to four buffer levels, of about 20 ps each at SS.
+# The clock tree is of BUFx12. A slice's clk pin hangs on a leaf buffer of its own, and
+# gets up to four more such buffers before it (about 22 ps each at SS) where the slice
+# comes early; a slice is set again when it is half a step (10 ps) or more off.
 set flow(clock_buffer) BUFx12_ASAP7_75t_L
-set flow(clock_levels_max) 4
 set flow(clock_level_step) 20
+set flow(clock_delays_max) 4
 
 # taps every 25 um keep each cell within 30 um of one
 set flow(tap) TAPCELL_ASAP7_75t_R
