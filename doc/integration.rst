@@ -20,11 +20,11 @@ raw reset reach the top's own synchronizer and the slices' ``rst_n`` pins, and t
 check sees its synchronizer.
 
 The clock tree of the top runs from ``clk`` to the top's registers and to each slice's
-``clk`` pin. A slice's registers come after its pin by the slice's own insertion delay,
-which the slice's views give as the mean arrival at its registers that talk across its
-pins, midway between early and late (``vpf_slice_SS.insertion`` beside the Liberty views);
-each slice's pin is hung as high up the top's tree, or behind as many delay buffers, as
-makes those registers arrive with the top's registers across its pins, measured again on
+``clk`` pin. A slice's registers come after its pin by the slice's own insertion delay; the
+slice's views give, beside each Liberty view (``vpf_slice_SS.insertion``), the earliest and
+latest arrival from ``clk`` at the registers behind each of its pins, midway between early
+and late. Each slice's pin is delayed by buffers of the tree until its registers and the
+top's registers across its pins are as close as its pin can make them, measured again on
 the routed layout.
 
 Port timing

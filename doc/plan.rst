@@ -297,18 +297,28 @@ and the slice's check feeds it where the top's M8 straps cross its M5 straps.
 
 The clock enters at the middle of the west edge. The top's tree runs down the spine to each
 slice's ``clk`` pin, to the leaves and to the top's registers. A slice's registers come after
-its ``clk`` pin by the slice's own insertion delay, so each slice's pin is hung on a buffer of
-its own beside the pin, fed from as high up the top's tree as makes the slice's registers
-arrive with the top's, and, where the slice still comes early, behind one or more delay
-buffers of the tree's kind. SRAM clock pins hang on the register tree.
+its ``clk`` pin by the slice's own insertion delay. The tree builder gives each slice's pin a
+leaf buffer of its own and counts the slice's insertion from its view, which leaves the
+slice's registers up to 45 ps early; delay buffers of the tree's kind between that leaf
+buffer and the pin, about 22 ps each at SS, take up the rest. SRAM clock pins hang on the
+register tree.
 
-The target of each slice is the mean arrival of the top's registers that talk with it
-across its pins (about 920 of them), and the slice's own insertion is the mean arrival at
-its registers that talk across its pins, written beside its views; both are taken midway
-between early and late, as the flat clock check reads them. The clock stage balances each
-slice on estimated wires; the route stage measures again on the extracted layout, moves the
-buffers where a slice is half a level (10 ps) or more off, routes the changed clock nets and
-only then repairs timing on the extraction.
+The slice's views give, for each of its pins, the earliest and latest clock arrival at the
+registers behind it, and the mean over all its flip-flops (``vpf_slice_SS.insertion``): the
+west pins' registers come at about 216 to 227 ps, the east pins' at 236 to 247 ps. The top
+finds, for each slice pin, its own registers beyond it; across each pin the slice's
+registers and the top's stand apart by a range of amounts, whose union bounds the pair
+farthest apart across the slice's pins. Each slice is delayed so that its registers as a
+whole come with the top's registers (the flat design's port budgets count from the mean
+over all of them), as far as that keeps every pair within 25 ps, 5 ps inside the 30 ps
+bound for the estimate's error; where no delay does, the union is centred. The east pins
+meet only the top's ports. Delay buffers set a slice to within about 11 ps, and the
+flavour (RVT, LVT, SLVT) of the buffers that serve the slice alone then sets it finer. The
+clock stage balances on estimated wires; the route stage measures again on the extracted
+layout, changes the delay buffers where a slice is 10 ps or more off and the flavours
+where that brings it closer, routes the changed clock nets and only then repairs timing
+on the extraction. Moving a slice's pin up the tree instead hung it on nets high in the
+tree, whose long wires slowed every register under them.
 
 The top's tree is the tree builder's, of BUFx12, built for skew alone and with no skew
 spent on purpose (``-no_timing``, ``-max_skew 0``), so that timing repair keeps it. Built

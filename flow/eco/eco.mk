@@ -167,3 +167,35 @@ kit-eco-cells: $(slice_eco)/replacements.tsv
 
 kit-eco-cells-selftest:
 	python3 tests/eco_cells.py --selftest --work $(BUILD)/eco_cells_selftest
+
+# Sign-off of the kit update: each level's ECO through the sign-off command with the
+# update's own configuration (the same locked limits, the kit's extraction rules and a
+# [frozen] table against the signed-off database), and the project's count of banned
+# cells in each ECO layout, which must be 0. Every step runs; the target fails if any
+# of them failed.
+SIGNOFF_ECO_STEPS := signoff-eco-slice measure-eco-slice signoff-eco-top measure-eco-top
+
+.PHONY: signoff-eco signoff-eco-slice signoff-eco-top measure-eco-slice measure-eco-top
+signoff-eco:
+	@failed=(); \
+	for step in $(SIGNOFF_ECO_STEPS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed+=($$step); \
+	done; \
+	if [ $${#failed[@]} -gt 0 ]; then echo "signoff-eco: failed steps: $${failed[*]}"; exit 1; fi; \
+	echo "signoff-eco: every step passed"
+
+signoff-eco-slice: $(slice_eco)/final/vpf_slice.gds kit-eco-equiv-slice
+	signoff run signoff/vpf_slice_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-eco-top: $(top_eco)/final/vpf_top.gds kit-eco-equiv-top
+	signoff run signoff/vpf_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+measure-eco-slice: $(slice_eco)/final/vpf_slice.odb $(slice_dir)/floorplan.odb
+	FLOW_DIR=$(slice_dir) MEASURE_BLOCK=vpf_slice MEASURE_DB=$< MEASURE_FLOORPLAN=$(slice_dir)/floorplan.def \
+	  MEASURE_REPORTS=$(slice_eco)/reports BANNED_MAX=0 $(call layout,tests/measure_layout.tcl)
+
+measure-eco-top: $(top_eco)/final/vpf_top.odb $(top_dir)/floorplan.odb $(slice_eco)/final/vpf_slice.def $(slice_eco_views)
+	FLOW_DIR=$(top_dir) MEASURE_BLOCK=vpf_top MEASURE_DB=$< MEASURE_FLOORPLAN=$(top_dir)/floorplan.def \
+	  MEASURE_SLICE_DEF=$(slice_eco)/final/vpf_slice.def MEASURE_VIEWS=$(slice_eco)/views \
+	  MEASURE_REPORTS=$(top_eco)/reports BANNED_MAX=0 $(call layout,tests/measure_layout.tcl)

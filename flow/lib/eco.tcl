@@ -88,6 +88,18 @@ proc flow_slower_master { name } {
   return ""
 }
 
+# The faster flavour of a cell: RVT to LVT, LVT to SLVT, or "" for none
+proc flow_faster_master { name } {
+  foreach { from to } { _R _L _L _SL } {
+    if { [regsub "${from}\$" $name $to faster] } {
+      set master [[ord::get_db] findMaster $faster]
+      if { $master ne "NULL" } { return $master }
+      return ""
+    }
+  }
+  return ""
+}
+
 # the worst slack of a min or max path to a pin or through it, in ps, over scenes
 proc flow_pin_slack { kind pin side scenes } {
   set paths [find_timing_paths -path_delay $side -$kind $pin -scenes $scenes -sort_by_slack \
@@ -146,11 +158,58 @@ proc flow_eco_hold_by_vt { margin setup_margin } {
   return $swapped
 }
 
+# Setup checks under the margin at SS mended by threshold voltage, as hold is above: on
+# each such path a cell is swapped for the same cell of the next faster flavour (RVT to
+# LVT to SLVT) where setup gains and every hold check through the cell keeps the hold
+# margin at both corners in both modes. Returns the swapped cells' names.
+proc flow_eco_setup_by_vt { margin hold_margin } {
+  set hold_scenes { ff ss ff_shift ss_shift }
+  set swapped {}
+  set refused [dict create]
+  while { 1 } {
+    set ends [find_timing_paths -path_delay max -scenes ss -slack_max $margin -sort_by_slack \
+      -group_path_count 200 -endpoint_path_count 1]
+    set changed 0
+    foreach end $ends {
+      set endpoint [get_full_name [get_property $end endpoint]]
+      set setup [flow_pin_slack to $endpoint max ss]
+      if { $setup >= $margin } continue
+      foreach point [lreverse [get_property $end points]] {
+        set pin [get_property $point pin]
+        if { ![llength $pin] || [get_property $pin direction] ne "output" || [get_property $pin is_port] } continue
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if { [dict exists $refused $name] } continue
+        set inst [[ord::get_db_block] findInst $name]
+        if { $inst eq "NULL" || [$inst isDoNotTouch] } continue
+        set old [$inst getMaster]
+        set new [flow_faster_master [$old getName]]
+        if { $new eq "" } continue
+        $inst swapMaster $new
+        set gained [flow_pin_slack to $endpoint max ss]
+        set hold [flow_pin_slack through [get_full_name $pin] min $hold_scenes]
+        if { $gained <= $setup || $hold < $hold_margin } {
+          $inst swapMaster $old
+          dict set refused $name 1
+          continue
+        }
+        puts [format "eco: %s %s to %s, setup at %s %.1f to %.1f ps, hold through it %.1f ps" $name \
+          [$old getName] [$new getName] $endpoint $setup $gained $hold]
+        lappend swapped $name
+        set changed 1
+        break
+      }
+    }
+    if { !$changed } break
+  }
+  puts "eco: [llength $swapped] cells swapped to a faster flavour for setup"
+  return $swapped
+}
+
 # The ECO stage: hold buffers that setup cannot afford come out, hold checks under half
-# the margin are mended by threshold voltage, and the nets that changed are routed
-# again, with their old wires taken away. The incremental global route starts before
-# the edits, so that it sees which nets they change. A layout that meets setup and hold
-# passes through unchanged.
+# the hold margin and setup checks under the setup margin are mended by threshold
+# voltage, and the nets that changed are routed again, with their old wires taken away.
+# The incremental global route starts before the edits, so that it sees which nets they
+# change. A layout that meets setup and hold passes through unchanged.
 proc flow_eco { top_layer } {
   global flow
   extract_parasitics -for_timing -ext_model_file $flow(platform)/rcx_patterns.rules
@@ -158,6 +217,7 @@ proc flow_eco { top_layer } {
   global_route -start_incremental
   set nets [flow_eco_trim_hold_buffers $flow(hold_margin) $flow(setup_margin)]
   set swapped [flow_eco_hold_by_vt [expr { $flow(hold_margin) / 2.0 }] $flow(setup_margin)]
+  lappend swapped {*}[flow_eco_setup_by_vt $flow(setup_margin) [expr { $flow(hold_margin) / 2.0 }]]
   if { ![llength $nets] && [llength $swapped] } {
     # a swap keeps footprint and wires: nothing to route
     global_route -end_incremental -allow_congestion

@@ -29,7 +29,8 @@ proc flow_global_route_and_repair { layers adjustment } {
 }
 
 # Detailed route up to the top layer, then repair on the extracted wires and route
-# again. Routing that has not converged by flow(route_time_limit) stops with its
+# again; once setup is met, the worst paths are asked for 2% of the period more, which
+# sign-off's extraction, up to 5 ps apart from the flow's, takes back. Routing that has not converged by flow(route_time_limit) stops with its
 # violations left. A level's before_repair script runs on the routed layout ahead of
 # the repair.
 proc flow_detailed_route_and_repair { top_layer { before_repair {} } } {
@@ -43,7 +44,7 @@ proc flow_detailed_route_and_repair { top_layer { before_repair {} } } {
   puts [format "route: %d violations after %.1f minutes" [flow_route_violations $report] \
     [expr { ([clock seconds] - $start) / 60.0 }]]
   if { $before_repair ne "" } { uplevel #0 $before_repair }
-  repair_routed_timing -more_rounds -setup_margin $flow(setup_margin) -hold_margin $flow(hold_margin) -began $start -design_args -case_ports \
+  repair_routed_timing -more_rounds -level -setup_margin $flow(setup_margin) -hold_margin $flow(hold_margin) -began $start -design_args -case_ports \
     -extract_args [list -ext_model_file $flow(platform)/rcx_patterns.rules] \
     -route_args [concat $layers -droute_time_limit $flow(route_time_limit)]
   detailed_route -check_only -output_drc $report

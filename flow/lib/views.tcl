@@ -31,37 +31,51 @@ proc flow_write_view_sdc { sdc out_file } {
   close $out
 }
 
-# The mean arrival of clk, midway between early and late as the flat clock check reads
-# it, at the level's registers that talk across its pins (the clock, reset and test
-# pins left out), written to a file: the level above balances its tree to it.
+# For each pin of the level (the clock, reset and test pins left out), the earliest and
+# the latest arrival of clk, midway between early and late as the flat clock check reads
+# it, at the level's registers that the pin reads or drives, written to a file as lines
+# of "pin min max" in ps, and the mean over all its flip-flops as "* mean": the level
+# above balances its tree to them.
 proc flow_write_port_register_insertion { file } {
-  set registers [dict create]
+  set out [open $file w]
+  puts $out "# pin, earliest and latest clock arrival (ps) at the registers behind it, midway between early and late"
+  set pins 0
   foreach port [get_ports *] {
-    if { [get_property $port name] in { clk rst_n scan_en test_mode } } continue
+    set name [get_property $port name]
+    if { $name in { clk rst_n scan_en test_mode } } continue
     if { [get_property $port direction] eq "input" } {
       set ends [get_fanout -from $port -endpoints_only -flat]
     } else {
       set ends [get_fanin -to $port -startpoints_only -flat]
     }
+    set arrivals {}
     foreach end $ends {
       if { [get_property $end is_port] } continue
       set clock [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "name==CLK"]
-      if { [llength $clock] } { dict set registers [get_full_name $clock] 1 }
+      if { ![llength $clock] } continue
+      with_output_to_variable text { report_arrival -digits 1 $clock }
+      if { ![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } { error "views: no clock arrival at [get_full_name $clock]" }
+      lappend arrivals [expr { ($early + $late) / 2.0 }]
     }
+    if { ![llength $arrivals] } continue
+    set arrivals [lsort -real $arrivals]
+    puts $out [format "%s %.1f %.1f" $name [lindex $arrivals 0] [lindex $arrivals end]]
+    incr pins
   }
+  # and the mean over all the level's flip-flops, as the line "* mean"
   set sum 0.0
   set count 0
-  foreach pin [dict keys $registers] {
-    with_output_to_variable text { report_arrival -digits 1 [get_pins $pin] }
-    if { ![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } { error "views: no clock arrival at $pin" }
+  foreach clock [all_registers -edge_triggered -clock_pins] {
+    with_output_to_variable text { report_arrival -digits 1 $clock }
+    if { ![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } continue
     set sum [expr { $sum + ($early + $late) / 2.0 }]
     incr count
   }
-  if { !$count } { error "views: no register across the pins" }
-  set out [open $file w]
-  puts $out [format "%.1f" [expr { $sum / $count }]]
+  if { !$count } { error "views: no flip-flop clocked by clk" }
+  puts $out [format "* %.1f" [expr { $sum / $count }]]
   close $out
-  puts [format "views: %d registers across the pins, mean clock arrival %.1f ps" $count [expr { $sum / $count }]]
+  if { !$pins } { error "views: no register behind the pins" }
+  puts "views: clock arrival at the registers behind $pins pins written to $file"
 }
 
 # The SPEF and Liberty view of a routed database at the corner whose libraries are read,

@@ -129,7 +129,7 @@ flow_read_modes_again
 # earliest and the latest of the top's registers across them: the pin's arrival plus
 # the slice's own insertion to them.
 source flow/vpf_top/clock_balance.tcl
-flow_balance_block_clocks [flow_block_targets] {} clock_blocks_balance.rpt
+flow_balance_block_clocks [flow_block_offsets] {} clock_blocks_balance.rpt
 detailed_placement
 estimate_parasitics -placement
 flow_read_modes_again

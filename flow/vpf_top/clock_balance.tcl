@@ -9,41 +9,50 @@ proc flow_clock_arrival { pin scene } {
   error "clock: no arrival at $pin: $text"
 }
 
-# the slice's mean insertion at SS to its registers that talk across its pins, measured
-# on its routed layout when its views were written
+# The slice's clock arrival from its clk pin at SS at the registers behind each pin,
+# measured on its routed layout when its views were written: a dict of pin to
+# {earliest latest}
 proc flow_block_insertion { views block } {
   set file $views/${block}_SS.insertion
   if { ![file exists $file] } { error "clock: no $file" }
+  set insertion [dict create]
   set in [open $file]
-  set insertion [string trim [read $in]]
+  while { [gets $in line] >= 0 } {
+    if { [string match #* $line] || [string trim $line] eq "" } continue
+    lassign $line pin earliest latest
+    dict set insertion $pin [list $earliest $latest]
+  }
   close $in
   return $insertion
 }
 
-# The top's registers that talk with a slice across its pins: the startpoints of its
-# inputs and the endpoints of its outputs, clock, reset and test pins left out. Returns
-# their clock pins' names.
+# The top's registers that talk with a slice across each of its pins: the startpoints
+# of an input and the endpoints of an output, clock, reset and test pins left out, and
+# pins that only meet ports. Returns a dict of the slice's pin name to those registers'
+# clock pins.
 proc flow_block_partners { inst } {
   set found [dict create]
   foreach pin [get_pins [$inst getName]/*] {
-    if { [get_property $pin name] in { clk rst_n scan_en test_mode } } continue
+    set name [get_property $pin name]
+    if { $name in { clk rst_n scan_en test_mode } } continue
     if { [get_property $pin direction] eq "input" } {
       set ends [get_fanin -to $pin -startpoints_only -flat]
     } else {
       set ends [get_fanout -from $pin -endpoints_only -flat]
     }
+    set clocks {}
     foreach end $ends {
       if { [get_property $end is_port] } continue
       set clock [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "name==CLK"]
-      if { [llength $clock] } { dict set found [get_full_name $clock] 1 }
+      if { [llength $clock] } { lappend clocks [get_full_name $clock] }
     }
+    if { [llength $clocks] } { dict set found $name [lsort -unique $clocks] }
   }
-  return [dict keys $found]
+  return $found
 }
 
-# the midpoint of the earliest and the latest arrival at a list of clock pins: a
-# register there lies as close as it can to the farthest of them
-proc flow_pins_midrange { pins scene } {
+# The earliest and latest arrival at a list of clock pins
+proc flow_pins_range { pins scene } {
   set arrivals {}
   foreach pin $pins {
     set arrival [flow_clock_arrival $pin $scene]
@@ -51,21 +60,70 @@ proc flow_pins_midrange { pins scene } {
   }
   if { ![llength $arrivals] } { error "clock: no clock arrival at [llength $pins] pins" }
   set arrivals [lsort -real $arrivals]
-  return [expr { ([lindex $arrivals 0] + [lindex $arrivals end]) / 2.0 }]
+  return [list [lindex $arrivals 0] [lindex $arrivals end]]
 }
 
-# Each slice's target at SS: the midpoint of the arrivals at the top's registers across
-# its pins, a dict by slice name; the partners are found once and kept in
-# flow(partners). The flat clock check bounds the pair farthest apart.
-proc flow_block_targets {} {
+# the mean arrival at the top's own flip-flops
+proc flow_register_mean { scene } {
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match SDFH* [[$inst getMaster] getName]] } continue
+    set arrival [flow_clock_arrival [$inst getName]/CLK $scene]
+    if { $arrival eq "" } continue
+    set sum [expr { $sum + $arrival }]
+    incr count
+  }
+  return [expr { $sum / $count }]
+}
+
+# Each slice's offset at SS, a dict by slice name: its lateness is its clk pin's arrival
+# plus the offset. Across each pin, the slice's registers behind it (the pin's arrival
+# plus their insertion) and the top's registers beyond it stand apart by a range of
+# amounts, and the union of these ranges bounds the pair farthest apart across the
+# slice's pins. The slice's registers as a whole should come with the top's, whose mean
+# the port budgets of the flat design count from, as far as that keeps every pair
+# within flow(clock_pair_bound); where no arrival does, the union is centred on zero.
+# The predicted pair farthest apart is kept in flow(pair,NAME), the partners in
+# flow(partners,NAME).
+proc flow_block_offsets {} {
   global flow
-  set targets [dict create]
+  set insertion [flow_block_insertion $flow(views) $flow(slice)]
+  if { ![dict exists $insertion *] } { error "clock: the slice's views give no mean insertion" }
+  set mean_insertion [lindex [dict get $insertion *] 0]
+  set top_mean [flow_register_mean ss]
+  set bound $flow(clock_pair_bound)
+  set offsets [dict create]
   foreach inst [flow_insts_of $flow(slice)] {
     set name [$inst getName]
     if { ![info exists flow(partners,$name)] } { set flow(partners,$name) [flow_block_partners $inst] }
-    dict set targets $name [flow_pins_midrange $flow(partners,$name) ss]
+    set low ""
+    set high ""
+    dict for {pin clocks} $flow(partners,$name) {
+      if { ![dict exists $insertion $pin] } continue
+      lassign [dict get $insertion $pin] earliest latest
+      lassign [flow_pins_range $clocks ss] first last
+      set apart_low [expr { $earliest - $last }]
+      set apart_high [expr { $latest - $first }]
+      if { $low eq "" || $apart_low < $low } { set low $apart_low }
+      if { $high eq "" || $apart_high > $high } { set high $apart_high }
+    }
+    if { $low eq "" } { error "clock: no pin of $name meets a register of the top" }
+    # the pin arrival wanted: with the top's mean, held within the pair bound
+    set wanted [expr { $top_mean - $mean_insertion }]
+    set earliest [expr { -$bound - $low }]
+    set latest [expr { $bound - $high }]
+    if { $earliest > $latest } {
+      set wanted [expr { -($low + $high) / 2.0 }]
+    } elseif { $wanted < $earliest } {
+      set wanted $earliest
+    } elseif { $wanted > $latest } {
+      set wanted $latest
+    }
+    dict set offsets $name [expr { -$wanted }]
+    set flow(pair,$name) [expr { max($wanted + $high, -($wanted + $low)) }]
   }
-  return $targets
+  return $offsets
 }
 
 # Delay a slice's clock by one more buffer between the buffer that drives its pin and
@@ -106,12 +164,10 @@ proc flow_block_clock_undelay { inst } {
   $pin connect $above
 }
 
-# how much later a slice's registers come than its target, at SS
-proc flow_block_lateness { inst target } {
-  global flow
-  set pin [$inst getName]/clk
-  set insertion [flow_block_insertion $flow(views) $flow(slice)]
-  return [expr { [flow_clock_arrival $pin ss] + $insertion - $target }]
+# how much later a slice comes than its balance, at SS: its clk pin's arrival plus its
+# offset
+proc flow_block_lateness { inst offset } {
+  return [expr { [flow_clock_arrival [$inst getName]/clk ss] + $offset }]
 }
 
 # the delay buffers before a slice's clk pin
@@ -132,106 +188,155 @@ proc flow_delay_nets { buffer } {
   return [list [[[$buffer findITerm A] getNet] getName] [[[$buffer findITerm Y] getNet] getName]]
 }
 
-# Add delay buffers one at a time while each brings the slice closer to its target.
+# Add delay buffers one at a time while each brings the slice closer to its balance.
 # Returns the lateness and appends the nets that changed to touched.
-proc flow_block_add_delays { inst target correction late touched_name } {
+proc flow_block_add_delays { inst offset correction late touched_name } {
   global flow
   upvar $touched_name touched
-  while { $late < 0 && [flow_block_delays $inst] < $flow(clock_delays_max) } {
+  while { $late < -$flow(clock_level_step) / 2.0 && [flow_block_delays $inst] < $flow(clock_delays_max) } {
     set buffer [flow_block_clock_delay $inst]
     estimate_parasitics -placement
-    set next [expr { [flow_block_lateness $inst $target] + $correction }]
+    set next [expr { [flow_block_lateness $inst $offset] + $correction }]
     if { abs($next) >= abs($late) } {
       flow_block_clock_undelay $inst
       estimate_parasitics -placement
       break
     }
     lappend touched {*}[flow_delay_nets $buffer]
-    puts [format "clock: %s %d delay buffers, registers %.1f ps after the top's across its pins at SS" \
+    puts [format "clock: %s %d delay buffers, %.1f ps late against the top's registers across its pins at SS" \
       [$inst getName] [flow_block_delays $inst] $next]
     set late $next
   }
   return $late
 }
 
-# Balance each slice's clk pin to the top's registers across its pins (targets, a dict
-# of their midpoints by slice). The tree builder gives each pin a leaf buffer of its own
+# The clock buffers that serve a slice alone: its delay buffers and the buffer above
+# them while that drives nothing else
+proc flow_block_own_clock_buffers { inst } {
+  set buffers {}
+  set net [[$inst findITerm clk] getNet]
+  while { 1 } {
+    set driver [flow_driver_of $net]
+    if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } break
+    if { [llength [$net getITerms]] != 2 } break
+    lappend buffers $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $buffers
+}
+
+# Tune a slice's balance finer than a delay buffer: a buffer that serves the slice
+# alone takes the next faster flavour while the slice is late, or the next slower one
+# while it is early, one buffer at a time while each brings it closer. Returns the
+# lateness.
+proc flow_block_tune_flavours { inst offset correction late } {
+  set tried [dict create]
+  while { abs($late) > 2.0 } {
+    set done 1
+    foreach buffer [flow_block_own_clock_buffers $inst] {
+      set name [$buffer getName]
+      if { [dict exists $tried $name] } continue
+      dict set tried $name 1
+      set old [$buffer getMaster]
+      set new [expr { $late > 0 ? [flow_faster_master [$old getName]] : [flow_slower_master [$old getName]] }]
+      if { $new eq "" } continue
+      $buffer swapMaster $new
+      set next [expr { [flow_block_lateness $inst $offset] + $correction }]
+      if { abs($next) >= abs($late) } {
+        $buffer swapMaster $old
+        continue
+      }
+      puts [format "clock: %s %s to %s, %.1f ps late against the top's registers across its pins at SS" \
+        [$inst getName] $name [$new getName] $next]
+      set late $next
+      set done 0
+      break
+    }
+    if { $done } break
+  }
+  return $late
+}
+
+# Balance each slice's clk pin to the top's registers across its pins (offsets, a dict
+# by slice, of flow_block_offsets). The tree builder gives each pin a leaf buffer of its own
 # and counts the slice's insertion from its view, which brings the slice's registers up
 # to 45 ps early. A late slice loses delay buffers and an early one gets delay buffers
 # of the tree's kind between its leaf buffer and its pin, one at a time while each
-# brings it closer. Lateness is timed on the parasitics at hand, plus each slice's
+# brings it closer; the flavours of the buffers that serve it alone then tune it finer.
+# Lateness is timed on the parasitics at hand, plus each slice's
 # correction (ps). Moving a pin up the tree instead hung it on far nets high in the
 # tree, whose long wires slowed every register under them. Returns the names of the
 # nets that changed.
-proc flow_balance_block_clocks { targets corrections report_name } {
+proc flow_balance_block_clocks { offsets corrections report_name } {
   global flow
   set touched {}
   set report [open [flow_report_file $report_name] w]
-  puts $report "slice target delays lateness_before lateness_after"
+  puts $report "slice offset delays lateness_before lateness_after least_pair"
   foreach inst [flow_insts_of $flow(slice)] {
     set name [$inst getName]
-    set target [dict get $targets $name]
+    set offset [dict get $offsets $name]
     set correction [expr { [dict exists $corrections $name] ? [dict get $corrections $name] : 0.0 }]
-    set late [expr { [flow_block_lateness $inst $target] + $correction }]
+    set late [expr { [flow_block_lateness $inst $offset] + $correction }]
     set before $late
-    puts [format "clock: %s as it stands, %d delay buffers, registers %.1f ps after the top's across its pins at SS" \
+    puts [format "clock: %s as it stands, %d delay buffers, %.1f ps late against the top's registers across its pins at SS" \
       $name [flow_block_delays $inst] $late]
 
     # a late slice's delay buffers out, one at a time while that brings it closer
-    while { $late > 0 && [flow_block_delays $inst] } {
+    while { $late > $flow(clock_level_step) / 2.0 && [flow_block_delays $inst] } {
       set nets [flow_delay_nets [flow_driver_of [[$inst findITerm clk] getNet]]]
       flow_block_clock_undelay $inst
       estimate_parasitics -placement
-      set next [expr { [flow_block_lateness $inst $target] + $correction }]
+      set next [expr { [flow_block_lateness $inst $offset] + $correction }]
       if { abs($next) >= abs($late) } {
         lappend touched {*}[flow_delay_nets [flow_block_clock_delay $inst]]
         estimate_parasitics -placement
         break
       }
       lappend touched {*}$nets
-      puts [format "clock: %s %d delay buffers, registers %.1f ps after the top's across its pins at SS" $name [flow_block_delays $inst] $next]
+      puts [format "clock: %s %d delay buffers, %.1f ps late against the top's registers across its pins at SS" $name [flow_block_delays $inst] $next]
       set late $next
     }
-    set late [flow_block_add_delays $inst $target $correction $late touched]
-    puts $report [format "%s %.1f %d %.1f %.1f" $name $target [flow_block_delays $inst] $before $late]
+    set late [flow_block_add_delays $inst $offset $correction $late touched]
+    set late [flow_block_tune_flavours $inst $offset $correction $late]
+    puts $report [format "%s %.1f %d %.1f %.1f %.1f" $name $offset [flow_block_delays $inst] $before $late $flow(pair,$name)]
   }
   close $report
   return [lsort -unique $touched]
 }
 
 # On the routed layout: each slice's lateness against the top's registers across its
-# pins from the extraction, and the estimate's error kept as its correction; where a
-# slice is half a step or more off, its delay buffers change, the new ones placed among
-# the routed cells, which stay where they are, and the nets whose pins changed are
-# routed again. The clock stage times on estimated wires, which read the top's
-# registers against the slices' pins up to 50 ps apart from the routed layout.
+# pins from the extraction, and the estimate's error kept as its correction; the
+# balance is then tuned again: delay buffers change where a slice is half a step or
+# more off, the new ones placed among the routed cells, which stay where they are, and
+# the nets whose pins changed routed again; flavours change without new wires. The
+# clock stage times on estimated wires, which read the top's registers against the
+# slices' pins up to 50 ps apart from the routed layout.
 proc flow_balance_routed_clocks { top_layer report_name } {
   global flow
   extract_parasitics -for_timing -ext_model_file $flow(platform)/rcx_patterns.rules
   flow_read_modes_again
-  set targets [flow_block_targets]
+  set offsets [flow_block_offsets]
   set extracted [dict create]
   foreach inst [flow_insts_of $flow(slice)] {
     set name [$inst getName]
-    dict set extracted $name [flow_block_lateness $inst [dict get $targets $name]]
+    dict set extracted $name [flow_block_lateness $inst [dict get $offsets $name]]
   }
   estimate_parasitics -placement
-  set estimates [flow_block_targets]
+  set estimates [flow_block_offsets]
   set corrections [dict create]
-  set off 0
   foreach inst [flow_insts_of $flow(slice)] {
     set name [$inst getName]
     dict set corrections $name [expr { [dict get $extracted $name] - [flow_block_lateness $inst [dict get $estimates $name]] }]
-    puts [format "clock: %s registers %.1f ps after the top's across its pins at SS, extracted" $name [dict get $extracted $name]]
-    if { abs([dict get $extracted $name]) >= $flow(clock_level_step) / 2 } { set off 1 }
-  }
-  if { !$off } {
-    puts "clock: every slice's registers within half a buffer level of the top's across its pins"
-    return
+    puts [format "clock: %s %.1f ps late against the top's registers across its pins at SS, extracted" $name [dict get $extracted $name]]
   }
   global_route -start_incremental
   set standing [lmap inst [[ord::get_db_block] getInsts] { $inst getName }]
   set nets [flow_balance_block_clocks $estimates $corrections $report_name]
+  if { ![llength $nets] } {
+    global_route -end_incremental -allow_congestion
+    puts "clock: no clock net changed on the routed layout"
+    return
+  }
   set locked {}
   foreach name $standing {
     set inst [[ord::get_db_block] findInst $name]

@@ -12,9 +12,9 @@ flow_eco M7
 # the record: the route stage balanced them and repaired timing after that
 extract_parasitics -for_timing -ext_model_file $flow(platform)/rcx_patterns.rules
 flow_read_modes_again
-set targets [flow_block_targets]
+set offsets [flow_block_offsets]
 foreach inst [flow_insts_of $flow(slice)] {
   set name [$inst getName]
-  puts [format "eco: %s registers %.1f ps after the top's across its pins at SS, extracted" $name \
-    [flow_block_lateness $inst [dict get $targets $name]]]
+  puts [format "eco: %s %.1f ps late against the top's registers across its pins at SS, extracted; pair farthest apart at least %.1f ps" \
+    $name [flow_block_lateness $inst [dict get $offsets $name]] $flow(pair,$name)]
 }

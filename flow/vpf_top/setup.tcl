@@ -50,6 +50,9 @@ set flow(halo) 1.0
 set flow(clock_buffer) BUFx12_ASAP7_75t_L
 set flow(clock_level_step) 20
 set flow(clock_delays_max) 4
+# Registers across a slice's pins stay within 30 ps of each other (make flat-clocks);
+# the balance keeps 5 ps of that for the estimate's error.
+set flow(clock_pair_bound) 25
 
 # taps every 25 um keep each cell within 30 um of one
 set flow(tap) TAPCELL_ASAP7_75t_R
