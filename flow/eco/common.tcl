@@ -26,6 +26,19 @@ foreach name { banned_cells.txt setRC.tcl rcx_patterns.rules } {
 }
 set eco(rules) $eco(kit)/rcx_patterns.rules
 
+# A threshold-voltage swap of the flow's ECO procedures may not land on a banned cell:
+# the choice of the next flavour is wrapped so that a banned master counts as none.
+foreach which { faster slower } {
+  rename flow_${which}_master flow_${which}_master_any
+  proc flow_${which}_master { name } [string map [list WHICH $which] {
+    global eco
+    if { ![info exists eco(banned)] } { set eco(banned) [eco_banned] }
+    set master [flow_WHICH_master_any $name]
+    if { $master ne "" && [lsearch -exact $eco(banned) [$master getName]] >= 0 } { return "" }
+    return $master
+  }]
+}
+
 proc eco_threads {} {
   if { [info exists ::env(THREADS)] } { set_thread_count $::env(THREADS) }
 }
@@ -134,11 +147,14 @@ proc eco_report_banned { stage } {
 proc eco_changed {} {
   global eco
   set names [dict create]
-  set in [open $eco(dir)/changed.txt]
-  while { [gets $in line] >= 0 } {
-    if { $line ne "" } { dict set names $line 1 }
+  foreach file [list $eco(dir)/changed.txt $eco(dir)/moved.txt] {
+    if { [file tail $file] eq "moved.txt" && ![file exists $file] } continue
+    set in [open $file]
+    while { [gets $in line] >= 0 } {
+      if { $line ne "" } { dict set names $line 1 }
+    }
+    close $in
   }
-  close $in
   return $names
 }
 

@@ -27,6 +27,24 @@ global_route -end_incremental -allow_congestion
 detailed_route {*}$layers -droute_time_limit $flow(route_time_limit) -output_drc $report
 puts [format "eco: %d router violations after setup repair" [flow_route_violations $report]]
 
+# Hold buffers that setup cannot afford come out, as in the flow's ECO stage: the banned
+# HB cells were replaced by allowed buffers, and hold repair on the kit's wires added
+# more, which left host inputs 50 ps short of setup at SS with 85 ps of hold at FF. Here
+# they are the allowed buffers that hold repair put in (named hold*), and the nets they
+# joined are routed again; the repair below then mends what hold this takes back.
+eco_extract
+global_route -start_incremental
+set joined [flow_eco_trim_hold_buffers $flow(hold_margin) $flow(setup_margin) {^(HB|BUF)}]
+foreach net [lsort -unique $joined] {
+  if { [$net getWire] ne "NULL" } { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental -allow_congestion
+if { [llength $joined] } {
+  detailed_route {*}$layers -droute_time_limit $flow(route_time_limit) -output_drc $report
+  set violations [eco_route_clean $report $layers]
+  puts [format "eco: %d nets joined by taking out hold buffers routed again, %d router violations" [llength $joined] $violations]
+}
+
 # hold at both corners and in both modes, limits, and setup again, on the kit's rules
 eco_extract
 repair_routed_timing -more_rounds -setup_margin $flow(setup_margin) -hold_margin $flow(hold_margin) -design_args -case_ports \
@@ -37,6 +55,14 @@ set violations [eco_route_clean $report $layers]
 puts [format "eco: %d router violations after repair, %.1f minutes; see %s" $violations \
   [expr { ([clock seconds] - $start) / 60.0 }] $report]
 check_wiring
+
+# The checks left under their margins mended by threshold voltage, as in the flow's ECO
+# stage: a swap keeps footprint and wires, so nothing is routed again. The hold buffers
+# that replace the banned HB cells are RVT and slow at SS; their faster flavours keep
+# hold at FF with less setup lost.
+eco_extract
+flow_eco_hold_by_vt [expr { $flow(hold_margin) / 2.0 }] $flow(setup_margin)
+flow_eco_setup_by_vt $flow(setup_margin) [expr { $flow(hold_margin) / 2.0 }]
 
 # extracted timing at both corners and in both modes, and what is left of the limits
 eco_extract

@@ -3,8 +3,9 @@
 # Hold buffers that setup cannot afford. On each path under the setup margin at the
 # slow corner, take out its hold buffers, the slowest first, while every hold check through
 # each one keeps the margin at both corners in both modes. The paths are found again
-# after each buffer comes out, since its pins are gone. Returns the nets to route.
-proc flow_eco_trim_hold_buffers { margin setup_margin } {
+# after each buffer comes out, since its pins are gone. masters matches the buffers'
+# cells: the HB delay cells unless the caller names others. Returns the nets to route.
+proc flow_eco_trim_hold_buffers { margin setup_margin { masters {^HB} } } {
   set nets {}
   set kept {}
   set removed 0
@@ -12,7 +13,7 @@ proc flow_eco_trim_hold_buffers { margin setup_margin } {
     set ends [find_timing_paths -path_delay max -scenes ss -slack_max $setup_margin -sort_by_slack \
       -group_path_count 1000 -endpoint_path_count 1]
     if { !$removed } { puts "eco: [llength $ends] endpoints under the setup margin at SS" }
-    set name [flow_eco_hold_buffer_to_remove $ends $margin kept]
+    set name [flow_eco_hold_buffer_to_remove $ends $margin kept $masters]
     if { $name eq "" } break
 
     # a load of the buffer finds the joined net once the buffer is out
@@ -38,7 +39,7 @@ proc flow_eco_trim_hold_buffers { margin setup_margin } {
 }
 
 # The first hold buffer on a failing path that can go with the hold margin kept, or ""
-proc flow_eco_hold_buffer_to_remove { ends margin kept_name } {
+proc flow_eco_hold_buffer_to_remove { ends margin kept_name masters } {
   upvar $kept_name kept
   foreach end $ends {
     foreach point [get_property $end points] {
@@ -47,7 +48,7 @@ proc flow_eco_hold_buffer_to_remove { ends margin kept_name } {
       set inst [get_cells -quiet -of_objects $pin]
       if { ![llength $inst] } continue
       set master [get_lib_cells -quiet -of_objects $inst]
-      if { ![llength $master] || ![regexp {^HB} [get_property $master name]] } continue
+      if { ![llength $master] || ![regexp $masters [get_property $master name]] } continue
       set name [get_full_name $inst]
 
       # Only what hold repair put in: setup repair also uses delay cells as repeaters,
