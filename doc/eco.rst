@@ -149,7 +149,10 @@ Script          Database           Work
                                    banned cell swapped in place, or decomposed into cells
                                    placed side by side from its origin; ``changed.txt``
 ``legalize``    ``legal``          Unchanged cells ``LOCKED``, ``detailed_placement``,
-                                   ``PLACED`` again; fails if an unchanged cell moved
+                                   ``PLACED`` again; where a changed cell finds no room,
+                                   the unchanged standard cells within 6 um of a changed
+                                   cell are freed and those that move listed in
+                                   ``moved.txt``; fails if any other unchanged cell moved
 ``route``       ``route``          The wires of every net on a changed cell destroyed,
                                    incremental global route, detailed route; a stop on
                                    DRT-1231 takes the named cell's nets too and routes
@@ -157,12 +160,17 @@ Script          Database           Work
 ``repair``      ``repaired``       The kit's ``setRC.tcl`` in place of the platform's (it
                                    must set every layer the platform's sets), every banned
                                    cell ``dont_use``, extraction by the kit's rules; setup
-                                   sizing, then ``repair_routed_timing`` for hold (margin
-                                   8 ps), slew, capacitance and setup, routing what changed
+                                   sizing; hold buffers (named ``hold*``) on paths under
+                                   the setup margin taken out where hold keeps its margin;
+                                   ``repair_routed_timing`` for hold (margin 8 ps), slew,
+                                   capacitance and setup, routing what changed; checks
+                                   left under their margins mended by threshold voltage
+                                   (never onto a banned cell)
 ``fill``        ``final/BLOCK``    The flow's ``flow_final`` with its fill cells less the
                                    banned ones; fails on an empty gap or a banned cell
-``views``                          The slice's LEF and a Liberty view a corner, from
-                                   ``repaired``, with the kit's rules
+``views``                          Each level's LEF and a Liberty view and SPEF a corner,
+                                   the slice's from ``repaired``, the top's from its final
+                                   database, with the kit's rules
 ``timing``                         Any database timed with the kit's values (baseline)
 =============== ================== =========================================================
 
@@ -177,7 +185,9 @@ folder and ``ECO_THREADS`` (4) the threads. Everything goes to ``build/BLOCK/kit
 What was run
 ------------
 
-The ECO runs on the routed databases of commit a8726af (the slice signed off, the top with
-the misses of its record) with the kit that ``make kit``
-writes. Its figures, the sign-off runs of its layouts and what they still miss are in the
+The fourth ECO run takes the databases that commit 6a0e55e's flow builds (the layouts of
+its clean-clone ``make signoff``) with the kit that ``make kit`` writes, and ``make
+signoff-eco`` signs its layouts off with ``signoff/vpf_slice_eco.toml`` and
+``signoff/vpf_top_eco.toml`` and counts their banned cells. Its figures, the earlier runs
+on the layouts of commits a18acac, 664f46e and a8726af, and the sign-off runs are in the
 run record ``runs/kit_eco.rst``.

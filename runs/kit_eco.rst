@@ -1,6 +1,43 @@
 Late kit update by ECO
 ======================
 
+Fourth run, on the layouts of commit 6a0e55e
+--------------------------------------------
+
+``make kit-eco-slice kit-eco-views-slice kit-eco-top kit-eco-views-top`` (6 threads) with
+the ECO scripts of commit 9c8d3b8, on the signed-off databases that the flow of commit
+6a0e55e builds (the same as its clean-clone ``make signoff``). Against the third run: the
+legalizer frees the unchanged standard cells within 6 um of a changed cell where a changed
+cell finds no room among the locked ones (the top's run stopped there with DPL-0036 on 17
+swapped hold buffers), the hold buffers that setup cannot afford come out before the
+setup-aware hold repair (the allowed buffers that replaced the banned HB cells had left the
+top's host inputs 45 to 56 ps short of setup at SS with up to 85 ps of hold at FF), and the
+checks left under their margins are mended by threshold voltage, never onto a banned cell.
+Figures of the flow's own timer on wires extracted with the kit's rules.
+
+======================================= ===================== =====================
+Figure                                  Slice                 Top
+======================================= ===================== =====================
+Banned cells before, after              16,588, 0             23,521, 0
+Swapped in place                        14,603                21,717
+Decomposed (into cells)                 1,985 (4,995)         1,804 (3,801)
+Changed cells moved (mean, most)        8,523 (0.48, 2.97 um) 9,879 (1.57, 90.56 um)
+Unchanged cells moved                   0                     25 (of 27,995 freed)
+Nets routed again                       29,474                47,163
+Router violations after routing         0                     0
+Setup at SS before repair               -35.1 ps              -250.8 ps
+Hold buffers taken out                  9                     176
+Setup at SS after repair                +5.2 ps               +12.3 ps
+Hold at FF after repair                 +4.5 ps               +8.7 ps
+Cells after repair, utilization         32,532, 70.7%         59,082, 54.7%
+Equivalence with the signed-off netlist proved                proved
+======================================= ===================== =====================
+
+The sign-off runs of these layouts are in the next section.
+
+Third run and before
+--------------------
+
 ``make kit`` wrote the updated kit from the installed one (248 banned cells, M1 to M7
 capacitance times 1.10 in ``setRC.tcl`` and in the extraction rules; its check passed).
 ``make kit-eco-slice kit-eco-views-slice kit-eco-top`` (6 threads) then took the routed
