@@ -31,11 +31,14 @@ DR-11   Slice global route after placement, its congestion map;        177 track
                                                                        sign-off's routing and DRC pass
 DR-12   Engine assertions under ``test=stress`` and                    Pass; each assertion seen failing on a      Closed
         ``test=rebuild_cycles``                                        planted fault
-DR-13   ``ir`` at both levels with the planned feed points             Slice 0.39% (limit 0.75%), commit a8726af;  Open
-                                                                       the top's figure is in its sign-off record
+DR-13   ``ir`` at both levels with the planned feed points             Slice 0.26% / 0.43%, top 2.21% / 2.10%      Open
+                                                                       with the slices' power counted (limits
+                                                                       0.75% and 2.25%), commit 6a0e55e; the
+                                                                       10% margin asked ahead of the kit update
+                                                                       is not met at the top
 DR-14   Banned-cell count from the first synthesis; equivalence after  No banned cell after the ECO; both netlists Open
-        the ECO; sign-off of the ECO's layouts                         proved equal; setup misses
-                                                                       (``runs/kit_eco.rst``)
+        the ECO; sign-off of the ECO's layouts                         proved equal; slice +7.8 ps setup, top:
+                                                                       ``runs/kit_eco.rst``
 SR-1    Slice: ``test=abandon_abort``; top: ``test=errors``,           Passes                                      Closed
         ``test=contexts``
 SR-2    Top: ``test=reset_sweep``, ``test=reset_apb``                  Passes                                      Closed

@@ -8,29 +8,36 @@ the sign-off outputs of both levels: the top's ``layout/final.v`` and
 The constraints are the top's, with the locked uncertainties and clocks propagated. Paths
 are sorted by the level of their launching and capturing registers.
 
-Layout of commit a8726af (slice of c115783, top of a8726af), worst slack in ps. The
-top's M8 straps of that layout broke a spacing rule of the kit's deck, and the layout of
-commit 824ab61, with the straps redrawn, misses by a little (see the end)::
+Layouts of commit 6a0e55e, from the clean clone's ``make signoff``
+(``runs/signoff_slice_4.rst``, ``runs/signoff_top_4.rst``), worst slack in ps::
 
     corner mode   class               setup      hold setup<0  hold<0  verdict
-    SS     func   top to top            6.5      21.8       0       0  pass
-    SS     func   top to slice         46.9     175.6       0       0  pass
-    SS     func   slice to top         15.2      78.7       0       0  pass
-    SS     func   inside a slice       45.2      27.0       0       0  pass
-    SS     func   top ports             5.4      44.3       0       0  pass
-    SS     shift  all paths          4158.0      21.8       0       0  pass
-    FF     func   top to top          257.7       9.9       0       0  pass
-    FF     func   top to slice        345.2      68.4       0       0  pass
-    FF     func   slice to top        310.9      30.8       0       0  pass
-    FF     func   inside a slice      311.6       9.9       0       0  pass
-    FF     func   top ports           139.7       2.5       0       0  pass
-    FF     shift  all paths          4396.4       2.6       0       0  pass
+    SS     func   top to top           31.3      21.3       0       0  pass
+    SS     func   top to slice         62.7     155.7       0       0  pass
+    SS     func   slice to top         45.3      86.3       0       0  pass
+    SS     func   inside a slice       36.2      27.4       0       0  pass
+    SS     func   top ports             8.7      59.9       0       0  pass
+    SS     shift  all paths          4231.9      21.3       0       0  pass
+    FF     func   top to top          249.5      10.1       0       0  pass
+    FF     func   top to slice        354.4      61.7       0       0  pass
+    FF     func   slice to top        321.9      36.5       0       0  pass
+    FF     func   inside a slice      289.5       9.9       0       0  pass
+    FF     func   top ports           144.7      17.8       0       0  pass
+    FF     shift  all paths          4428.0       9.9       0       0  pass
 
 No path misses in either mode at either corner; no path runs from one slice to another.
 Every scan port (6 chains at the top, 8 in each slice) is timed for setup and hold in
-shift mode into its own level. Hold inside a slice reads 9.9 ps at FF flat, against 4.7 ps
-in the slice's own run, whose worst hold is an input into its port register with the
-outside minimum of 0 ps that the slice assumes.
+shift mode into its own level. The port budgets of the flat design count from the mean
+arrival over all its registers, 74,000 of them, most in the slices. In a layout of the
+same tree whose slices' registers came 11 ps after the top's on average (each slice's
+clock centred on the pairs across its pins), host write inputs missed setup by 6.5 ps here
+while the top's own run passed them; the balance now brings the slices' registers with
+the top's as far as the pairs across their pins allow (``runs/top_clock.rst``).
+
+Layout of commit a8726af (slice of c115783, top of a8726af), for comparison: SS setup
++5.4 ps (top ports) and FF hold +2.5 ps (top ports), both modes met. The layout of commit
+824ab61 missed setup at SS by 6.8 ps on slice 7's status stage up the south spine and by
+0.9 ps on ``ch_wr_ready[1]``.
 
 Before
 ------
@@ -71,10 +78,6 @@ misses flat setup at SS on two endpoints, both met in both modes at FF and in sh
 - top ports, -0.9 ps: ``ch_wr_ready[1]`` into ``g_channel[1].u_slice``, whose ready enables
   every register of its port.
 
-Flat timing stands in the pending list with these figures.
-
-``make flat-clocks`` (``tests/flat_clocks.tcl``) still fails on both layouts: the worst
-pair of registers across a slice boundary is 71.7 ps apart at SS and 52.2 ps at FF (58.6 and
-40.4 ps in commit 824ab61), over the 30 ps that the plan's budgets assume, and a top
-register on a port path lies 30.7 ps from the top's mean in commit a8726af. Timing across the boundary is met all the same. The check
-stands in the pending list.
+These misses are gone in the layouts of commit 6a0e55e (above), and flat timing has left
+the pending list. ``make flat-clocks`` still fails there, on slice 4 at SS
+(``runs/top_clock.rst``).

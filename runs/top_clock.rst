@@ -1,6 +1,48 @@
 Top clock: the slices' registers against the top's
 ====================================================
 
+Layouts of commit 6a0e55e
+-------------------------
+
+The tree is the tree builder's, built for skew alone (``-no_timing``) with no skew spent on
+purpose (``-max_skew 0``), so that repair keeps it; each slice's ``clk`` pin keeps the
+leaf buffer that the builder gives it. The slice's views give, for each pin, the earliest
+and latest clock arrival at the registers behind it and the mean over its flip-flops; the
+top finds its own registers beyond each slice pin and delays each slice with buffers of the
+tree's kind, then buffer flavours, until its flip-flops come with the top's as far as that
+keeps every pair across its pins within 25 ps (``flow/vpf_top/clock_balance.tcl``). The
+clock stage does this on estimated wires, the route stage again on the extraction before
+its repair. Where the estimate put the slices on the routed layout (``eco`` stage's log):
+-5.5 to +4.7 ps from their settings, least pairs 17.7 to 25.6 ps.
+
+``make flat-clocks`` on the clean clone's layouts, in ps:
+
+======================= =============== ===============
+Figure                  SS              FF
+======================= =============== ===============
+Spread, all registers   62.4            46.5
+Spread across pins      55.4            41.4
+Worst pair across pins  34.0 (slice 4)  21.3 (slice 4)
+Other slices' pairs     17.5 to 26.1    11.3 to 18.8
+Top port registers from 29.8            19.3
+their mean (bound 30)
+======================= =============== ===============
+
+The check fails at SS on slice 4: its ``sts_clearing`` register against the collector's
+``g_channel[4].sts_stage1[10]``, 34.0 ps apart. The top's registers across slice 4's pins
+spread from the collector's status stage, early, to the gated leaf registers, late, so
+widely that the balance's estimate put the least pair it could reach at 25.6 ps; flat
+timing reads it 8 ps wider. Against commit 824ab61 the worst pair fell from 58.6 to 34.0 ps
+at SS and from 40.4 to 21.3 ps at FF, and the top's own registers spread over 62.4 ps
+against 76.9. Tried and dropped on the way, each on a rebuilt layout of this tree: moving a
+slice's pin up the tree hung it on far nets whose long wires slowed every register under
+them (the top's registers then came 230 ps later); centring each slice on the pairs alone
+met the pair bound at SS (26.2 ps) but made the slices' registers come 11 ps after the
+top's on average, and flat timing then missed host write inputs by 6.5 ps.
+
+Earlier layouts
+---------------
+
 Flat, the slices' registers came 62 ps after the top's at SS in the layout of commit
 a18acac (``runs/flat_timing.rst`` of that commit), and the top needed chains of hold
 buffers on every path into the slices. The causes, found in this order:

@@ -30,6 +30,11 @@ timer, and the last row from sign-off's own run. The records below give the repo
 | [flat_timing](flat_timing.rst) | 824ab61 | top with slices | flat timing | -6.8 SS (2 ends) | | +9.5 FF | | | | |
 | [signoff_top_3](signoff_top_3.rst) | 824ab61 | top | GDS, whole sign-off | -7.7 SS (sign-off) | | +10.5 FF | | see record | 319.8 x 958.8 | 54.4% |
 | [kit_eco](kit_eco.rst) | a8726af | both | kit update ECO, slice sign-off | slice -11.8 SS (sign-off), top -38.4 SS (flow) | | +8.1 FF (flow) | | 0 (router) | unchanged | slice 70.7% |
+| [signoff_slice_4](signoff_slice_4.rst) | 6a0e55e (clean clone) | slice | GDS, whole sign-off, PASS | +5.6 SS | 0 | +1.1 FF | | 0 | 174.8 x 112.05 | 66.38% |
+| [signoff_top_4](signoff_top_4.rst) | 6a0e55e (clean clone) | top | GDS, whole sign-off, PASS | +8.9 SS | 0 | +10.1 FF | | 0 | 319.68 x 958.77 | 54.46% |
+| [flat_timing](flat_timing.rst) | 6a0e55e (clean clone) | top with slices | flat timing, met | +8.7 SS | | +9.9 FF | | | | |
+| [top_clock](top_clock.rst) | 6a0e55e (clean clone) | top with slices | flat clock arrivals | worst pair 34.0 SS (slice 4), 21.3 FF | | | | | | |
+| [kit_eco](kit_eco.rst), fourth | 9c8d3b8 on the layouts of 6a0e55e | both | kit update ECO, sign-off | slice +7.8 SS (sign-off), top @@ECOTOPROW@@ | | slice +3.2 FF | | 0 | unchanged | slice 70.7%, top 54.7% |
 
 The layouts named by commit 824ab61 ran on that commit's tree with three flow changes that
 were committed afterwards in 0c08446 (the top's reset synchronizer fenced with the host
@@ -38,5 +43,5 @@ port registers, a comment in the slice's settings and the ECO repair's setup mar
 
 Pictures: `slice_groute.png` and `slice_congestion.png` (the slice after global route and
 its congested cells over the SRAM outlines), `top_groute.png` and `top_congestion.png`, and
-the final layouts of commit 824ab61, `slice_final.png` and `top_final.png` (rails and the M8
-and M9 mesh left out), drawn by `make pictures-final`.
+the final layouts of commit 6a0e55e's clean clone, `slice_final.png` and `top_final.png`
+(rails and the M8 and M9 mesh left out), drawn by `make pictures-final`.
