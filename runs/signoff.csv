@@ -1,19 +1,19 @@
 name,figure,value
 vpf_slice,bench_page_cycles,8192
 vpf_slice,bench_rebuild_cycles,8192
-vpf_slice,cell_area_um2,4394.92
-vpf_slice,core_area_um2,19598.2
-vpf_slice,die_area_um2,19598.2
+vpf_slice,cell_area_um2,4461.61
+vpf_slice,core_area_um2,19586.1
+vpf_slice,die_area_um2,19586.1
 vpf_slice,excepted_endpoints,24
 vpf_slice,exceptions,10
-vpf_slice,hold_slack_ns,0.004706
+vpf_slice,hold_slack_ns,0.001094
 vpf_slice,max_delays_ns,10.714
 vpf_slice,period_ns,0.714
-vpf_slice,power_mw,99.7384
-vpf_slice,setup_slack_ns,0.002613
-vpf_slice,synth_cells,23008
+vpf_slice,power_mw,99.8748
+vpf_slice,setup_slack_ns,0.00557
+vpf_slice,synth_cells,22591
 vpf_slice,timed_endpoints,30382
-vpf_slice,wire_length_um,226685
+vpf_slice,wire_length_um,222668
 vpf_slice_eco,bench_page_cycles,8192
 vpf_slice_eco,bench_rebuild_cycles,8192
 vpf_slice_eco,cell_area_um2,5309.98
@@ -33,17 +33,17 @@ vpf_top,bench_page_cycles,8192
 vpf_top,bench_rd_latency_cycles,9
 vpf_top,bench_rebuild_cycles,8192
 vpf_top,bench_wr_latency_cycles,9
-vpf_top,cell_area_um2,9563.98
-vpf_top,core_area_um2,306603
-vpf_top,die_area_um2,306603
-vpf_top,die_aspect,2.99814
-vpf_top,excepted_endpoints,3706
+vpf_top,cell_area_um2,9568.94
+vpf_top,core_area_um2,306500
+vpf_top,die_area_um2,306500
+vpf_top,die_aspect,2.99916
+vpf_top,excepted_endpoints,3702
 vpf_top,exceptions,31
-vpf_top,hold_slack_ns,0.010453
+vpf_top,hold_slack_ns,0.010058
 vpf_top,max_delays_ns,11.164
 vpf_top,period_ns,0.714
-vpf_top,power_mw,29.1121
-vpf_top,setup_slack_ns,-0.007697
-vpf_top,synth_cells,36221
-vpf_top,timed_endpoints,74999
-vpf_top,wire_length_um,1.01796e+06
+vpf_top,power_mw,827.59
+vpf_top,setup_slack_ns,0.008915
+vpf_top,synth_cells,36116
+vpf_top,timed_endpoints,74995
+vpf_top,wire_length_um,1.01494e+06
