@@ -1,5 +1,6 @@
 #!/bin/bash
-# Routed layout of a level: no router violation and no negative slack, unless listed
+# Routed layout of a level after its ECO stage: no router violation and no negative slack,
+# unless listed
 set -u
 cd "$(dirname "$0")/.."
 reports=${1:?usage: tests/check_route.sh REPORTS_DIR BLOCK}
@@ -22,9 +23,20 @@ miss() {
   fi
 }
 
-# router violations: one marker a line in the router's report
+# The layout after the level's ECO stage: its reports where that stage wrote them, later
+# than the route stage's; the stage writes none when it changes nothing and copies the
+# routed database.
 drc=${reports}/route_drc.rpt
 corners=${reports}/route_corners.rpt
+if [ -f "${reports}/eco_corners.rpt" ] && [ "${reports}/eco_corners.rpt" -nt "${corners}" ]; then
+  corners=${reports}/eco_corners.rpt
+fi
+if [ -f "${reports}/eco_drc.rpt" ] && [ "${reports}/eco_drc.rpt" -nt "${drc}" ]; then
+  drc=${reports}/eco_drc.rpt
+fi
+echo "check_route: ${block} from ${corners} and ${drc}"
+
+# router violations: one marker a line in the router's report
 for needed in "${drc}" "${corners}"; do
   if [ ! -f "${needed}" ]; then
     echo "check_route: FAIL ${needed} is missing"
