@@ -9,7 +9,10 @@ Clocks and resets
 -----------------
 
 Drive ``clk`` (714 ps) at the middle of the west edge and ``pclk`` (10 ns) at the north
-edge. The two clocks are asynchronous; no phase relation is assumed. In scan shift both run
+edge. In the layouts of commit 6a0e55e the mean clock arrival at the top's registers is
+548.5 ps at SS, 416.3 ps at TT and 341.7 ps at FF from ``clk``, and 229.6 ps, 175.5 ps and
+144.4 ps from ``pclk``; inside a slice, 235.0 ps at SS from its own ``clk`` pin (the
+levels' sign-off ``clocks`` checks). The two clocks are asynchronous; no phase relation is assumed. In scan shift both run
 at 10 ns. ``rst_n`` and ``presetn`` may be asserted at any time, asynchronously; hold
 ``rst_n`` for at least 30 ns (3 ``pclk`` periods) and ``presetn`` for at least 20 ns. After
 ``rst_n`` the block clears its SRAM banks for about 260 cycles before ``host_wr_ready`` and
@@ -95,8 +98,11 @@ Scan
 ``scan_in[69:0]`` and ``scan_out[69:0]`` carry 70 chains: chains 0 to 5 are the top's and
 chain ``6 + 8k + j`` is slice ``k``'s chain ``j``. Every stage of a chain inverts the
 shifted value, because the scan flip-flop has only an inverted output. The top's chains
-change clock between ``clk`` and ``pclk`` through lockup latches (``scan_lockup_*``). Hold
-``scan_en`` and ``test_mode`` at 1 during shift.
+hold 2,886 or 2,887 flip-flops each; chain 1 changes clock between ``clk`` and ``pclk``
+through two lockup latches (``scan_lockup_*``). A slice's chains hold 880 or 881
+flip-flops each and lie in eight bands across the slice, both ends of each at its west edge
+beside the scan pins. Hold ``scan_en`` and ``test_mode`` at 1 during shift; both clocks run
+at 10 ns then. Figures of the layouts of commit 6a0e55e (the levels' ``scan_chains.rpt``).
 
 Rebuilding the layouts
 ----------------------

@@ -33,7 +33,26 @@ Cells after repair, utilization         32,532, 70.7%         59,082, 54.7%
 Equivalence with the signed-off netlist proved                proved
 ======================================= ===================== =====================
 
-The sign-off runs of these layouts are in the next section.
+Sign-off of these layouts:
+
+- Slice, ``make signoff-eco-slice`` (``-j 4``, with ``--record``): 29 checks pass (frozen,
+  DRC, drop 0.26% / 0.43% among them); setup +7.8 ps at SS, hold +3.2 ps at FF on the kit's
+  extraction. The run failed on its record check alone, for a pending row under which
+  nothing failed any more (``vpf_slice_eco:record:run``), removed since; it has not been
+  run again.
+- Top, ``make signoff-eco-top`` (``-j 4``): 26 checks passed (frozen, equiv, LVS, clocks,
+  drop 2.24% on VDD and 2.12% on VSS against the top's 2.25%, gate simulation) and slack
+  failed only on a pending row under which nothing failed (setup +10.3 ps at SS, hold
+  +10.3 ps at FF), removed since; then the run was stopped, 36 minutes in, to keep the
+  machine's memory for the release run of the frozen design, before routing, mutants and
+  DRC. @@ECOREST@@
+- Flat, ``make flat-timing`` and ``make flat-clocks`` on the two ECO sign-off outputs: setup
+  +6.3 ps at SS (top ports) and hold +10.2 ps at FF, met in both modes; registers across
+  slice pins up to 36.9 ps apart at SS (fails, as before the ECO) and 23.1 ps at FF.
+- The measurement of ``make measure-eco-slice`` and ``make measure-eco-top`` (the same
+  script with the same settings, run by hand on the build folder of these layouts): 0
+  banned cells at both levels; SLVT 13.7% in the slice, 13.3% at the top and 13.6% over the
+  whole block; utilization 70.71% in the slice and 54.74% at the top.
 
 Third run and before
 --------------------

@@ -23,7 +23,7 @@ timing of the top with its slices is met in both modes at both corners
 slice 4's pins stand up to 34.0 ps apart at SS, over the 30 ps that the budgets assume
 (`make flat-clocks`, `runs/top_clock.rst`). The late kit update is applied by ECO at both
 levels with no banned cell left (`runs/kit_eco.rst`): the slice's ECO layout passes every
-check of its sign-off run but a stale pending row, and the top's @@TOPECO@@. What is open
+check of its sign-off run but a stale pending row, and the top's passes the checks of its whole run that ran before the run was stopped, and @@ECORESTSHORT@@. What is open
 stands in `signoff/pending` and under Open items below. The figures come from the layouts of
 commit 6a0e55e and the ECO of commit 9c8d3b8 unless a row names another.
 
@@ -42,7 +42,7 @@ review or a failing test, named in its commit message.
 | Setup and hold, slice, both modes, SS and FF | 0 ps | setup +5.6 ps, hold +1.1 ps | `runs/signoff_slice_4.rst` |
 | Setup and hold, top, both modes, SS and FF | 0 ps | setup +8.9 ps, hold +10.1 ps | `runs/signoff_top_4.rst` |
 | Setup and hold, flat, top with its slices | 0 ps | setup +8.7 ps at SS, hold +9.9 ps at FF; met in both modes ps | `runs/flat_timing.rst` |
-| Setup and hold after the kit update | 0 ps | slice +7.8 ps / +3.2 ps; top @@ECOTOP@@ | `runs/kit_eco.rst` |
+| Setup and hold after the kit update | 0 ps | slice +7.8 ps / +3.2 ps; top +10.3 ps / +10.3 ps; flat +6.3 ps / +10.2 ps | `runs/kit_eco.rst` |
 | Uncertainty | setup 21 ps (APB 300), hold 8 ps | as set in every SDC, checked by sign-off | sign-off `sdc` |
 | Port budgets | host 357 ps, channel 286 ps, APB 4.5 ns | as set in the top's SDC, checked by sign-off | sign-off `sdc`, `slack` |
 | SLVT share | 25% of cells | slice 14.4%, top 12.8%, whole block 14.1% | `make measure-slice`, `make measure-top` |
@@ -54,7 +54,8 @@ review or a failing test, named in its commit message.
 | Registers across a slice's pins | 30 ps (own bound, from the slices' 30 ps of output hold) | 34.0 ps at SS (slice 4): open; 21.3 ps at FF | `runs/top_clock.rst` |
 | Scan chains flushed | every chain shifts | slice 8 of 8, top 70 of 70 | `make scan-slice`, `make scan-top` |
 | Coverage, lines and branches | 90% | slice 100% / 99.55%, top 100% / 99.72% | sign-off `coverage` |
-| Banned cells after the kit update | 0 | 0 at both levels | `make measure-eco-slice`, `make measure-eco-top` |
+| Banned cells after the kit update | 0 | 0 at both levels; SLVT 13.6% over the whole block | `make measure-eco-slice`, `make measure-eco-top` |
+| Hand-off views, both levels, before and after the ECO | GDS, LEF, Liberty and SPEF at SS/TT/FF, netlist, SDCs, pin order | 4 folders of 12 files with manifests, from a clean clone | `make handoff`, `runs/handoff.rst` |
 
 The static drop is shared out as 0.75% to the slice and 2.25% to the top. The slice's check
 is fed where the top's M8 straps cross its M5 straps, the top's on the M9 straps under each
@@ -116,8 +117,14 @@ pinned (`THREADS`, 8 by default) a rebuild repeats exactly.
   within the limit, but not the 10% margin (2.02%) that the kit update's larger cells were
   to have. The earlier figure of 0.42% came from a run that counted the slices at 0 mW
   (`runs/signoff_top_4.rst`).
-@@ECOOPEN@@- The slice's ECO sign-off run failed only on its stale pending row, which is now removed;
-  it has not been run again (`runs/kit_eco.rst`).
+- After the kit update the top's drop is 2.24% on VDD against its 2.25% share, and the
+  registers across slice 4's pins stand 36.9 ps apart at SS (`runs/kit_eco.rst`).
+- The slice's ECO sign-off run failed only on its stale pending row, which is now removed;
+  it has not been run again. The top's ECO sign-off run was stopped after 26 checks and
+  slack had passed, to keep memory for the release run; @@ECORESTSHORT@@
+  (`runs/kit_eco.rst`).
+- The top's `signoff run --release` was stopped for the same reason after 18 checks had
+  passed; it has no verdict (`doc/release.rst`). The slice's passed.
 - The scan flush runs without delays, so it shows the chains' connections and not their
   hold timing, which sign-off's shift mode checks.
 - Sign-off's DRC reads 44 of the top's and the slice's windows, drawn at random.

@@ -34,7 +34,8 @@ timer, and the last row from sign-off's own run. The records below give the repo
 | [signoff_top_4](signoff_top_4.rst) | 6a0e55e (clean clone) | top | GDS, whole sign-off, PASS | +8.9 SS | 0 | +10.1 FF | | 0 | 319.68 x 958.77 | 54.46% |
 | [flat_timing](flat_timing.rst) | 6a0e55e (clean clone) | top with slices | flat timing, met | +8.7 SS | | +9.9 FF | | | | |
 | [top_clock](top_clock.rst) | 6a0e55e (clean clone) | top with slices | flat clock arrivals | worst pair 34.0 SS (slice 4), 21.3 FF | | | | | | |
-| [kit_eco](kit_eco.rst), fourth | 9c8d3b8 on the layouts of 6a0e55e | both | kit update ECO, sign-off | slice +7.8 SS (sign-off), top @@ECOTOPROW@@ | | slice +3.2 FF | | 0 | unchanged | slice 70.7%, top 54.7% |
+| [kit_eco](kit_eco.rst), fourth | 9c8d3b8 on the layouts of 6a0e55e | both | kit update ECO, sign-off | slice +7.8 SS, top +10.3 SS (sign-off) | | slice +3.2 FF, top +10.3 FF | | 0 | unchanged | slice 70.7%, top 54.7% |
+| [handoff](handoff.rst) | d30a9df (clean clone) | both | make kit handoff, four folders | | | | | | | |
 
 The layouts named by commit 824ab61 ran on that commit's tree with three flow changes that
 were committed afterwards in 0c08446 (the top's reset synchronizer fenced with the host
