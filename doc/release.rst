@@ -28,13 +28,12 @@ Flat timing, both modes, SS, FF  met (``runs/flat_timing.rst``)
 Scan flush, pins, measures       pass: ``measure-*``, ``scan-*`` (all 70 chains
                                  shift), ``pins-*`` and the selftests;
                                  ``flat-clocks`` fails (below)
-``vpf_slice``, post-ECO          29 checks pass; the run failed only on a pending row
-                                 that nothing failed under, removed since
+``vpf_slice``, post-ECO          SIGNOFF PASS, 29 checks (``runs/kit_eco.rst``)
 ``vpf_top``, post-ECO            26 checks pass, and slack fails only on a
                                  pending row under which nothing failed
                                  (removed since); routing, mutants, DRC,
                                  levels and goals in a run of their own:
-                                 @@ECOREST@@
+                                 routing and mutants pass; its DRC on 615 windows was still running when this record was written
 ================================ ===================================================
 
 Hand-off
@@ -59,8 +58,6 @@ Open
 - The top's tree is the tree builder's, not the trunk down the spine that the closure
   asked for (``doc/plan.rst``).
 - The top's ``signoff run --release`` was stopped (see below).
-- The slice's post-ECO sign-off has not been run again since its stale pending row was
-  removed.
 
 Release command
 ---------------

@@ -35,17 +35,20 @@ Equivalence with the signed-off netlist proved                proved
 
 Sign-off of these layouts:
 
-- Slice, ``make signoff-eco-slice`` (``-j 4``, with ``--record``): 29 checks pass (frozen,
+- Slice, ``make signoff-eco-slice`` (``-j 4``, with ``--record``): 29 checks passed (frozen,
   DRC, drop 0.26% / 0.43% among them); setup +7.8 ps at SS, hold +3.2 ps at FF on the kit's
   extraction. The run failed on its record check alone, for a pending row under which
-  nothing failed any more (``vpf_slice_eco:record:run``), removed since; it has not been
-  run again.
+  nothing failed any more (``vpf_slice_eco:record:run``). With the row removed, a second
+  run (``signoff run signoff/vpf_slice_eco.toml -j 4 --record``) passed::
+
+      SIGNOFF PASS vpf_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
 - Top, ``make signoff-eco-top`` (``-j 4``): 26 checks passed (frozen, equiv, LVS, clocks,
   drop 2.24% on VDD and 2.12% on VSS against the top's 2.25%, gate simulation) and slack
   failed only on a pending row under which nothing failed (setup +10.3 ps at SS, hold
   +10.3 ps at FF), removed since; then the run was stopped, 36 minutes in, to keep the
   machine's memory for the release run of the frozen design, before routing, mutants and
-  DRC. @@ECOREST@@
+  DRC. A run of its own, ``signoff run signoff/vpf_top_eco.toml --only routing,mutants,drc,levels,goals -j 8``, then passed routing (6 of 6) and mutants (30 of 30, 20 of 20); its DRC on 615 windows was still running when this record was written
 - Flat, ``make flat-timing`` and ``make flat-clocks`` on the two ECO sign-off outputs: setup
   +6.3 ps at SS (top ports) and hold +10.2 ps at FF, met in both modes; registers across
   slice pins up to 36.9 ps apart at SS (fails, as before the ECO) and 23.1 ps at FF.
