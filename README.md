@@ -16,7 +16,7 @@ records are under `runs/`.
 ## Status
 
 Release candidate 1.0, commit 6a0e55e (`doc/release.rst`). From a clean clone with an
-empty build folder, `make signoff` signs the slice off (SIGNOFF PASS,
+empty build folder, `make signoff` signs the slice off (SIGNOFF PASS, 28 checks,
 `runs/signoff_slice_4.rst`) and the top (SIGNOFF PASS, 29 checks, `runs/signoff_top_4.rst`); flat
 timing of the top with its slices is met in both modes at both corners
 (`runs/flat_timing.rst`). One check of the project's own fails: registers on either side of
@@ -41,7 +41,7 @@ review or a failing test, named in its commit message.
 | Read latency, channel to host | 10 cycles | 9 | top bench `test=latency`, channels 0, 7, 3, 4 |
 | Setup and hold, slice, both modes, SS and FF | 0 ps | setup +5.6 ps, hold +1.1 ps | `runs/signoff_slice_4.rst` |
 | Setup and hold, top, both modes, SS and FF | 0 ps | setup +8.9 ps, hold +10.1 ps | `runs/signoff_top_4.rst` |
-| Setup and hold, flat, top with its slices | 0 ps | setup +8.7 ps at SS, hold +9.9 ps at FF; met in both modes ps | `runs/flat_timing.rst` |
+| Setup and hold, flat, top with its slices | 0 ps | setup +8.7 ps at SS, hold +9.9 ps at FF, both modes | `runs/flat_timing.rst` |
 | Setup and hold after the kit update | 0 ps | slice +7.8 ps / +3.2 ps; top +10.3 ps / +10.3 ps; flat +6.3 ps / +10.2 ps | `runs/kit_eco.rst` |
 | Uncertainty | setup 21 ps (APB 300), hold 8 ps | as set in every SDC, checked by sign-off | sign-off `sdc` |
 | Port budgets | host 357 ps, channel 286 ps, APB 4.5 ns | as set in the top's SDC, checked by sign-off | sign-off `sdc`, `slack` |
@@ -51,7 +51,7 @@ review or a failing test, named in its commit message.
 | Channels between slices | 10 um | 8.91 um | `make measure-top` |
 | Routing layers | slice M1-M5, top M1-M7 | signals from M2; none above | sign-off `routing` |
 | Static IR drop, slice + top | 3% per rail | VDD 0.26% + 2.21% = 2.47%, VSS 0.43% + 2.10% = 2.53% (slice 0.75%, top 2.25%) | `runs/signoff_slice_4.rst`, `runs/signoff_top_4.rst` |
-| Registers across a slice's pins | 30 ps (own bound, from the slices' 30 ps of output hold) | 34.0 ps at SS (slice 4): open; 21.3 ps at FF | `runs/top_clock.rst` |
+| Registers across a slice's pins | 30 ps (own bound, from the slices' 30 ps of output hold; the requirements' skew limit is 10% of the period, 71 ps) | 34.0 ps at SS (slice 4): open against the own bound; 21.3 ps at FF | `runs/top_clock.rst` |
 | Scan chains flushed | every chain shifts | slice 8 of 8, top 70 of 70 | `make scan-slice`, `make scan-top` |
 | Coverage, lines and branches | 90% | slice 100% / 99.55%, top 100% / 99.72% | sign-off `coverage` |
 | Banned cells after the kit update | 0 | 0 at both levels; SLVT 13.6% over the whole block | `make measure-eco-slice`, `make measure-eco-top` |
