@@ -33,7 +33,7 @@ Scan flush, pins, measures       pass: ``measure-*``, ``scan-*`` (all 70 chains
                                  pending row under which nothing failed
                                  (removed since); routing, mutants, DRC,
                                  levels and goals in a run of their own:
-                                 routing and mutants pass; its DRC on 615 windows was still running when this record was written
+                                 routing and mutants pass; DRC on 615 windows (no marker of a judged rule) and levels passed too; goals, run alone, found none of the figures it judges, which the first run's checks measure, so it was not judged after the ECO (the ECO keeps the outline, which frozen checked)
 ================================ ===================================================
 
 Hand-off

@@ -23,7 +23,7 @@ timing of the top with its slices is met in both modes at both corners
 slice 4's pins stand up to 34.0 ps apart at SS, over the 30 ps that the budgets assume
 (`make flat-clocks`, `runs/top_clock.rst`). The late kit update is applied by ECO at both
 levels with no banned cell left (`runs/kit_eco.rst`): the slice's ECO layout signs off
-(SIGNOFF PASS, 29 checks), and the top's passes the checks of its whole run that ran before the run was stopped, and its routing and mutants passed in a run of their own (`--only`), whose DRC on 615 windows was still running when this record was written. What is open
+(SIGNOFF PASS, 29 checks), and the top's passes the checks of its whole run that ran before the run was stopped, and its routing and mutants passed in a run of their own (`--only`), as did its DRC on 615 windows (no marker of a judged rule) and levels; goals, run alone, found none of the figures it judges, which the first run's checks measure, so it was not judged after the ECO. What is open
 stands in `signoff/pending` and under Open items below. The figures come from the layouts of
 commit 6a0e55e and the ECO of commit 9c8d3b8 unless a row names another.
 
@@ -120,7 +120,7 @@ pinned (`THREADS`, 8 by default) a rebuild repeats exactly.
 - After the kit update the top's drop is 2.24% on VDD against its 2.25% share, and the
   registers across slice 4's pins stand 36.9 ps apart at SS (`runs/kit_eco.rst`).
 - The top's ECO sign-off run was stopped after 26 checks and
-  slack had passed, to keep memory for the release run; its routing and mutants passed in a run of their own (`--only`), whose DRC on 615 windows was still running when this record was written
+  slack had passed, to keep memory for the release run; its routing and mutants passed in a run of their own (`--only`), as did its DRC on 615 windows (no marker of a judged rule) and levels; goals, run alone, found none of the figures it judges, which the first run's checks measure, so it was not judged after the ECO
   (`runs/kit_eco.rst`).
 - The top's `signoff run --release` was stopped for the same reason after 18 checks had
   passed; it has no verdict (`doc/release.rst`). The slice's passed.
