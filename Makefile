@@ -101,10 +101,12 @@ include flow/eco/eco.mk
 include flow/handoff/handoff.mk
 
 # Sign-off: every level to GDS, the sign-off command at each level, slice first, and the
-# project's own checks. Every step runs; the target fails if any of them failed.
+# project's own checks; then the kit update's ECO at each level and the same for it
+# (SIGNOFF_ECO_STEPS). Every step runs; the target fails if any of them failed.
+# SIGNOFF_FLAGS='--record --release' applies the release bars at each level.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_STEPS := signoff-slice measure-slice scan-slice pins-slice signoff-top measure-top scan-top pins-top \
-  flat-timing flat-clocks measure-selftest scan-selftest flat-selftest pins-selftest
+  flat-timing flat-clocks $(SIGNOFF_ECO_STEPS) measure-selftest scan-selftest flat-selftest pins-selftest
 
 .PHONY: signoff signoff-slice signoff-top
 signoff:

@@ -168,12 +168,13 @@ kit-eco-cells: $(slice_eco)/replacements.tsv
 kit-eco-cells-selftest:
 	python3 tests/eco_cells.py --selftest --work $(BUILD)/eco_cells_selftest
 
-# Sign-off of the kit update: each level's ECO through the sign-off command with the
-# update's own configuration (the same locked limits, the kit's extraction rules and a
-# [frozen] table against the signed-off database), and the project's count of banned
-# cells in each ECO layout, which must be 0. Every step runs; the target fails if any
-# of them failed.
-SIGNOFF_ECO_STEPS := signoff-eco-slice measure-eco-slice signoff-eco-top measure-eco-top
+# Sign-off of the kit update: the kit's own check, each level's ECO through the sign-off
+# command with the update's own configuration (the same locked limits, the kit's
+# extraction rules and a [frozen] table against the signed-off database), the project's
+# count of banned cells in each ECO layout, which must be 0, and flat timing and clock
+# arrival of the two ECO layouts. Every step runs; the target fails if any of them failed.
+SIGNOFF_ECO_STEPS := kit signoff-eco-slice measure-eco-slice signoff-eco-top measure-eco-top \
+  flat-eco-timing flat-eco-clocks
 
 .PHONY: signoff-eco signoff-eco-slice signoff-eco-top measure-eco-slice measure-eco-top
 signoff-eco:
@@ -190,6 +191,12 @@ signoff-eco-slice: $(slice_eco)/final/vpf_slice.gds kit-eco-equiv-slice
 
 signoff-eco-top: $(top_eco)/final/vpf_top.gds kit-eco-equiv-top
 	signoff run signoff/vpf_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# flat timing and clock arrival from the two ECO sign-off runs' outputs
+.PHONY: flat-eco-timing flat-eco-clocks
+flat-eco-timing flat-eco-clocks: flat-eco-%:
+	$(MAKE) --no-print-directory flat-$* SLICE_SIGNOFF=$(BUILD)/signoff/vpf_slice_eco \
+	  TOP_SIGNOFF=$(BUILD)/signoff/vpf_top_eco FLAT_OUT=$(BUILD)/flat_eco
 
 measure-eco-slice: $(slice_eco)/final/vpf_slice.odb $(slice_dir)/floorplan.odb
 	FLOW_DIR=$(slice_dir) MEASURE_BLOCK=vpf_slice MEASURE_DB=$< MEASURE_FLOORPLAN=$(slice_dir)/floorplan.def \

@@ -77,11 +77,11 @@ proc flow_eco_hold_buffer_to_remove { ends margin kept_name masters } {
   return ""
 }
 
-# The slower flavour of a cell: SLVT to LVT, LVT to RVT, or "" for none
-proc flow_slower_master { name } {
-  foreach { from to } { _SL _L _L _R } {
-    if { [regsub "${from}\$" $name $to slower] } {
-      set master [[ord::get_db] findMaster $slower]
+# The same cell in the next flavour along steps, a list of suffix pairs, or "" for none
+proc flow_next_flavour { name steps } {
+  foreach { from to } $steps {
+    if { [regsub "${from}\$" $name $to next] } {
+      set master [[ord::get_db] findMaster $next]
       if { $master ne "NULL" } { return $master }
       return ""
     }
@@ -89,16 +89,14 @@ proc flow_slower_master { name } {
   return ""
 }
 
-# The faster flavour of a cell: RVT to LVT, LVT to SLVT, or "" for none
+# the slower flavour of a cell: SLVT to LVT, LVT to RVT
+proc flow_slower_master { name } {
+  return [flow_next_flavour $name { _SL _L _L _R }]
+}
+
+# the faster flavour of a cell: RVT to LVT, LVT to SLVT
 proc flow_faster_master { name } {
-  foreach { from to } { _R _L _L _SL } {
-    if { [regsub "${from}\$" $name $to faster] } {
-      set master [[ord::get_db] findMaster $faster]
-      if { $master ne "NULL" } { return $master }
-      return ""
-    }
-  }
-  return ""
+  return [flow_next_flavour $name { _R _L _L _SL }]
 }
 
 # the worst slack of a min or max path to a pin or through it, in ps, over scenes
@@ -109,25 +107,44 @@ proc flow_pin_slack { kind pin side scenes } {
   return [get_property [lindex $paths 0] slack]
 }
 
-# Hold checks under the margin mended by threshold voltage. Repair adds no hold
+# Timing checks under the margin mended by threshold voltage. Repair adds no hold
 # buffer where its delay at SS would take setup under the setup margin, which left the
 # slice's port registers 2 ps over hold by the flow's timer and 0.4 ps under it by
-# sign-off's. On each such path a cell is swapped for the same cell of the next slower
-# flavour (SLVT to LVT to RVT), which keeps its footprint and wires, where the hold
-# check gains and every setup path through the cell keeps the setup margin at SS.
-# Returns the swapped cells' names.
-proc flow_eco_hold_by_vt { margin setup_margin } {
+# sign-off's. On each such path a cell is swapped for the same cell of the next flavour,
+# which keeps its footprint and wires: slower (SLVT to LVT to RVT) for hold, where the
+# hold check gains and every setup path through the cell keeps the setup margin at SS;
+# faster (RVT to LVT to SLVT) for setup at SS, where setup gains and every hold check
+# through the cell keeps the hold margin at both corners in both modes. Returns the
+# swapped cells' names.
+proc flow_eco_by_vt { check margin other_margin } {
   set hold_scenes { ff ss ff_shift ss_shift }
+  if { $check eq "hold" } {
+    set side min
+    set scenes $hold_scenes
+    set other_side max
+    set other_scenes ss
+    set pick flow_slower_master
+    set other setup
+    set flavour slower
+  } else {
+    set side max
+    set scenes ss
+    set other_side min
+    set other_scenes $hold_scenes
+    set pick flow_faster_master
+    set other hold
+    set flavour faster
+  }
   set swapped {}
   set refused [dict create]
   while { 1 } {
-    set ends [find_timing_paths -path_delay min -scenes $hold_scenes -slack_max $margin -sort_by_slack \
+    set ends [find_timing_paths -path_delay $side -scenes $scenes -slack_max $margin -sort_by_slack \
       -group_path_count 200 -endpoint_path_count 1]
     set changed 0
     foreach end $ends {
       set endpoint [get_full_name [get_property $end endpoint]]
-      set hold [flow_pin_slack to $endpoint min $hold_scenes]
-      if { $hold >= $margin } continue
+      set slack [flow_pin_slack to $endpoint $side $scenes]
+      if { $slack >= $margin } continue
       foreach point [lreverse [get_property $end points]] {
         set pin [get_property $point pin]
         if { ![llength $pin] || [get_property $pin direction] ne "output" || [get_property $pin is_port] } continue
@@ -136,18 +153,18 @@ proc flow_eco_hold_by_vt { margin setup_margin } {
         set inst [[ord::get_db_block] findInst $name]
         if { $inst eq "NULL" || [$inst isDoNotTouch] } continue
         set old [$inst getMaster]
-        set new [flow_slower_master [$old getName]]
+        set new [$pick [$old getName]]
         if { $new eq "" } continue
         $inst swapMaster $new
-        set gained [flow_pin_slack to $endpoint min $hold_scenes]
-        set setup [flow_pin_slack through [get_full_name $pin] max ss]
-        if { $gained <= $hold || $setup < $setup_margin } {
+        set gained [flow_pin_slack to $endpoint $side $scenes]
+        set kept [flow_pin_slack through [get_full_name $pin] $other_side $other_scenes]
+        if { $gained <= $slack || $kept < $other_margin } {
           $inst swapMaster $old
           dict set refused $name 1
           continue
         }
-        puts [format "eco: %s %s to %s, hold at %s %.1f to %.1f ps, setup through it %.1f ps" $name \
-          [$old getName] [$new getName] $endpoint $hold $gained $setup]
+        puts [format "eco: %s %s to %s, %s at %s %.1f to %.1f ps, %s through it %.1f ps" $name \
+          [$old getName] [$new getName] $check $endpoint $slack $gained $other $kept]
         lappend swapped $name
         set changed 1
         break
@@ -155,54 +172,7 @@ proc flow_eco_hold_by_vt { margin setup_margin } {
     }
     if { !$changed } break
   }
-  puts "eco: [llength $swapped] cells swapped to a slower flavour for hold"
-  return $swapped
-}
-
-# Setup checks under the margin at SS mended by threshold voltage, as hold is above: on
-# each such path a cell is swapped for the same cell of the next faster flavour (RVT to
-# LVT to SLVT) where setup gains and every hold check through the cell keeps the hold
-# margin at both corners in both modes. Returns the swapped cells' names.
-proc flow_eco_setup_by_vt { margin hold_margin } {
-  set hold_scenes { ff ss ff_shift ss_shift }
-  set swapped {}
-  set refused [dict create]
-  while { 1 } {
-    set ends [find_timing_paths -path_delay max -scenes ss -slack_max $margin -sort_by_slack \
-      -group_path_count 200 -endpoint_path_count 1]
-    set changed 0
-    foreach end $ends {
-      set endpoint [get_full_name [get_property $end endpoint]]
-      set setup [flow_pin_slack to $endpoint max ss]
-      if { $setup >= $margin } continue
-      foreach point [lreverse [get_property $end points]] {
-        set pin [get_property $point pin]
-        if { ![llength $pin] || [get_property $pin direction] ne "output" || [get_property $pin is_port] } continue
-        set name [get_full_name [get_cells -of_objects $pin]]
-        if { [dict exists $refused $name] } continue
-        set inst [[ord::get_db_block] findInst $name]
-        if { $inst eq "NULL" || [$inst isDoNotTouch] } continue
-        set old [$inst getMaster]
-        set new [flow_faster_master [$old getName]]
-        if { $new eq "" } continue
-        $inst swapMaster $new
-        set gained [flow_pin_slack to $endpoint max ss]
-        set hold [flow_pin_slack through [get_full_name $pin] min $hold_scenes]
-        if { $gained <= $setup || $hold < $hold_margin } {
-          $inst swapMaster $old
-          dict set refused $name 1
-          continue
-        }
-        puts [format "eco: %s %s to %s, setup at %s %.1f to %.1f ps, hold through it %.1f ps" $name \
-          [$old getName] [$new getName] $endpoint $setup $gained $hold]
-        lappend swapped $name
-        set changed 1
-        break
-      }
-    }
-    if { !$changed } break
-  }
-  puts "eco: [llength $swapped] cells swapped to a faster flavour for setup"
+  puts "eco: [llength $swapped] cells swapped to a $flavour flavour for $check"
   return $swapped
 }
 
@@ -217,8 +187,8 @@ proc flow_eco { top_layer } {
   flow_read_modes_again
   global_route -start_incremental
   set nets [flow_eco_trim_hold_buffers $flow(hold_margin) $flow(setup_margin)]
-  set swapped [flow_eco_hold_by_vt [expr { $flow(hold_margin) / 2.0 }] $flow(setup_margin)]
-  lappend swapped {*}[flow_eco_setup_by_vt $flow(setup_margin) [expr { $flow(hold_margin) / 2.0 }]]
+  set swapped [flow_eco_by_vt hold [expr { $flow(hold_margin) / 2.0 }] $flow(setup_margin)]
+  lappend swapped {*}[flow_eco_by_vt setup $flow(setup_margin) [expr { $flow(hold_margin) / 2.0 }]]
   if { ![llength $nets] && [llength $swapped] } {
     # a swap keeps footprint and wires: nothing to route
     global_route -end_incremental -allow_congestion

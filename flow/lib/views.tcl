@@ -31,6 +31,24 @@ proc flow_write_view_sdc { sdc out_file } {
   close $out
 }
 
+# The clock pins of the registers that a pin reads or drives: a level's own port seen
+# from inside (inside 1), or an instance's pin seen from the level above (inside 0)
+proc flow_pin_registers { pin inside } {
+  set input [expr { [get_property $pin direction] eq "input" }]
+  if { $input == $inside } {
+    set ends [get_fanout -from $pin -endpoints_only -flat]
+  } else {
+    set ends [get_fanin -to $pin -startpoints_only -flat]
+  }
+  set clocks {}
+  foreach end $ends {
+    if { [get_property $end is_port] } continue
+    set clock [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "name==CLK"]
+    if { [llength $clock] } { lappend clocks $clock }
+  }
+  return $clocks
+}
+
 # For each pin of the level (the clock, reset and test pins left out), the earliest and
 # the latest arrival of clk, midway between early and late as the flat clock check reads
 # it, at the level's registers that the pin reads or drives, written to a file as lines
@@ -43,16 +61,8 @@ proc flow_write_port_register_insertion { file } {
   foreach port [get_ports *] {
     set name [get_property $port name]
     if { $name in { clk rst_n scan_en test_mode } } continue
-    if { [get_property $port direction] eq "input" } {
-      set ends [get_fanout -from $port -endpoints_only -flat]
-    } else {
-      set ends [get_fanin -to $port -startpoints_only -flat]
-    }
     set arrivals {}
-    foreach end $ends {
-      if { [get_property $end is_port] } continue
-      set clock [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "name==CLK"]
-      if { ![llength $clock] } continue
+    foreach clock [flow_pin_registers $port 1] {
       with_output_to_variable text { report_arrival -digits 1 $clock }
       if { ![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } { error "views: no clock arrival at [get_full_name $clock]" }
       lappend arrivals [expr { ($early + $late) / 2.0 }]

@@ -35,17 +35,8 @@ proc flow_block_partners { inst } {
   foreach pin [get_pins [$inst getName]/*] {
     set name [get_property $pin name]
     if { $name in { clk rst_n scan_en test_mode } } continue
-    if { [get_property $pin direction] eq "input" } {
-      set ends [get_fanin -to $pin -startpoints_only -flat]
-    } else {
-      set ends [get_fanout -from $pin -endpoints_only -flat]
-    }
     set clocks {}
-    foreach end $ends {
-      if { [get_property $end is_port] } continue
-      set clock [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "name==CLK"]
-      if { [llength $clock] } { lappend clocks [get_full_name $clock] }
-    }
+    foreach clock [flow_pin_registers $pin 0] { lappend clocks [get_full_name $clock] }
     if { [llength $clocks] } { dict set found $name [lsort -unique $clocks] }
   }
   return $found
