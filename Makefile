@@ -103,8 +103,11 @@ include flow/handoff/handoff.mk
 # Sign-off: every level to GDS, the sign-off command at each level, slice first, and the
 # project's own checks; then the kit update's ECO at each level and the same for it
 # (SIGNOFF_ECO_STEPS). Every step runs; the target fails if any of them failed.
-# SIGNOFF_FLAGS='--record --release' applies the release bars at each level.
+# SIGNOFF_FLAGS=--release applies the release bars instead, which compare the figures
+# with the record of an earlier run; SIGNOFF_FLAGS_NAME sets the flags of configuration
+# NAME alone.
 SIGNOFF_FLAGS ?= --record
+signoff_flags = $(or $(SIGNOFF_FLAGS_$(1)),$(SIGNOFF_FLAGS))
 SIGNOFF_STEPS := signoff-slice measure-slice scan-slice pins-slice signoff-top measure-top scan-top pins-top \
   flat-timing flat-clocks $(SIGNOFF_ECO_STEPS) measure-selftest scan-selftest flat-selftest pins-selftest
 
@@ -119,10 +122,10 @@ signoff:
 	echo "signoff: every step passed"
 
 signoff-slice: $(slice_dir)/final/vpf_slice.gds $(slice_view_files)
-	signoff run signoff/vpf_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/vpf_slice.toml -j $(THREADS) $(call signoff_flags,vpf_slice)
 
 signoff-top: $(top_dir)/final/vpf_top.gds
-	signoff run signoff/vpf_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/vpf_top.toml -j $(THREADS) $(call signoff_flags,vpf_top)
 
 # pictures of each level's final layout
 .PHONY: pictures-final

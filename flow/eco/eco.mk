@@ -187,10 +187,10 @@ signoff-eco:
 	echo "signoff-eco: every step passed"
 
 signoff-eco-slice: $(slice_eco)/final/vpf_slice.gds kit-eco-equiv-slice
-	signoff run signoff/vpf_slice_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/vpf_slice_eco.toml -j $(THREADS) $(call signoff_flags,vpf_slice_eco)
 
 signoff-eco-top: $(top_eco)/final/vpf_top.gds kit-eco-equiv-top
-	signoff run signoff/vpf_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/vpf_top_eco.toml -j $(THREADS) $(call signoff_flags,vpf_top_eco)
 
 # flat timing and clock arrival from the two ECO sign-off runs' outputs
 .PHONY: flat-eco-timing flat-eco-clocks
