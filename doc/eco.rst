@@ -190,4 +190,6 @@ its clean-clone ``make signoff``) with the kit that ``make kit`` writes, and ``m
 signoff-eco`` signs its layouts off with ``signoff/vpf_slice_eco.toml`` and
 ``signoff/vpf_top_eco.toml`` and counts their banned cells. Its figures, the earlier runs
 on the layouts of commits a18acac, 664f46e and a8726af, and the sign-off runs are in the
-run record ``runs/kit_eco.rst``.
+run record ``runs/kit_eco.rst``. From commit 401b804 on, ``make signoff`` runs the ECO and
+its sign-off after the frozen design's, and the release run of that commit built the same
+ECO layouts from a clean clone (``runs/release_1_0.rst``).

@@ -112,8 +112,12 @@ views-slice`` and ``make gds-top`` rebuild both routed databases stage by stage 
 ``build/`` (synthesis, floorplan, placement, global route, clock tree, detailed route, ECO,
 fill and GDS). ``make kit`` writes the late kit update from the installed kit, and ``make
 kit-eco-slice kit-eco-views-slice kit-eco-top`` applies it to the signed-off databases
-under ``build/vpf_slice/kit_eco`` and ``build/vpf_top/kit_eco``. ``make signoff`` runs the
-sign-off command and the project's own checks on the frozen design.
+under ``build/vpf_slice/kit_eco`` and ``build/vpf_top/kit_eco``. ``make signoff`` builds
+both, runs the sign-off command and the project's own checks on the frozen design, and then
+the same on the ECO layouts (``make signoff-eco``). ``make signoff
+SIGNOFF_FLAGS=--release`` applies the release bars, which compare each level's figures with
+the record in ``runs/signoff.csv``; ``SIGNOFF_FLAGS_NAME`` sets the flags of configuration
+NAME alone, since a run cannot both record and compare.
 
 Hand-off
 --------

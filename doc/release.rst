@@ -7,14 +7,15 @@ which commit and runs its figures come.
 Commit and runs
 ---------------
 
-The pre-ECO design is commit 6a0e55e. ``make signoff`` ran on a clean clone of that commit
-with an empty build folder (8 threads): both levels from synthesis to GDS, the sign-off
-command at each level with ``--record``, and the project's own checks. The post-ECO
-layouts come from the kit-update ECO of commit 9c8d3b8 (whose changes touch only the ECO's
-scripts and one procedure of the flow's ECO stage, called with its old arguments by the
-flow) on the databases that commit 6a0e55e's flow builds; its sign-off runs used
-``signoff/vpf_slice_eco.toml`` and ``signoff/vpf_top_eco.toml``. The release run of
-``signoff run --release`` is recorded below.
+Release 1.0 is commit 401b804, with the ECO top's record in cd28f97. ``make signoff`` ran
+on a clean clone of 401b804 with an empty build folder (8 threads, 168 minutes): both
+levels from synthesis to GDS, the kit-update ECO of both, and the sign-off command and the
+project's own checks before and after the ECO, with the release bars at each level but the
+ECO top, which had no record yet and ran with ``--record`` (``runs/release_1_0.rst``). The
+four final layouts are the same files, byte for byte, as those of the clean clone of
+commit 6a0e55e and of the fourth ECO run, so the records of those runs
+(``runs/signoff_slice_4.rst``, ``runs/signoff_top_4.rst``, ``runs/kit_eco.rst``) describe
+these layouts too.
 
 Signed off
 ----------
@@ -22,18 +23,19 @@ Signed off
 ================================ ===================================================
 Item                             Result
 ================================ ===================================================
-``vpf_slice``, pre-ECO           SIGNOFF PASS, 28 checks (``runs/signoff_slice_4.rst``)
-``vpf_top``, pre-ECO             SIGNOFF PASS, 29 checks (``runs/signoff_top_4.rst``)
-Flat timing, both modes, SS, FF  met (``runs/flat_timing.rst``)
+``vpf_slice``, pre-ECO           SIGNOFF PASS, 29 checks, release bars
+``vpf_top``, pre-ECO             SIGNOFF PASS, 30 checks, release bars (run
+                                 again on the same build after a full disk)
+Flat timing, both modes, SS, FF  met, setup +8.7 ps, hold +9.9 ps
 Scan flush, pins, measures       pass: ``measure-*``, ``scan-*`` (all 70 chains
                                  shift), ``pins-*`` and the selftests;
                                  ``flat-clocks`` fails (below)
-``vpf_slice``, post-ECO          SIGNOFF PASS, 29 checks (``runs/kit_eco.rst``)
-``vpf_top``, post-ECO            26 checks pass, and slack fails only on a
-                                 pending row under which nothing failed
-                                 (removed since); routing, mutants, DRC,
-                                 levels and goals in a run of their own:
-                                 routing and mutants pass; DRC on 615 windows (no marker of a judged rule) and levels passed too; goals, run alone, found none of the figures it judges, which the first run's checks measure, so it was not judged after the ECO (the ECO keeps the outline, which frozen checked)
+``vpf_slice``, post-ECO          SIGNOFF PASS, 30 checks, release bars
+``vpf_top``, post-ECO            SIGNOFF PASS, 30 checks (whole run, with
+                                 ``--record``)
+Post-ECO measures                0 banned cells at both levels, SLVT 13.61% over
+                                 the whole block
+Flat timing after the ECO        met, setup +6.3 ps, hold +10.2 ps
 ================================ ===================================================
 
 Hand-off
@@ -43,7 +45,7 @@ Hand-off
 (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode and pin order of
 each level, before and after the ECO) in 18 minutes; their manifests are in
 ``runs/handoff.rst``. The final DEF of each level and state is the same file as that of
-the runs above, byte for byte.
+the release run, byte for byte.
 
 Open
 ----
@@ -57,21 +59,5 @@ Open
   update was to find.
 - The top's tree is the tree builder's, not the trunk down the spine that the closure
   asked for (``doc/plan.rst``).
-- The top's ``signoff run --release`` was stopped (see below).
-
-Release command
----------------
-
-``signoff run signoff/vpf_slice.toml --release -j 4`` on the clean clone of commit
-6a0e55e::
-
-    SIGNOFF PASS vpf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-``signoff run signoff/vpf_top.toml --release -j 6`` on the same clone had passed 18 checks
-(lock, size, structure, crossings, design, placement, equiv, bench, rtl, grid, macros,
-coverage, parasitics, electrical, slack, corners, power and gatesim; frozen, antenna and
-rebuilt not applicable) when it was stopped, 20 minutes in, before routing, mutants, DRC, LVS, drop,
-clocks and the rest: a second run of the top's size next to it would not have fitted in
-the machine's memory, and the post-ECO top's routing, mutants and DRC were run in its
-place. The top has no verdict under the release bars. Its whole run of ``make signoff``
-passed every check (``runs/signoff_top_4.rst``).
+- The ECO top's whole run wrote its record and so ran without the release bars; its run
+  under them is in ``runs/release_1_0.rst``.

@@ -49,6 +49,15 @@ Sign-off of these layouts:
   +10.3 ps at FF), removed since; then the run was stopped, 36 minutes in, to keep the
   machine's memory for the release run of the frozen design, before routing, mutants and
   DRC. A run of its own, ``signoff run signoff/vpf_top_eco.toml --only routing,mutants,drc,levels,goals -j 8``, then passed routing (6 of 6) and mutants (30 of 30, 20 of 20); DRC on 615 windows (no marker of a judged rule) and levels passed too; goals, run alone, found none of the figures it judges, which the first run's checks measure, so it was not judged after the ECO (the ECO keeps the outline, which frozen checked)
+- Top, whole run: the release run's ``make signoff`` on a clean clone of commit 401b804
+  (``runs/release_1_0.rst``) built the same layouts, byte for byte, and ran
+  ``signoff run signoff/vpf_top_eco.toml -j 8 --record`` on them::
+
+      SIGNOFF PASS vpf_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+  with setup +10.3 ps at SS, hold +10.3 ps at FF, drop 2.24% / 2.12%, DRC on 615 windows,
+  levels and goals among the checks passed. The same run passed the slice's ECO layout
+  under the release bars (30 checks) and counted 0 banned cells at both levels.
 - Flat, ``make flat-timing`` and ``make flat-clocks`` on the two ECO sign-off outputs: setup
   +6.3 ps at SS (top ports) and hold +10.2 ps at FF, met in both modes; registers across
   slice pins up to 36.9 ps apart at SS (fails, as before the ECO) and 23.1 ps at FF.

@@ -15,17 +15,20 @@ records are under `runs/`.
 
 ## Status
 
-Release candidate 1.0, commit 6a0e55e (`doc/release.rst`). From a clean clone with an
-empty build folder, `make signoff` signs the slice off (SIGNOFF PASS, 28 checks,
-`runs/signoff_slice_4.rst`) and the top (SIGNOFF PASS, 29 checks, `runs/signoff_top_4.rst`); flat
-timing of the top with its slices is met in both modes at both corners
-(`runs/flat_timing.rst`). One check of the project's own fails: registers on either side of
-slice 4's pins stand up to 34.0 ps apart at SS, over the 30 ps that the budgets assume
-(`make flat-clocks`, `runs/top_clock.rst`). The late kit update is applied by ECO at both
-levels with no banned cell left (`runs/kit_eco.rst`): the slice's ECO layout signs off
-(SIGNOFF PASS, 29 checks), and the top's passes the checks of its whole run that ran before the run was stopped, and its routing and mutants passed in a run of their own (`--only`), as did its DRC on 615 windows (no marker of a judged rule) and levels; goals, run alone, found none of the figures it judges, which the first run's checks measure, so it was not judged after the ECO. What is open
-stands in `signoff/pending` and under Open items below. The figures come from the layouts of
-commit 6a0e55e and the ECO of commit 9c8d3b8 unless a row names another.
+Release 1.0, commit 401b804 (`doc/release.rst`, `runs/release_1_0.rst`). From a clean
+clone with an empty build folder, `make signoff` builds both levels to GDS, applies the
+late kit update by ECO to both, and signs off each level before and after the ECO: the
+slice SIGNOFF PASS, 29 checks, and the slice after the ECO SIGNOFF PASS, 30 checks, both
+under the release bars; the top after the ECO SIGNOFF PASS, 30 checks; the top before the
+ECO SIGNOFF PASS, 30 checks, under the release bars (run again on the same build after a
+full disk had stopped it). Flat timing of the top with its slices is met in both modes at
+both corners, before and after the ECO, and no banned cell is left. One check of the
+project's own fails: registers on either side of slice 4's pins stand up to 34.0 ps apart
+at SS (36.9 ps after the ECO), over the 30 ps that the budgets assume (`make flat-clocks`,
+`runs/top_clock.rst`). What is open stands in `signoff/pending` and under Open items
+below. The four final layouts are the same files as those of commit 6a0e55e's clean clone
+and of the fourth ECO run, whose records give the figures below unless a row names
+another run.
 
 The RTL was frozen at commit 8142541 and changed once since, in commit 291e872: a rebuild's
 open now waits while the write bus holds a word of its context, because the slice bench's
@@ -54,6 +57,7 @@ review or a failing test, named in its commit message.
 | Registers across a slice's pins | 30 ps (own bound, from the slices' 30 ps of output hold; the requirements' skew limit is 10% of the period, 71 ps) | 34.0 ps at SS (slice 4): open against the own bound; 21.3 ps at FF | `runs/top_clock.rst` |
 | Scan chains flushed | every chain shifts | slice 8 of 8, top 70 of 70 | `make scan-slice`, `make scan-top` |
 | Coverage, lines and branches | 90% | slice 100% / 99.55%, top 100% / 99.72% | sign-off `coverage` |
+| Sign-off, each level before and after the ECO | SIGNOFF PASS | slice 29 checks, top 30, slice after the ECO 30, top after the ECO 30 | `runs/release_1_0.rst` |
 | Banned cells after the kit update | 0 | 0 at both levels; SLVT 13.6% over the whole block | `make measure-eco-slice`, `make measure-eco-top` |
 | Hand-off views, both levels, before and after the ECO | GDS, LEF, Liberty and SPEF at SS/TT/FF, netlist, SDCs, pin order | 4 folders of 12 files with manifests, from a clean clone | `make handoff`, `runs/handoff.rst` |
 
@@ -82,21 +86,25 @@ off.
     make gds-slice         # one level to GDS; stages synth, floorplan, place, groute, clock, route, eco, final
     make views-slice       # the slice's LEF, and Liberty and SPEF a corner, for the top
     make gds-top
-    make signoff           # both levels to GDS, sign-off at each, and the project's own checks
+    make signoff           # both levels to GDS, sign-off at each and the project's own checks, then the same after the ECO
     make views-top         # the top's LEF, and Liberty and SPEF a corner, for the chip
     make kit               # the late kit update, written from the installed kit into build/kit
     make kit-eco-slice kit-eco-views-slice kit-eco-top kit-eco-views-top   # the update applied by ECO
-    make signoff-eco       # sign-off of both ECO layouts and their count of banned cells
+    make signoff-eco       # the ECO part alone: kit check, sign-off of both ECO layouts, banned cells, flat timing
     make handoff           # GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of each level, before and after the ECO
 
 `make signoff` runs `signoff run` at each level with `--record` (slice first), then
 `measure-*` (utilization, SLVT share, channels, aspect, banned cells, clock skew and
 insertion, clock-path slew), `scan-*` (a flush of every chain in the final netlist),
 `pins-*` (one gate beside each slice pin, and each level's pins against its committed pin
-order), `flat-timing` and `flat-clocks`, and each check's selftest. The kit update's
-layouts have their own sign-off configurations, `signoff/vpf_slice_eco.toml` and
-`signoff/vpf_top_eco.toml`, with the same limits, the kit's extraction rules and a
-`[frozen]` table, run by `make signoff-eco`. `make handoff` writes each level's views into
+order), `flat-timing` and `flat-clocks`, then the kit update's steps (`make signoff-eco`),
+and each check's selftest. The kit update's layouts have their own sign-off
+configurations, `signoff/vpf_slice_eco.toml` and `signoff/vpf_top_eco.toml`, with the same
+limits, the kit's extraction rules and a `[frozen]` table; `measure-eco-*` must count no
+banned cell, and `flat-eco-timing` and `flat-eco-clocks` time the ECO layouts flat.
+`make signoff SIGNOFF_FLAGS=--release` applies the release bars at each level instead of
+recording; they compare the figures with `runs/signoff.csv`, so a configuration without a
+record yet is given `SIGNOFF_FLAGS_NAME=--record` (NAME as `vpf_top_eco`). `make handoff` writes each level's views into
 `build/handoff/LEVEL/pre_eco` and `post_eco` with a manifest (`doc/integration.rst`). `build/` is a link to a folder outside the checkout. Each stage saves a
 database and is redone only when the content of its inputs changes; with the thread count
 pinned (`THREADS`, 8 by default) a rebuild repeats exactly.
@@ -118,14 +126,14 @@ pinned (`THREADS`, 8 by default) a rebuild repeats exactly.
   to have. The earlier figure of 0.42% came from a run that counted the slices at 0 mW
   (`runs/signoff_top_4.rst`).
 - After the kit update the top's drop is 2.24% on VDD against its 2.25% share, and the
-  registers across slice 4's pins stand 36.9 ps apart at SS (`runs/kit_eco.rst`).
-- The top's ECO sign-off run was stopped after 26 checks and
-  slack had passed, to keep memory for the release run; its routing and mutants passed in a run of their own (`--only`), as did its DRC on 615 windows (no marker of a judged rule) and levels; goals, run alone, found none of the figures it judges, which the first run's checks measure, so it was not judged after the ECO
-  (`runs/kit_eco.rst`).
-- The top's `signoff run --release` was stopped for the same reason after 18 checks had
-  passed; it has no verdict (`doc/release.rst`). The slice's passed.
+  registers across slice 4's pins stand 36.9 ps apart at SS (`runs/kit_eco.rst`,
+  `runs/release_1_0.rst`).
+- The ECO top's whole run wrote its record (`--record`) and so ran without the release
+  bars, which compare the figures with that record; its release run is recorded in
+  `runs/release_1_0.rst`.
 - The scan flush runs without delays, so it shows the chains' connections and not their
   hold timing, which sign-off's shift mode checks.
-- Sign-off's DRC reads 44 of the top's and the slice's windows, drawn at random.
+- Sign-off's DRC reads a sample of windows drawn at random: 44 of the slice's 216 and 615
+  of the top's 3,072.
 - Hold at FF is met by 1.1 ps in the slice before the ECO, on an input into its port
   register whose outside minimum of 0 ps is the slice's own assumption.
