@@ -11,7 +11,8 @@ Release 1.0 is commit 401b804, with the ECO top's record in cd28f97. ``make sign
 on a clean clone of 401b804 with an empty build folder (8 threads, 168 minutes): both
 levels from synthesis to GDS, the kit-update ECO of both, and the sign-off command and the
 project's own checks before and after the ECO, with the release bars at each level but the
-ECO top, which had no record yet and ran with ``--record`` (``runs/release_1_0.rst``). The
+ECO top, which had no record yet and ran with ``--record``, and then under the release
+bars against that record (``runs/release_1_0.rst``). The
 four final layouts are the same files, byte for byte, as those of the clean clone of
 commit 6a0e55e and of the fourth ECO run, so the records of those runs
 (``runs/signoff_slice_4.rst``, ``runs/signoff_top_4.rst``, ``runs/kit_eco.rst``) describe
@@ -32,7 +33,8 @@ Scan flush, pins, measures       pass: ``measure-*``, ``scan-*`` (all 70 chains
                                  ``flat-clocks`` fails (below)
 ``vpf_slice``, post-ECO          SIGNOFF PASS, 30 checks, release bars
 ``vpf_top``, post-ECO            SIGNOFF PASS, 30 checks (whole run, with
-                                 ``--record``)
+                                 ``--record``), then 31 checks under the
+                                 release bars
 Post-ECO measures                0 banned cells at both levels, SLVT 13.61% over
                                  the whole block
 Flat timing after the ECO        met, setup +6.3 ps, hold +10.2 ps
@@ -59,5 +61,3 @@ Open
   update was to find.
 - The top's tree is the tree builder's, not the trunk down the spine that the closure
   asked for (``doc/plan.rst``).
-- The ECO top's whole run wrote its record and so ran without the release bars; its run
-  under them is in ``runs/release_1_0.rst``.

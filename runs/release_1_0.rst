@@ -13,10 +13,10 @@ configurations ran under the release bars, which compare every figure with the r
 figures are committed in cd28f97.
 
 The final DEFs of all four layouts are the same files, byte for byte, as those of the
-clean clone of 6a0e55e (pre-ECO) and of the fourth ECO run (``runs/kit_eco.rst``). The
-flow files that changed after 6a0e55e (the threshold-voltage mends, the choice of the next
-flavour and the search for the registers behind a pin, each now in one procedure) give the
-same layouts.
+clean clone of 6a0e55e (pre-ECO) and of the fourth ECO run (``runs/kit_eco.rst``). So the
+flow's files that changed after those runs (the threshold-voltage mends, the choice of the
+next flavour and the search for the registers behind a pin, each now in one procedure)
+give the same layouts.
 
 =========================== ====================================================================
 Step                        Result
@@ -86,4 +86,10 @@ record check within its bounds (20 figures), the same figures as the clean clone
 6a0e55e (``runs/signoff_top_4.rst``).
 
 The ECO top under the release bars, against the record that its first run wrote, was run
-next (``signoff run signoff/vpf_top_eco.toml -j 8 --release``).
+next, ``signoff run signoff/vpf_top_eco.toml -j 8 --release`` on the same build folder
+(77 minutes)::
+
+    SIGNOFF PASS vpf_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its record check passed 20 of 20 figures, so every level before and after the ECO has
+passed under the release bars.

@@ -19,7 +19,8 @@ Release 1.0, commit 401b804 (`doc/release.rst`, `runs/release_1_0.rst`). From a 
 clone with an empty build folder, `make signoff` builds both levels to GDS, applies the
 late kit update by ECO to both, and signs off each level before and after the ECO: the
 slice SIGNOFF PASS, 29 checks, and the slice after the ECO SIGNOFF PASS, 30 checks, both
-under the release bars; the top after the ECO SIGNOFF PASS, 30 checks; the top before the
+under the release bars; the top after the ECO SIGNOFF PASS, 30 checks, and 31 under the
+release bars against the record of that run; the top before the
 ECO SIGNOFF PASS, 30 checks, under the release bars (run again on the same build after a
 full disk had stopped it). Flat timing of the top with its slices is met in both modes at
 both corners, before and after the ECO, and no banned cell is left. One check of the
@@ -57,7 +58,7 @@ review or a failing test, named in its commit message.
 | Registers across a slice's pins | 30 ps (own bound, from the slices' 30 ps of output hold; the requirements' skew limit is 10% of the period, 71 ps) | 34.0 ps at SS (slice 4): open against the own bound; 21.3 ps at FF | `runs/top_clock.rst` |
 | Scan chains flushed | every chain shifts | slice 8 of 8, top 70 of 70 | `make scan-slice`, `make scan-top` |
 | Coverage, lines and branches | 90% | slice 100% / 99.55%, top 100% / 99.72% | sign-off `coverage` |
-| Sign-off, each level before and after the ECO | SIGNOFF PASS | slice 29 checks, top 30, slice after the ECO 30, top after the ECO 30 | `runs/release_1_0.rst` |
+| Sign-off, each level before and after the ECO | SIGNOFF PASS | slice 29 checks, top 30, slice after the ECO 30, top after the ECO 31, all under the release bars | `runs/release_1_0.rst` |
 | Banned cells after the kit update | 0 | 0 at both levels; SLVT 13.6% over the whole block | `make measure-eco-slice`, `make measure-eco-top` |
 | Hand-off views, both levels, before and after the ECO | GDS, LEF, Liberty and SPEF at SS/TT/FF, netlist, SDCs, pin order | 4 folders of 12 files with manifests, from a clean clone | `make handoff`, `runs/handoff.rst` |
 
@@ -128,9 +129,6 @@ pinned (`THREADS`, 8 by default) a rebuild repeats exactly.
 - After the kit update the top's drop is 2.24% on VDD against its 2.25% share, and the
   registers across slice 4's pins stand 36.9 ps apart at SS (`runs/kit_eco.rst`,
   `runs/release_1_0.rst`).
-- The ECO top's whole run wrote its record (`--record`) and so ran without the release
-  bars, which compare the figures with that record; its release run is recorded in
-  `runs/release_1_0.rst`.
 - The scan flush runs without delays, so it shows the chains' connections and not their
   hold timing, which sign-off's shift mode checks.
 - Sign-off's DRC reads a sample of windows drawn at random: 44 of the slice's 216 and 615

@@ -36,7 +36,7 @@ timer, and the last row from sign-off's own run. The records below give the repo
 | [top_clock](top_clock.rst) | 6a0e55e (clean clone) | top with slices | flat clock arrivals | worst pair 34.0 SS (slice 4), 21.3 FF | | | | | | |
 | [kit_eco](kit_eco.rst), fourth | 9c8d3b8 on the layouts of 6a0e55e | both | kit update ECO, sign-off | slice +7.8 SS, top +10.3 SS (sign-off) | | slice +3.2 FF, top +10.3 FF | | 0 | unchanged | slice 70.7%, top 54.7% |
 | [handoff](handoff.rst) | d30a9df (clean clone) | both | make kit handoff, four folders | | | | | | | |
-| [release_1_0](release_1_0.rst) | 401b804 (clean clone) | both, pre- and post-ECO | make signoff with the ECO, release bars; ECO top PASS (30) | +10.3 SS (ECO top) | 0 | +10.3 FF (ECO top) | | 0 | 319.68 x 958.77 | 54.74% (ECO top) |
+| [release_1_0](release_1_0.rst) | 401b804 (clean clone) | both, pre- and post-ECO | make signoff with the ECO, release bars; every level PASS (ECO top 31 under the bars) | +10.3 SS (ECO top) | 0 | +10.3 FF (ECO top) | | 0 | 319.68 x 958.77 | 54.74% (ECO top) |
 
 The layouts named by commit 824ab61 ran on that commit's tree with three flow changes that
 were committed afterwards in 0c08446 (the top's reset synchronizer fenced with the host
