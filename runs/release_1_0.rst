@@ -87,7 +87,7 @@ record check within its bounds (20 figures), the same figures as the clean clone
 
 The ECO top under the release bars, against the record that its first run wrote, was run
 next, ``signoff run signoff/vpf_top_eco.toml -j 8 --release`` on the same build folder
-(77 minutes)::
+(75 minutes)::
 
     SIGNOFF PASS vpf_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
