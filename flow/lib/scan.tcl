@@ -149,3 +149,105 @@ proc flow_remove_dead_net { net } {
     if { [string match TIE* [[$inst getMaster] getName]] } { odb::dbInst_destroy $inst }
   }
 }
+
+# the scan element before a pin, through buffers, or "" at a port or other cell
+proc flow_scan_source { iterm } {
+  set net [$iterm getNet]
+  while { $net ne "NULL" } {
+    set driver ""
+    foreach term [$net getITerms] {
+      if { [$term isOutputSignal] } { set driver [$term getInst] }
+    }
+    if { $driver eq "" } { return "" }
+    set master [[$driver getMaster] getName]
+    if { [regexp {^(SDFH|DLL)} $master] } { return $driver }
+    if { ![regexp {^(BUF|HB)} $master] } { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Order each chain anew by leaf of the tree. The band stitching joins neighbours in
+# place, which are mostly on different leaf buffers, and hold repair padded three scan
+# hops in four. Between the ends of each run of one clock, which stay where they are,
+# the flops of one leaf now follow one another, the leaves in the order of their
+# flops' mean place in the run.
+proc flow_scan_order_by_leaf {} {
+  set block [ord::get_db_block]
+  set next [dict create]
+  set heads {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { [string match SDFH* $master] } {
+      set pin [$inst findITerm SI]
+    } elseif { [string match DLL* $master] } {
+      set pin [$inst findITerm D]
+    } else continue
+    set source [flow_scan_source $pin]
+    if { $source eq "" } { lappend heads $inst } else { dict set next $source $inst }
+  }
+  set moved 0
+  set runs 0
+  foreach head $heads {
+    # the chain from its head, cut into runs of flops at the lockup latches
+    set chain_runs {}
+    set run {}
+    set inst $head
+    while { 1 } {
+      if { [string match DLL* [[$inst getMaster] getName]] } {
+        lappend chain_runs $run
+        set run {}
+      } else {
+        lappend run $inst
+      }
+      if { ![dict exists $next $inst] } break
+      set inst [dict get $next $inst]
+    }
+    lappend chain_runs $run
+    foreach run $chain_runs {
+      if { [llength $run] < 4 } continue
+      incr runs
+      set leaves [dict create]
+      set index 0
+      foreach inst [lrange $run 1 end-1] {
+        dict lappend leaves [[$inst findITerm CLK] getNet] [list [incr index] $inst]
+      }
+      set groups {}
+      dict for {leaf members} $leaves {
+        set sum 0
+        foreach member $members { incr sum [lindex $member 0] }
+        lappend groups [list [expr { double($sum) / [llength $members] }] [lmap member $members { lindex $member 1 }]]
+      }
+      set order [list [lindex $run 0]]
+      foreach group [lsort -real -index 0 $groups] { lappend order {*}[lindex $group 1] }
+      lappend order [lindex $run end]
+      for { set i 1 } { $i < [llength $order] } { incr i } {
+        set inst [lindex $order $i]
+        set before [[[lindex $order [expr { $i - 1 }]] findITerm QN] getNet]
+        set si [$inst findITerm SI]
+        if { [$si getNet] eq $before } continue
+        $si disconnect
+        $si connect $before
+        incr moved
+      }
+    }
+  }
+
+  # buffers that only fed the old scan inputs
+  set removed 0
+  set found 1
+  while { $found } {
+    set found 0
+    foreach inst [$block getInsts] {
+      if { ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } continue
+      set net [[$inst findITerm Y] getNet]
+      if { $net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1) } continue
+      if { [$inst isDoNotTouch] } continue
+      odb::dbInst_destroy $inst
+      if { $net ne "NULL" } { odb::dbNet_destroy $net }
+      incr removed
+      set found 1
+    }
+  }
+  puts "scan: [llength $heads] chains, $runs runs ordered by leaf, $moved scan inputs joined anew, $removed buffers removed"
+}
