@@ -324,9 +324,11 @@ The top's tree is the tree builder's, of BUFx12, built for skew alone and with n
 spent on purpose (``-no_timing``, ``-max_skew 0``), so that timing repair keeps it. Built
 to spend skew on the data paths, with repair free to change the tree, the top's registers
 spread over about 75 ps at SS before routing; built for skew alone, over about 40 ps. It is
-not the trunk down the spine that this plan first drew: the balanced builder's tree, with
-each slice's pin set by measurement, keeps the registers on either side of every slice pin
-within the 30 ps that the budgets assume (``make flat-clocks``), and a trunk was not built.
+not the trunk down the spine that this plan first drew, and it does not keep the
+registers on either side of every slice pin within the 30 ps that the budgets assume:
+``make flat-clocks`` reads 34.0 ps at SS on slice 4 (21.3 ps at FF), and 36.9 ps at SS after
+the kit update's ECO (``runs/top_clock.rst``). The top's registers across that slice's pins
+spread wider than any delay of the slice's clock can bring within 30 ps of the slice's.
 On-chip variation takes 5% of each path's clock that the launching and capturing
 registers do not share, late on one side and early on the other. A leaf register and its
 slice's register share the tree down to about 300 ps, so about 30 ps of every crossing

@@ -1,8 +1,12 @@
 Release 1.0
 ===========
 
-This note tells you what release 1.0 of Cagliari-VPF signs off, what stands open, and from
-which commit and runs its figures come.
+This note tells you what release 1.0 of Cagliari-VPF is, what stands open, and from which
+commit and runs its figures come.
+
+Release 1.0 is not signed off by one release run. Each of its four configurations passed
+``signoff run``, but not all in one ``make signoff``, and ``make signoff`` fails on
+``flat-clocks`` and ``flat-eco-clocks``.
 
 Commit and runs
 ---------------
@@ -10,34 +14,43 @@ Commit and runs
 Release 1.0 is commit 401b804, with the ECO top's record in cd28f97. ``make signoff`` ran
 on a clean clone of 401b804 with an empty build folder (8 threads, 168 minutes): both
 levels from synthesis to GDS, the kit-update ECO of both, and the sign-off command and the
-project's own checks before and after the ECO, with the release bars at each level but the
-ECO top, which had no record yet and ran with ``--record``, and then under the release
-bars against that record (``runs/release_1_0.rst``). The
-four final layouts are the same files, byte for byte, as those of the clean clone of
-commit 6a0e55e and of the fourth ECO run, so the records of those runs
-(``runs/signoff_slice_4.rst``, ``runs/signoff_top_4.rst``, ``runs/kit_eco.rst``) describe
-these layouts too.
+project's own checks before and after the ECO (``runs/release_1_0.rst``). In that run:
 
-Signed off
-----------
+- the slice before and after the ECO ran under the release bars and passed;
+- the top before the ECO stopped in DRC on a full disk and was run again by hand on the
+  same build, where it passed under the release bars;
+- the top after the ECO had no record at 401b804 (``runs/signoff.csv`` of that commit has
+  no ``vpf_top_eco`` rows), so it ran with ``--record`` and was then judged under the
+  release bars against the record that the same build had just written, a comparison that
+  cannot fail;
+- ``make flat-clocks`` and ``make flat-eco-clocks`` failed.
+
+So ``make signoff SIGNOFF_FLAGS=--release`` at 401b804 cannot pass. The four final layouts
+are the same files, byte for byte, as those of the clean clone of commit 6a0e55e and of the
+fourth ECO run, so the records of those runs (``runs/signoff_slice_4.rst``,
+``runs/signoff_top_4.rst``, ``runs/kit_eco.rst``) describe these layouts too.
+
+Results
+-------
 
 ================================ ===================================================
 Item                             Result
 ================================ ===================================================
 ``vpf_slice``, pre-ECO           SIGNOFF PASS, 29 checks, release bars
-``vpf_top``, pre-ECO             SIGNOFF PASS, 30 checks, release bars (run
-                                 again on the same build after a full disk)
+``vpf_top``, pre-ECO             SIGNOFF PASS, 30 checks, release bars, in a
+                                 second run by hand after a full disk stopped
+                                 the first
 Flat timing, both modes, SS, FF  met, setup +8.7 ps, hold +9.9 ps
 Scan flush, pins, measures       pass: ``measure-*``, ``scan-*`` (all 70 chains
-                                 shift), ``pins-*`` and the selftests;
-                                 ``flat-clocks`` fails (below)
+                                 shift), ``pins-*`` and the selftests
+``flat-clocks``                  fails: 34.0 ps at SS (slice 4), bound 30 ps
 ``vpf_slice``, post-ECO          SIGNOFF PASS, 30 checks, release bars
-``vpf_top``, post-ECO            SIGNOFF PASS, 30 checks (whole run, with
-                                 ``--record``), then 31 checks under the
-                                 release bars
+``vpf_top``, post-ECO            SIGNOFF PASS, 30 checks with ``--record``; 31
+                                 under the release bars against that same record
 Post-ECO measures                0 banned cells at both levels, SLVT 13.61% over
                                  the whole block
 Flat timing after the ECO        met, setup +6.3 ps, hold +10.2 ps
+``flat-eco-clocks``              fails: 36.9 ps at SS (slice 4), bound 30 ps
 ================================ ===================================================
 
 Hand-off

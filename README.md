@@ -15,21 +15,21 @@ records are under `runs/`.
 
 ## Status
 
-Release 1.0, commit 401b804 (`doc/release.rst`, `runs/release_1_0.rst`). From a clean
-clone with an empty build folder, `make signoff` builds both levels to GDS, applies the
-late kit update by ECO to both, and signs off each level before and after the ECO: the
-slice SIGNOFF PASS, 29 checks, and the slice after the ECO SIGNOFF PASS, 30 checks, both
-under the release bars; the top after the ECO SIGNOFF PASS, 30 checks, and 31 under the
-release bars against the record of that run; the top before the
-ECO SIGNOFF PASS, 30 checks, under the release bars (run again on the same build after a
-full disk had stopped it). Flat timing of the top with its slices is met in both modes at
-both corners, before and after the ECO, and no banned cell is left. One check of the
-project's own fails: registers on either side of slice 4's pins stand up to 34.0 ps apart
-at SS (36.9 ps after the ECO), over the 30 ps that the budgets assume (`make flat-clocks`,
-`runs/top_clock.rst`). What is open stands in `signoff/pending` and under Open items
-below. The four final layouts are the same files as those of commit 6a0e55e's clean clone
-and of the fourth ECO run, whose records give the figures below unless a row names
-another run.
+Release 1.0, commit 401b804 (`doc/release.rst`, `runs/release_1_0.rst`), is not signed
+off by one release run. Each of the four configurations (slice and top, before and after
+the late kit update's ECO) passed `signoff run`, but not all in one `make signoff`. In the
+clean clone's `make signoff` of 401b804 the top before the ECO stopped on a full disk and
+passed when run again by hand on the same build. The top after the ECO had no record at
+401b804, so it was signed off with `--record` and then judged under the release bars
+against the record that the same build had just written, a comparison that could not
+fail. `make signoff` at 401b804 with `SIGNOFF_FLAGS=--release` cannot pass, and in that run
+`make flat-clocks` and `make flat-eco-clocks` fail: registers on either side of slice 4's
+pins stand up to 34.0 ps apart at SS (36.9 ps after the ECO), over the 30 ps that the
+budgets assume (`runs/top_clock.rst`). Flat timing of the top with its slices is met in
+both modes at both corners, before and after the ECO, and no banned cell is left. What is
+open stands in `signoff/pending` and under Open items below. The four final layouts are the
+same files as those of commit 6a0e55e's clean clone and of the fourth ECO run, whose
+records give the figures below unless a row names another run.
 
 The RTL was frozen at commit 8142541 and changed once since, in commit 291e872: a rebuild's
 open now waits while the write bus holds a word of its context, because the slice bench's
@@ -58,7 +58,7 @@ review or a failing test, named in its commit message.
 | Registers across a slice's pins | 30 ps (own bound, from the slices' 30 ps of output hold; the requirements' skew limit is 10% of the period, 71 ps) | 34.0 ps at SS (slice 4): open against the own bound; 21.3 ps at FF | `runs/top_clock.rst` |
 | Scan chains flushed | every chain shifts | slice 8 of 8, top 70 of 70 | `make scan-slice`, `make scan-top` |
 | Coverage, lines and branches | 90% | slice 100% / 99.55%, top 100% / 99.72% | sign-off `coverage` |
-| Sign-off, each level before and after the ECO | SIGNOFF PASS | slice 29 checks, top 30, slice after the ECO 30, top after the ECO 31, all under the release bars | `runs/release_1_0.rst` |
+| Sign-off, each level before and after the ECO | SIGNOFF PASS | each level passed `signoff run` (slice 29 checks, top 30, slice after the ECO 30, top after the ECO 31), but not in one release run: the top was run again after a full disk, and the ECO top was compared with its own fresh record | `runs/release_1_0.rst` |
 | Banned cells after the kit update | 0 | 0 at both levels; SLVT 13.6% over the whole block | `make measure-eco-slice`, `make measure-eco-top` |
 | Hand-off views, both levels, before and after the ECO | GDS, LEF, Liberty and SPEF at SS/TT/FF, netlist, SDCs, pin order | 4 folders of 12 files with manifests, from a clean clone | `make handoff`, `runs/handoff.rst` |
 
