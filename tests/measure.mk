@@ -51,3 +51,9 @@ measure-selftest: $(slice_dir)/final/vpf_slice.def $(slice_dir)/floorplan.odb $(
   $(top_dir)/floorplan.odb $(measure_views)/vpf_slice.lef
 	MEASURE_TOOL="$(call layout,)" THREADS=$(THREADS) \
 	  tests/measure_selftest.sh $(slice_dir) $(top_dir) $(BUILD)/measure_selftest $(measure_views)
+
+# hold buffers of each final netlist, by the first cell past each chain of them
+.PHONY: hold-buffers
+hold-buffers: $(slice_dir)/final/vpf_slice.v $(top_dir)/final/vpf_top.v
+	python3 tests/hold_buffers.py $(slice_dir)/final/vpf_slice.v
+	python3 tests/hold_buffers.py $(top_dir)/final/vpf_top.v

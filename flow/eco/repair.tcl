@@ -61,8 +61,8 @@ check_wiring
 # that replace the banned HB cells are RVT and slow at SS; their faster flavours keep
 # hold at FF with less setup lost.
 eco_extract
-flow_eco_by_vt hold [expr { $flow(hold_margin) / 2.0 }] $flow(setup_margin)
-flow_eco_by_vt setup $flow(setup_margin) [expr { $flow(hold_margin) / 2.0 }]
+flow_eco_by_vt hold $flow(hold_margin) $flow(setup_margin)
+flow_eco_by_vt setup $flow(setup_margin) $flow(hold_margin)
 
 # extracted timing at both corners and in both modes, and what is left of the limits
 eco_extract

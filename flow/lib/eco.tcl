@@ -176,10 +176,11 @@ proc flow_eco_by_vt { check margin other_margin } {
   return $swapped
 }
 
-# The ECO stage: hold buffers that setup cannot afford come out, hold checks under half
-# the hold margin and setup checks under the setup margin are mended by threshold
-# voltage, and the nets that changed are routed again, with their old wires taken away.
-# The incremental global route starts before the edits, so that it sees which nets they
+# The ECO stage: hold buffers that setup cannot afford come out, hold checks under the
+# hold margin and setup checks under the setup margin are mended by threshold voltage
+# (for hold a slower flavour rather than a longer hold cell, which setup cannot afford),
+# and the nets that changed are routed again, with their old wires taken away. The
+# incremental global route starts before the edits, so that it sees which nets they
 # change. A layout that meets setup and hold passes through unchanged.
 proc flow_eco { top_layer } {
   global flow
@@ -187,8 +188,8 @@ proc flow_eco { top_layer } {
   flow_read_modes_again
   global_route -start_incremental
   set nets [flow_eco_trim_hold_buffers $flow(hold_margin) $flow(setup_margin)]
-  set swapped [flow_eco_by_vt hold [expr { $flow(hold_margin) / 2.0 }] $flow(setup_margin)]
-  lappend swapped {*}[flow_eco_by_vt setup $flow(setup_margin) [expr { $flow(hold_margin) / 2.0 }]]
+  set swapped [flow_eco_by_vt hold $flow(hold_margin) $flow(setup_margin)]
+  lappend swapped {*}[flow_eco_by_vt setup $flow(setup_margin) $flow(hold_margin)]
   if { ![llength $nets] && [llength $swapped] } {
     # a swap keeps footprint and wires: nothing to route
     global_route -end_incremental -allow_congestion

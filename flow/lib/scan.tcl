@@ -171,9 +171,13 @@ proc flow_scan_source { iterm } {
 # place, which are mostly on different leaf buffers, and hold repair padded three scan
 # hops in four. Between the ends of each run of one clock, which stay where they are,
 # the flops of one leaf now follow one another, the leaves in the order of their
-# flops' mean place in the run.
-proc flow_scan_order_by_leaf {} {
+# flops' mean place in the run. Given a latch cell, a lockup latch joins each hop that
+# still passes between leaves: it is clocked by the leaf before it and open while that
+# clock is low, so the next flop takes the value half a period later whatever the skew
+# between the leaves, and the hop needs no hold buffer.
+proc flow_scan_order_by_leaf { { lockup "" } } {
   set block [ord::get_db_block]
+  set latches 0
   set next [dict create]
   set heads {}
   foreach inst [$block getInsts] {
@@ -223,7 +227,18 @@ proc flow_scan_order_by_leaf {} {
       lappend order [lindex $run end]
       for { set i 1 } { $i < [llength $order] } { incr i } {
         set inst [lindex $order $i]
-        set before [[[lindex $order [expr { $i - 1 }]] findITerm QN] getNet]
+        set last [lindex $order [expr { $i - 1 }]]
+        set before [[$last findITerm QN] getNet]
+        set leaf [[$last findITerm CLK] getNet]
+        if { $lockup ne "" && $leaf ne [[$inst findITerm CLK] getNet] } {
+          set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup] scan_lockup_leaf_[incr latches]]
+          [$latch findITerm D] connect $before
+          [$latch findITerm CLK] connect $leaf
+          set before [odb::dbNet_create $block [$latch getName]_q]
+          [$latch findITerm Q] connect $before
+          $latch setLocation {*}[$last getLocation]
+          $latch setPlacementStatus PLACED
+        }
         set si [$inst findITerm SI]
         if { [$si getNet] eq $before } continue
         $si disconnect
@@ -249,5 +264,5 @@ proc flow_scan_order_by_leaf {} {
       set found 1
     }
   }
-  puts "scan: [llength $heads] chains, $runs runs ordered by leaf, $moved scan inputs joined anew, $removed buffers removed"
+  puts "scan: [llength $heads] chains, $runs runs ordered by leaf, $moved scan inputs joined anew, $latches lockup latches between leaves, $removed buffers removed"
 }

@@ -8,7 +8,7 @@ set flow(clock_skew) 25
 
 flow_load_modes groute
 
-# The platform prices clock wires at 51 ohm/um; the tree runs on M5, which has 19.
+# The platform prices clock wires at 51 ohm/um; the tree runs on M4 and M5, which have 20.
 set_wire_rc -clock -layer M5
 
 # The SRAMs would get a macro tree of their own, clocked apart from the registers that
@@ -81,6 +81,9 @@ foreach inst $rams {
   $copy setPlacementStatus PLACED
   puts [format "clock: %s beside leaf %s, %.1f um from the pin" [$inst getName] [$nearest getName] [um $nearest_distance]]
 }
+
+# each chain ordered by leaf, with lockups between leaves
+flow_scan_order_by_leaf $flow(lockup)
 detailed_placement
 estimate_parasitics -placement
 flow_read_modes_again

@@ -23,9 +23,11 @@ set flow(vts) { RVT LVT SLVT }
 set flow(macros) { fakeram_256x64 }
 set flow(dont_use) { DFFHQx4_ASAP7_75t_* }
 
-# routing on M1 to M5
+# Signals route on M1 to M5. Clocks keep to M4 and M5, whose wires cost about the same,
+# so that the tree's estimate on M5 is what routing builds: on M2 to M5 the clock wires
+# took M2 and M3 at twice the resistance.
 set flow(signal_layers) M2-M5
-set flow(clock_layers) M2-M5
+set flow(clock_layers) M4-M5
 
 # Outline: two SRAM rows of 42 um and the middle band between them. The SRAMs block M1
 # to M4, so every east-west wire of the slice runs in the band: the write and read buses,
@@ -43,8 +45,10 @@ set flow(halo) 1.0
 set flow(tap) TAPCELL_ASAP7_75t_R
 set flow(tap_distance) 25
 
-# scan: eight chains, synchronizer stages left out
+# scan: eight chains, synchronizer stages left out, a lockup latch where a chain
+# passes between leaves of the tree
 set flow(scan_chains) 8
+set flow(lockup) DLLx1_ASAP7_75t_R
 set flow(scan_exclude) { *u_reset_sync.* *u_sync.* }
 
 # A buffer beside each pin: the port's net is then one short wire to one gate, which
