@@ -20,6 +20,20 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
+# Limit data transitions to the cells' characterized range. Every table of the kit's
+# standard cells runs from 5 to 320 ps of input transition, as does each library's
+# default limit but the SIMPLE libraries' 4000 ps, which lies beyond their own tables;
+# above 320 ps the timer would extrapolate delays. The SRAM's tables end at 227 ps, its
+# library's default limit, which the timer applies to its outputs only.
+set_max_transition 320 [current_design]
+
+# Limit clock transitions to 10% of the period, the usual bound for a sharp edge:
+# 71 ps at 714 ps, a fifth of each 357 ps phase, and inside the tables' lower half.
+set_max_transition -clock_path 71 [get_clocks clk]
+
+# No capacitance limit of the design's own: each cell output's max_capacitance in the
+# libraries is the top of its own load table, and the timer already applies it.
+
 # port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 2 [all_outputs]
