@@ -9,15 +9,18 @@ measure_slice_reports ?= $(slice_dir)/reports
 measure_top_reports ?= $(top_dir)/reports
 measure_top_db ?= $(top_dir)/final/vpf_top.odb
 measure_views ?= $(slice_dir)/views
+# the platform's extraction rules, with which the frozen layouts were built
+measure_rules ?= $(slice_platform)/rcx_patterns.rules
 
-# $(call measure_clocks,BLOCK,FLOW_DIR,DATABASE,REPORTS,VARIABLES): skew, insertion delay and
-# clock-path slew in both modes at both corners; every run ends before a miss counts
+# $(call measure_clocks,BLOCK,FLOW_DIR,DATABASE,REPORTS,RULES,VARIABLES): skew, insertion delay
+# and clock-path slew in both modes at both corners, on wires extracted with RULES; every
+# run ends before a miss counts
 define measure_clocks
 for corner in SS FF; do \
   for mode in func shift; do \
     echo "measure: $(1) clocks, $$mode mode at $$corner"; \
     FLOW_DIR=$(2) MEASURE_BLOCK=$(1) MEASURE_DB=$(3) MEASURE_CORNER=$$corner MEASURE_MODE=$$mode \
-      MEASURE_REPORTS=$(4) THREADS=$(THREADS) $(5) $(call layout,tests/measure_clock.tcl) || failed=1; \
+      MEASURE_REPORTS=$(4) MEASURE_RULES=$(5) THREADS=$(THREADS) $(6) $(call layout,tests/measure_clock.tcl) || failed=1; \
   done; \
 done
 endef
@@ -29,7 +32,7 @@ measure-slice: $(slice_dir)/final/vpf_slice.odb $(slice_dir)/floorplan.odb
 	FLOW_DIR=$(slice_dir) MEASURE_BLOCK=vpf_slice MEASURE_DB=$(slice_dir)/final/vpf_slice.odb \
 	  MEASURE_FLOORPLAN=$(slice_dir)/floorplan.def MEASURE_REPORTS=$(measure_slice_reports) BANNED_MAX=$(BANNED_MAX) \
 	  $(call layout,tests/measure_layout.tcl) || failed=1; \
-	$(call measure_clocks,vpf_slice,$(slice_dir),$(slice_dir)/final/vpf_slice.odb,$(measure_slice_reports)); \
+	$(call measure_clocks,vpf_slice,$(slice_dir),$(slice_dir)/final/vpf_slice.odb,$(measure_slice_reports),$(measure_rules)); \
 	if [ $$failed -ne 0 ]; then echo "measure: vpf_slice FAIL; see $(measure_slice_reports)/measure_*.rpt"; exit 1; fi; \
 	echo "measure: vpf_slice PASS"
 
@@ -42,12 +45,12 @@ measure-top: $(measure_top_db) $(top_dir)/floorplan.odb $(slice_dir)/final/vpf_s
 	  MEASURE_SLICE_DEF=$(slice_dir)/final/vpf_slice.def MEASURE_VIEWS=$(measure_views) \
 	  MEASURE_REPORTS=$(measure_top_reports) BANNED_MAX=$(BANNED_MAX) \
 	  $(call layout,tests/measure_layout.tcl) || failed=1; \
-	$(call measure_clocks,vpf_top,$(top_dir),$(measure_top_db),$(measure_top_reports),MEASURE_VIEWS=$(measure_views)); \
+	$(call measure_clocks,vpf_top,$(top_dir),$(measure_top_db),$(measure_top_reports),$(measure_rules),MEASURE_VIEWS=$(measure_views)); \
 	if [ $$failed -ne 0 ]; then echo "measure: vpf_top FAIL; see $(measure_top_reports)/measure_*.rpt"; exit 1; fi; \
 	echo "measure: vpf_top PASS"
 
 # every measurement on bad inputs from the slice's databases and the top's floorplan
 measure-selftest: $(slice_dir)/final/vpf_slice.def $(slice_dir)/floorplan.odb $(slice_dir)/placed.odb \
   $(top_dir)/floorplan.odb $(measure_views)/vpf_slice.lef
-	MEASURE_TOOL="$(call layout,)" THREADS=$(THREADS) \
+	MEASURE_TOOL="$(call layout,)" MEASURE_RULES=$(measure_rules) THREADS=$(THREADS) \
 	  tests/measure_selftest.sh $(slice_dir) $(top_dir) $(BUILD)/measure_selftest $(measure_views)

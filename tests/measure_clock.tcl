@@ -46,7 +46,12 @@ proc finish {} {
 
 # read the cells of the corner, the slice's view at the top, and the database
 set db_file $::env(MEASURE_DB)
-foreach file [list $db_file $sdc] {
+if { ![info exists ::env(MEASURE_RULES)] } {
+  result FAIL "MEASURE_RULES names no extraction rules"
+  finish
+}
+set rules $::env(MEASURE_RULES)
+foreach file [list $db_file $sdc $rules] {
   if { ![file readable $file] } {
     result FAIL "cannot read $file"
     finish
@@ -64,7 +69,8 @@ if { [info exists flow(blocks)] } {
 read_db $db_file
 if { [info exists flow(upper_rc)] } { flow_set_upper_rc }
 
-# extract the routed wires and time with them
+# Extract the routed wires with the rules of the layout's kit, the platform's for the
+# frozen layouts and the kit update's for its ECO layouts, and time with them.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if { [$net getWire] ne "NULL" } { incr routed }
@@ -72,21 +78,22 @@ foreach net [[ord::get_db_block] getNets] {
 if { !$routed } {
   result FAIL "no routed net in $db_file, so no parasitics"
 } else {
-  extract_parasitics -for_timing -ext_model_file $flow(platform)/rcx_patterns.rules
-  figure "$routed routed nets extracted"
+  extract_parasitics -for_timing -ext_model_file $rules
+  figure "$routed routed nets extracted with $rules"
 }
 
 # Read the constraints after the tree, recording each clock-path slew limit that they
-# set on the way.
+# set on the way: a limit on clocks without -data_path, the tightest where several.
 set slew_limits [dict create]
 rename ::set_max_transition ::measure_set_max_transition
 proc ::set_max_transition { args } {
   global slew_limits
-  if { "-clock_path" in $args } {
+  if { "-data_path" ni $args || "-clock_path" in $args } {
     set values [lsearch -all -inline -not -glob $args -*]
     set limit [lindex $values 0]
-    foreach clock [lindex $values 1] {
-      set clock_name [get_name $clock]
+    foreach object [lindex $values 1] {
+      if { [sta::object_type $object] ne "Clock" } continue
+      set clock_name [get_name $object]
       if { ![dict exists $slew_limits $clock_name] || $limit < [dict get $slew_limits $clock_name] } {
         dict set slew_limits $clock_name $limit
       }
@@ -218,38 +225,67 @@ foreach clock_name $clocks {
   }
 }
 
-# slew at every pin of the clock network, where the constraints limit it
-if { ![dict size $slew_limits] } {
-  figure "the clock-path slew is not limited by $sdc"
+# The part that a pin of the clock network belongs to: a macro's clock pin, a buffer or
+# inverter of the tree, another gate that passes the clock (clock gates, muxes), or a
+# register's clock pin.
+proc pin_kind { pin } {
+  set inst [$pin instance]
+  if { [is_macro $inst] } { return macro }
+  set cell [$inst liberty_cell]
+  if { $cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter]) } { return buffer }
+  foreach out [get_pins -of_objects $inst -filter "direction == output"] {
+    if { [sta::is_clock $out] } { return gate }
+  }
+  return register
 }
-foreach clock_name [dict keys $slew_limits] {
-  set limit [dict get $slew_limits $clock_name]
+
+# slew at every pin of each clock's network against the constraints' clock-path limit
+foreach clock_name $clocks {
   set pins [expr { [dict exists $network $clock_name] ? [dict get $network $clock_name] : {} }]
-  if { ![llength $pins] } {
-    result FAIL "clock $clock_name has a slew limit of $limit ps but no network"
+  if { ![dict exists $slew_limits $clock_name] } {
+    result FAIL "clock $clock_name has no clock-path slew limit in $sdc"
     continue
   }
-  set worst 0.0
-  set worst_pin ""
-  set over 0
+  set limit [dict get $slew_limits $clock_name]
+  if { ![llength $pins] } {
+    result FAIL "clock $clock_name has a clock-path slew limit of $limit ps but no network"
+    continue
+  }
+  set count [dict create buffer 0 gate 0 register 0 macro 0]
+  set worst [dict create buffer 0.0 gate 0.0 register 0.0 macro 0.0]
+  set over {}
+  set missing 0
   foreach pin $pins {
     set slew [get_property $pin slew_max]
     if { ![string is double -strict $slew] } {
-      result FAIL "no slew at [get_full_name $pin]"
+      incr missing
+      if { $missing <= 10 } { figure "no slew at [get_full_name $pin]" }
       continue
     }
-    if { $slew > $limit } {
-      incr over
-      if { $over <= 10 } { figure [format "slew %.1f ps at %s" $slew [get_full_name $pin]] }
-    }
-    if { $slew > $worst } {
-      set worst $slew
-      set worst_pin [get_full_name $pin]
+    set kind [pin_kind $pin]
+    dict incr count $kind
+    if { $slew > [dict get $worst $kind] } { dict set worst $kind $slew }
+    if { $slew > $limit } { lappend over [list $slew $kind [get_full_name $pin]] }
+  }
+  if { $missing } {
+    result FAIL "clock $clock_name: $missing of [llength $pins] clock network pins without a slew"
+  }
+  set parts {}
+  foreach { kind label } { buffer "buffers and inverters" gate "clock gates and muxes" register "register clock pins" macro "macro clock pins" } {
+    if { [dict get $count $kind] } {
+      lappend parts [format "%s %d, worst %.1f ps" $label [dict get $count $kind] [dict get $worst $kind]]
     }
   }
-  set text [format "clock %s slew at most %.1f ps (%s) on %d pins, limit %s ps" $clock_name $worst $worst_pin [llength $pins] $limit]
-  if { $over } {
-    result FAIL "$text, $over over"
+  figure "clock $clock_name slew by part: [join $parts {; }]"
+  set high [tcl::mathfunc::max {*}[dict values $worst]]
+  set text [format "clock %s slew at most %.1f ps on %d clock network pins in %s at %s, limit %s ps" \
+    $clock_name $high [expr { [llength $pins] - $missing }] $mode $corner $limit]
+  if { [llength $over] } {
+    foreach item [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
+      lassign $item slew kind pin_name
+      figure [format "slew %.1f ps, %.1f over, at %s (%s)" $slew [expr { $slew - $limit }] $pin_name $kind]
+    }
+    result FAIL "$text, [llength $over] pins over"
   } else {
     result PASS $text
   }

@@ -7,6 +7,7 @@ top_dir=${2:?usage: tests/measure_selftest.sh SLICE_DIR TOP_DIR WORK_DIR [SLICE_
 work=${3:?usage: tests/measure_selftest.sh SLICE_DIR TOP_DIR WORK_DIR [SLICE_VIEWS]}
 views=${4:-${slice_dir}/views}
 tool=${MEASURE_TOOL:?MEASURE_TOOL must give the command that runs a layout script}
+: "${MEASURE_RULES:?MEASURE_RULES must name the extraction rules of the layouts}"
 mkdir -p "${work}"
 failures=0
 
@@ -88,12 +89,36 @@ expect_failure skew_limit 'FAIL clock clk register skew' tests/measure_clock.tcl
   FLOW_DIR="${slice_dir}" MEASURE_BLOCK=vpf_slice MEASURE_DB="${slice_dir}/final/vpf_slice.odb" MEASURE_CORNER=SS \
   MEASURE_MODE=func SKEW_SHARE=0.01
 
+slice_clock=( FLOW_DIR="${slice_dir}" MEASURE_BLOCK=vpf_slice MEASURE_CORNER=SS MEASURE_MODE=func )
+
+# extraction rules that are not there
+expect_failure missing_rules 'FAIL cannot read' tests/measure_clock.tcl \
+  "${slice_clock[@]}" MEASURE_DB="${slice_dir}/final/vpf_slice.odb" MEASURE_RULES="${work}/missing.rules"
+
 # functional constraints with a clock-path slew limit of 20 ps
 echo "selftest: writing ${work}/slew_limit.sdc"
 cat constraints/vpf_slice.func.sdc tests/cases/measure_clock_slew/slew_limit.sdc > "${work}/slew_limit.sdc"
-expect_failure slew_limit 'FAIL clock clk slew' tests/measure_clock.tcl \
-  FLOW_DIR="${slice_dir}" MEASURE_BLOCK=vpf_slice MEASURE_DB="${slice_dir}/final/vpf_slice.odb" MEASURE_CORNER=SS \
-  MEASURE_MODE=func MEASURE_SDC="${work}/slew_limit.sdc"
+expect_failure slew_limit 'FAIL clock clk slew at most' tests/measure_clock.tcl \
+  "${slice_clock[@]}" MEASURE_DB="${slice_dir}/final/vpf_slice.odb" MEASURE_SDC="${work}/slew_limit.sdc"
+
+# functional constraints without their clock-path slew limit
+echo "selftest: writing ${work}/no_slew_limit.sdc"
+grep -v 'set_max_transition -clock_path' constraints/vpf_slice.func.sdc > "${work}/no_slew_limit.sdc"
+must_differ constraints/vpf_slice.func.sdc "${work}/no_slew_limit.sdc"
+expect_failure no_slew_limit 'FAIL clock clk has no clock-path slew limit' tests/measure_clock.tcl \
+  "${slice_clock[@]}" MEASURE_DB="${slice_dir}/final/vpf_slice.odb" MEASURE_SDC="${work}/no_slew_limit.sdc"
+
+# the final slice with its busiest clock leaf buffer weakened, under the real limit
+echo "selftest: writing ${work}/weak_clock_buffer.odb"
+if ! CASE_INPUT="${slice_dir}/final/vpf_slice.odb" CASE_OUTPUT="${work}/weak_clock_buffer.odb" \
+  ${tool} tests/cases/measure_clock_slew/weak_clock_buffer.tcl > "${work}/weak_clock_buffer_case.log" 2>&1; then
+  echo "selftest: FAIL could not write ${work}/weak_clock_buffer.odb; see ${work}/weak_clock_buffer_case.log"
+  failures=$((failures + 1))
+else
+  grep '^case:' "${work}/weak_clock_buffer_case.log"
+  expect_failure weak_clock_buffer 'FAIL clock clk slew at most' tests/measure_clock.tcl \
+    "${slice_clock[@]}" MEASURE_DB="${work}/weak_clock_buffer.odb"
+fi
 
 if [ "${failures}" -ne 0 ]; then
   echo "selftest: FAIL, ${failures} measurements passed a bad input or could not be tested"
