@@ -198,11 +198,25 @@ flat-eco-timing flat-eco-clocks: flat-eco-%:
 	$(MAKE) --no-print-directory flat-$* SLICE_SIGNOFF=$(BUILD)/signoff/vpf_slice_eco \
 	  TOP_SIGNOFF=$(BUILD)/signoff/vpf_top_eco FLAT_OUT=$(BUILD)/flat_eco
 
-measure-eco-slice: $(slice_eco)/final/vpf_slice.odb $(slice_dir)/floorplan.odb
+# Each ECO layout's banned cells, utilization and SLVT share, then its clock skew,
+# insertion and clock-path slew on wires extracted with the kit's rules, the top's with
+# the slice's ECO views.
+measure-eco-slice: $(slice_eco)/final/vpf_slice.odb $(slice_dir)/floorplan.odb $(KIT)/rcx_patterns.rules
+	@failed=0; \
+	echo "measure: vpf_slice ECO layout"; \
 	FLOW_DIR=$(slice_dir) MEASURE_BLOCK=vpf_slice MEASURE_DB=$< MEASURE_FLOORPLAN=$(slice_dir)/floorplan.def \
-	  MEASURE_REPORTS=$(slice_eco)/reports BANNED_MAX=0 $(call layout,tests/measure_layout.tcl)
+	  MEASURE_REPORTS=$(slice_eco)/reports BANNED_MAX=0 $(call layout,tests/measure_layout.tcl) || failed=1; \
+	$(call measure_clocks,vpf_slice,$(slice_dir),$<,$(slice_eco)/reports,$(KIT)/rcx_patterns.rules); \
+	if [ $$failed -ne 0 ]; then echo "measure: vpf_slice ECO FAIL; see $(slice_eco)/reports/measure_*.rpt"; exit 1; fi; \
+	echo "measure: vpf_slice ECO PASS"
 
-measure-eco-top: $(top_eco)/final/vpf_top.odb $(top_dir)/floorplan.odb $(slice_eco)/final/vpf_slice.def $(slice_eco_views)
+measure-eco-top: $(top_eco)/final/vpf_top.odb $(top_dir)/floorplan.odb $(slice_eco)/final/vpf_slice.def $(slice_eco_views) \
+  $(KIT)/rcx_patterns.rules
+	@failed=0; \
+	echo "measure: vpf_top ECO layout"; \
 	FLOW_DIR=$(top_dir) MEASURE_BLOCK=vpf_top MEASURE_DB=$< MEASURE_FLOORPLAN=$(top_dir)/floorplan.def \
 	  MEASURE_SLICE_DEF=$(slice_eco)/final/vpf_slice.def MEASURE_VIEWS=$(slice_eco)/views \
-	  MEASURE_REPORTS=$(top_eco)/reports BANNED_MAX=0 $(call layout,tests/measure_layout.tcl)
+	  MEASURE_REPORTS=$(top_eco)/reports BANNED_MAX=0 $(call layout,tests/measure_layout.tcl) || failed=1; \
+	$(call measure_clocks,vpf_top,$(top_dir),$<,$(top_eco)/reports,$(KIT)/rcx_patterns.rules,MEASURE_VIEWS=$(slice_eco)/views); \
+	if [ $$failed -ne 0 ]; then echo "measure: vpf_top ECO FAIL; see $(top_eco)/reports/measure_*.rpt"; exit 1; fi; \
+	echo "measure: vpf_top ECO PASS"
