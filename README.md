@@ -56,6 +56,7 @@ review or a failing test, named in its commit message.
 | Routing layers | slice M1-M5, top M1-M7 | signals from M2; none above | sign-off `routing` |
 | Static IR drop, slice + top | 3% per rail | VDD 0.26% + 2.21% = 2.47%, VSS 0.43% + 2.10% = 2.53% (slice 0.75%, top 2.25%) | `runs/signoff_slice_4.rst`, `runs/signoff_top_4.rst` |
 | Registers across a slice's pins | 30 ps (own bound, from the slices' 30 ps of output hold; the requirements' skew limit is 10% of the period, 71 ps) | 34.0 ps at SS (slice 4): open against the own bound; 21.3 ps at FF | `runs/top_clock.rst` |
+| Clock-path slew, every pin of each clock's network, SS and FF, both modes | 71 ps (own limit, in every SDC: 10% of `clk`'s period, kept for `pclk` and the shift mode) | release layouts at SS: slice 56.2 ps; top 76.2 ps, 59 pins over, 82.3 ps after the ECO; rebuilt with the limits at commit 7c0f9e8: slice 60.4 ps, top `clk` 62.0 ps, `pclk` 40.7 ps | `make measure-slice`, `make measure-top`, `make measure-eco-top`, `runs/checks.rst` |
 | Scan chains flushed | every chain shifts | slice 8 of 8, top 70 of 70 | `make scan-slice`, `make scan-top` |
 | Coverage, lines and branches | 90% | slice 100% / 99.55%, top 100% / 99.72% | sign-off `coverage` |
 | Sign-off, each level before and after the ECO | SIGNOFF PASS | slice 29 checks, top 30, slice after the ECO 30, top after the ECO 31, all under the release bars | `runs/release_1_0.rst` |
@@ -96,13 +97,13 @@ off.
 
 `make signoff` runs `signoff run` at each level with `--record` (slice first), then
 `measure-*` (utilization, SLVT share, channels, aspect, banned cells, clock skew and
-insertion, clock-path slew), `scan-*` (a flush of every chain in the final netlist),
+insertion, clock-path slew against each SDC's limit), `scan-*` (a flush of every chain in the final netlist),
 `pins-*` (one gate beside each slice pin, and each level's pins against its committed pin
 order), `flat-timing` and `flat-clocks`, then the kit update's steps (`make signoff-eco`),
 and each check's selftest. The kit update's layouts have their own sign-off
 configurations, `signoff/vpf_slice_eco.toml` and `signoff/vpf_top_eco.toml`, with the same
 limits, the kit's extraction rules and a `[frozen]` table; `measure-eco-*` must count no
-banned cell, and `flat-eco-timing` and `flat-eco-clocks` time the ECO layouts flat.
+banned cell and measures the clocks on the kit's extraction rules, and `flat-eco-timing` and `flat-eco-clocks` time the ECO layouts flat.
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars at each level instead of
 recording; they compare the figures with `runs/signoff.csv`, so a configuration without a
 record yet is given `SIGNOFF_FLAGS_NAME=--record` (NAME as `vpf_top_eco`). `make handoff` writes each level's views into
@@ -129,6 +130,11 @@ pinned (`THREADS`, 8 by default) a rebuild repeats exactly.
 - After the kit update the top's drop is 2.24% on VDD against its 2.25% share, and the
   registers across slice 4's pins stand 36.9 ps apart at SS (`runs/kit_eco.rst`,
   `runs/release_1_0.rst`).
+- The release layouts were built before the SDCs limited transitions. Their top's clock
+  tree reads 76.2 ps at SS against the 71 ps clock-path limit (82.3 ps after the ECO), on
+  56 clock gates of the rotation table and three leaf buffers; both levels rebuilt with the
+  limits meet it (slice 60.4 ps, top 62.0 ps) but have not been signed off
+  (`runs/checks.rst`).
 - The scan flush runs without delays, so it shows the chains' connections and not their
   hold timing, which sign-off's shift mode checks.
 - Sign-off's DRC reads a sample of windows drawn at random: 44 of the slice's 216 and 615
