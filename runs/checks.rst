@@ -57,9 +57,11 @@ registers and macros) at SS and FF in both modes, on wires extracted with the ru
 ``MEASURE_RULES`` names: the platform's for the frozen layouts (``make measure-slice``,
 ``make measure-top``), the kit update's for the ECO layouts (``make measure-eco-slice``,
 ``make measure-eco-top``). A pin over the limit fails, with the ten worst named, and so
-does a clock without a limit. ``make measure-selftest`` sees it fail on a missing rules
-file, a 20 ps limit, constraints without the limit, and the slice with its busiest leaf
-buffer made a BUFx2 (172.1 ps at SS against 71).
+does a clock without a limit. ``make measure-selftest THREADS=4`` at commit 9f6c9f5 sees it
+fail on a missing rules file, a 20 ps limit (7,277 pins over), constraints without the
+limit, and the rebuilt slice with its busiest leaf buffer made a BUFx2 (``clkbuf_leaf_20_clk``,
+64 loads: 225.1 ps at SS against 71, 65 pins over); on the release slice the same case
+read 172.1 ps.
 
 The measure of commit 7c0f9e8 was run first on the layouts of commit 34d9c48, built
 without the limits (the release layouts and their ECO layouts), then by
