@@ -190,14 +190,10 @@ proc flow_eco { top_layer } {
   set nets [flow_eco_trim_hold_buffers $flow(hold_margin) $flow(setup_margin)]
   set swapped [flow_eco_by_vt hold $flow(hold_margin) $flow(setup_margin)]
   lappend swapped {*}[flow_eco_by_vt setup $flow(setup_margin) $flow(hold_margin)]
-  if { ![llength $nets] && [llength $swapped] } {
-    # a swap keeps footprint and wires: nothing to route
-    global_route -end_incremental -allow_congestion
-    flow_save eco
-    flow_report_extracted eco
-    return
-  }
-  if { ![llength $nets] } {
+  # A swap keeps the footprint, but the incremental session takes the detailed wires
+  # off the nets of every cell whose master changed: a slice that had only swaps was
+  # saved with eight open nets. Swapped cells' nets are routed again with the rest.
+  if { ![llength $nets] && ![llength $swapped] } {
     global_route -end_incremental -allow_congestion
     file copy -force $flow(dir)/routed.odb $flow(dir)/eco.odb
     file copy -force $flow(dir)/routed.def $flow(dir)/eco.def
@@ -216,7 +212,7 @@ proc flow_eco { top_layer } {
   set report [flow_report_file eco_drc.rpt]
   detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_drc $report
   set violations [flow_route_violations $report]
-  puts "eco: [llength $nets] nets routed again, $violations violations; see $report"
+  puts "eco: [llength $nets] joined nets and the nets of [llength $swapped] swapped cells routed again, $violations violations; see $report"
 
   # The router's clean-up after such a route can leave markers on nets nearby. The
   # edit is then given up and the routed database stands.
