@@ -1,25 +1,185 @@
-# Top clock tree
+# Top clock trunk and local trees
 
 source flow/vpf_top/setup.tcl
-
-# The tree is built for skew alone (-no_timing), with no skew on purpose (-max_skew 0),
-# and timing repair keeps it. Built to spend skew on the data paths within 25 ps, and
-# repair left free to change it, the top's registers spread over 75 ps at SS before
-# routing and up to 72 ps across its slices' pins; built this way, over 39 ps.
-set flow(clock_skew) 0
+source flow/vpf_top/clock_balance.tcl
 
 flow_load_modes groute
 
-# The platform prices clock wires at 51 ohm/um; the trunk runs on M5 and up, with 19 or less.
-set_wire_rc -clock -layer M5
+# Clock wires are estimated on the layers that they route on. The trunk and the upper
+# levels of the local trees route on M6 and M7 (flow(clock_layers)), which the
+# estimate takes for them; the nets at the registers route on the signal layers,
+# mostly M3 and M4 (about half their length in the release 1.0 layout, a quarter
+# above them), which the estimate takes for every other clock net.
+set_wire_rc -clock -layers { M3 M4 }
 
-# One tree from clk down the spine to the slices' clk pins and the top's registers.
-# The tree builder counts each slice's insertion delay from its view, which is not the
-# arrival at the slice's registers that talk across its pins: each slice is delayed
-# below by the arrival measured in the slice.
-clock_tree_synthesis -root_buf $flow(clock_buffer) -buf_list $flow(clock_buffer) -max_skew $flow(clock_skew) -no_timing
+# The trunk runs in the spine's east part, west of the leaves' fences, with a buffer
+# every 125 um of M6 and M7 under a rule of twice their width and spacing.
+set block [ord::get_db_block]
+set slice_west [tcl::mathfunc::min {*}[lmap inst [flow_insts_of $flow(slice)] { um [[$inst getBBox] xMin] }]]
+set flow(trunk_x) [expr { $slice_west - 35.0 }]
+set flow(trunk_step) 125.0
+set flow(trunk_rule) clock_trunk
+set flow(trunk_layers) M6:M7
+create_ndr -name $flow(trunk_rule) -width [list M1:M5 *1 $flow(trunk_layers) *2 M8:Pad *1] \
+  -spacing [list M1:M5 *1 $flow(trunk_layers) *2 M8:Pad *1]
+
+# find the clock's sinks
+set port [$block findBTerm clk]
+set clock [$port getNet]
+set sinks [lmap iterm [$clock getITerms] { if { [$iterm isInputSignal] } { set iterm } else continue }]
+puts "clock: [llength $sinks] pins on clk"
+
+# place a tap level with each slice
+set taps {}
+foreach inst [flow_insts_of $flow(slice)] {
+  set box [$inst getBBox]
+  set name clock_tap_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+  set tap_y [expr { ([um [$box yMin]] + [um [$box yMax]]) / 2.0 }]
+  set tap_of([$inst getName]) $name
+  set place($name) [list $flow(trunk_x) $tap_y]
+  lappend taps [list $name $tap_y]
+}
+set taps [lsort -real -index 1 $taps]
+
+# The host tap stands among the clock's registers west of the trunk within the host
+# ports' span of the clock port's height; the APB tap among the pclk registers of the
+# APB bridge, whose clk registers are around them.
+set port_box [$port getBBox]
+set port_y [expr { ([um [$port_box yMin]] + [um [$port_box yMax]]) / 2.0 }]
+set port_x [expr { ([um [$port_box xMin]] + [um [$port_box xMax]]) / 2.0 + $flow(halo) }]
+set host_places {}
+foreach sink $sinks {
+  lassign [$sink getAvgXY] - x y
+  set y_off [expr { [um $y] - $port_y }]
+  if { [um $x] < $flow(trunk_x) && $y_off >= [lindex $flow(host_fence_span) 0] && $y_off <= [lindex $flow(host_fence_span) 1] } {
+    lappend host_places [list [um $x] [um $y]]
+  }
+}
+set apb_places {}
+foreach iterm [[[$block findBTerm pclk] getNet] getITerms] {
+  if { ![$iterm isInputSignal] } continue
+  lassign [$iterm getAvgXY] - x y
+  lappend apb_places [list [um $x] [um $y]]
+}
+foreach { name places } [list clock_tap_host $host_places clock_tap_apb $apb_places] {
+  if { ![llength $places] } { error "clock: no register for $name" }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach xy $places {
+    set sum_x [expr { $sum_x + [lindex $xy 0] }]
+    set sum_y [expr { $sum_y + [lindex $xy 1] }]
+  }
+  set place($name) [list [expr { $sum_x / [llength $places] }] [expr { $sum_y / [llength $places] }]]
+  puts [format "clock: %s at %.1f %.1f um among %d registers" $name {*}$place($name) [llength $places]]
+}
+
+# Each slice's clk pin, the top's registers across its pins and the clock gates above
+# them hang on its tap; registers that talk with several slices and all others on
+# the nearest tap.
+set tap_of_sink [dict create]
+set partner_taps [dict create]
+foreach inst [flow_insts_of $flow(slice)] {
+  set tap $tap_of([$inst getName])
+  dict set tap_of_sink [$inst findITerm clk] $tap
+  set flow(partners,[$inst getName]) [flow_block_partners $inst]
+  foreach clocks [dict values $flow(partners,[$inst getName])] {
+    foreach pin $clocks {
+      set register [$block findInst [regsub {/CLK$} $pin {}]]
+      set sink [flow_clock_sink_on [$register findITerm CLK] $clock]
+      if { $sink ne "" } { dict set partner_taps $sink $tap 1 }
+    }
+  }
+}
+dict for {sink found} $partner_taps {
+  if { [dict size $found] == 1 } { dict set tap_of_sink $sink [lindex [dict keys $found] 0] }
+}
+set partners [dict size $tap_of_sink]
+foreach sink $sinks {
+  if { [dict exists $tap_of_sink $sink] } continue
+  lassign [$sink getAvgXY] - x y
+  set best ""
+  foreach name [array names place] {
+    lassign $place($name) tap_x tap_y
+    set distance [expr { hypot([um $x] - $tap_x, [um $y] - $tap_y) }]
+    if { $best eq "" || $distance < $best } {
+      set best $distance
+      dict set tap_of_sink $sink $name
+    }
+  }
+}
+puts "clock: [expr { $partners - [llength $taps] }] sinks across the slices' pins on their slices' taps, [expr { [dict size $tap_of_sink] - $partners }] on the nearest tap"
+
+# Build the trunk: a root buffer beside the port, a run east to the trunk's column,
+# branches north and south to the slices' taps, and runs from the root to the host
+# and APB taps.
+set root [flow_clock_buffer_at clock_root $port_x $port_y $clock]
+set spine [flow_trunk_run clock_trunk $root $port_x $port_y $flow(trunk_x) $port_y]
+set tap_nets [flow_trunk_branch clock_trunk_ $spine $flow(trunk_x) $port_y $taps]
+foreach name { clock_tap_host clock_tap_apb } {
+  dict set tap_nets $name [flow_trunk_run $name $root $port_x $port_y {*}$place($name)]
+}
+dict for {name net} $tap_nets { puts "clock: $name on [$net getName]" }
+
+# Hang the sinks on their taps. A slice's clk pin stays on its tap's net, and the top's
+# sinks there go below a buffer of their own, the root of their local tree, so that
+# they can be delayed apart from the slice: the slice's registers come its
+# insertion delay (about 230 ps at SS) after its pin.
+set local_roots [dict create]
+set slice_taps [lmap tap $taps { lindex $tap 0 }]
+dict for {name net} $tap_nets {
+  if { $name in $slice_taps } {
+    lassign $place($name) x y
+    dict set local_roots $name [flow_clock_buffer_at ${name}_local [expr { $x + $flow(halo) }] $y $net]
+  } else {
+    dict set local_roots $name $net
+  }
+}
+dict for {sink name} $tap_of_sink {
+  if { [[$sink getInst] getMaster] eq [[ord::get_db] findMaster $flow(slice)] } {
+    flow_move_pins [list $sink] [dict get $tap_nets $name]
+  } else {
+    flow_move_pins [list $sink] [dict get $local_roots $name]
+  }
+}
+
+# One local tree below each clock gate first, and pclk's tree, then one below each
+# root, built for skew alone with no skew on purpose, so that timing repair keeps
+# them. The builder leaves the nets behind clock gates alone unless they are named,
+# and balances a gate against the rest of its tree only by the tree found behind it.
+set gated_nets [list [[[$block findBTerm pclk] getNet] getName]]
+set root_nets {}
+foreach net [dict values $local_roots] {
+  lappend root_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } { lappend gated_nets [[[$inst findITerm GCLK] getNet] getName] }
+  }
+}
+clock_tree_synthesis -clk_nets $gated_nets -root_buf $flow(clock_buffer) -buf_list $flow(clock_buffer) -max_skew 0 -no_timing
+clock_tree_synthesis -clk_nets $root_nets -root_buf $flow(clock_buffer) -buf_list $flow(clock_buffer) -max_skew 0 -no_timing
 
 flow_scan_order_by_leaf
+detailed_placement
+estimate_parasitics -placement
+flow_read_modes_again
+
+# Every local tree is delayed at its root until its flip-flops come with the latest
+# slice's registers, its clk pin's arrival plus the slice's mean insertion. Below a
+# slice's tap, the top's registers across its pins are measured, which come up to
+# 35 ps before the others of their tree.
+set insertion [flow_block_insertion $flow(views) $flow(slice)]
+set target 0.0
+set members [dict create]
+foreach inst [flow_insts_of $flow(slice)] {
+  set target [expr { max($target, [flow_clock_arrival [$inst getName]/clk ss] + [lindex [dict get $insertion *] 0]) }]
+  set names [dict create]
+  foreach pin [concat {*}[dict values $flow(partners,[$inst getName])]] {
+    dict set names [[$block findInst [regsub {/CLK$} $pin {}]] getName] 1
+  }
+  dict set members [[flow_driver_of [dict get $local_roots $tap_of([$inst getName])]] getName] $names
+}
+puts [format "clock: the latest slice's registers at %.1f ps at SS" $target]
+flow_balance_taps [lmap net [dict values $local_roots] { flow_driver_of $net }] $target $members
 detailed_placement
 estimate_parasitics -placement
 flow_read_modes_again
@@ -27,7 +187,6 @@ flow_read_modes_again
 # Each slice's registers across its pins should see the clock midway between the
 # earliest and the latest of the top's registers across them: the pin's arrival plus
 # the slice's own insertion to them.
-source flow/vpf_top/clock_balance.tcl
 flow_balance_block_clocks [flow_block_offsets] {} clock_blocks_balance.rpt
 detailed_placement
 estimate_parasitics -placement

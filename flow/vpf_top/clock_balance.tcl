@@ -1,4 +1,208 @@
-# Slice clock balance at the top
+# Top clock trunk and slice balance
+
+# A clock buffer of the tree's kind at a place in um, driven by a net; returns its
+# output net, a clock net. The net's name differs from the buffer's: in a SPEF file
+# that names both alike, the timer takes the net's nodes for the buffer's pins and
+# drops the net's parasitics.
+proc flow_clock_buffer_at { name x y input } {
+  global flow
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $flow(clock_buffer)] $name]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [dbu $x] [dbu $y]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# A run of the trunk from one place to another, west-east first, then north-south,
+# with a buffer at every flow(trunk_step) um and one at its end; returns the net of
+# the last buffer. Each new net takes the trunk's routing rule.
+proc flow_trunk_run { name input x1 y1 x2 y2 } {
+  global flow
+  set length [expr { abs($x2 - $x1) + abs($y2 - $y1) }]
+  set count [expr { max(1, int(ceil($length / $flow(trunk_step)))) }]
+  set net $input
+  for { set i 1 } { $i <= $count } { incr i } {
+    # the place a share of the way along the run
+    set along [expr { $length * $i / $count }]
+    if { $along <= abs($x2 - $x1) } {
+      set x [expr { $x1 + ($x2 > $x1 ? $along : -$along) }]
+      set y $y1
+    } else {
+      set x $x2
+      set rest [expr { $along - abs($x2 - $x1) }]
+      set y [expr { $y1 + ($y2 > $y1 ? $rest : -$rest) }]
+    }
+    set net [flow_clock_buffer_at ${name}_$i $x $y $net]
+    assign_ndr -ndr $flow(trunk_rule) -net [$net getName]
+  }
+  return $net
+}
+
+# A branch of the trunk from a place down to taps, a list of {name y}, sorted from south
+# to north: a single tap gets a run to it, more are split into a southern and a
+# northern half, each reached at the mean height of its taps, so that every tap is as
+# far from the root as the others. Returns a dict of tap name to its net.
+proc flow_trunk_branch { name input x y taps } {
+  global flow
+  if { [llength $taps] == 1 } {
+    lassign [lindex $taps 0] tap tap_y
+    return [dict create $tap [flow_trunk_run $tap $input $x $y $flow(trunk_x) $tap_y]]
+  }
+  set half [expr { [llength $taps] / 2 }]
+  set nets [dict create]
+  foreach part [list [lrange $taps 0 [expr { $half - 1 }]] [lrange $taps $half end]] side { s n } {
+    set sum 0.0
+    foreach tap $part { set sum [expr { $sum + [lindex $tap 1] }] }
+    set part_y [expr { $sum / [llength $part] }]
+    if { [llength $part] == 1 } {
+      set nets [dict merge $nets [flow_trunk_branch $name$side $input $x $y $part]]
+    } else {
+      set net [flow_trunk_run $name$side $input $x $y $flow(trunk_x) $part_y]
+      set nets [dict merge $nets [flow_trunk_branch $name$side $net $flow(trunk_x) $part_y $part]]
+    }
+  }
+  return $nets
+}
+
+# The pin on a root net that a clock pin hangs from, through clock gates and buffers
+proc flow_clock_sink_on { iterm root } {
+  while { [set net [$iterm getNet]] ne $root } {
+    if { $net eq "NULL" } { return "" }
+    set driver [flow_driver_of $net]
+    if { $driver eq "" } { return "" }
+    set iterm ""
+    foreach term [$driver getITerms] {
+      if { [$term isInputSignal] && [[$term getMTerm] getName] in { CLK A } } { set iterm $term }
+    }
+    if { $iterm eq "" } { return "" }
+  }
+  return $iterm
+}
+
+# Move a list of pins from their net to another.
+proc flow_move_pins { pins net } {
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+}
+
+# The mean arrival at the flip-flops below a net, at a scene, or "" where none has one;
+# with names given, a dict of register names, only at those.
+proc flow_tap_mean { net scene { names {} } } {
+  set sum 0.0
+  set count 0
+  set nets [list $net]
+  while { [llength $nets] } {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [string match SDFH* $master] } {
+        if { [dict size $names] && ![dict exists $names [$inst getName]] } continue
+        set arrival [flow_clock_arrival [$inst getName]/CLK $scene]
+        if { $arrival eq "" } continue
+        set sum [expr { $sum + $arrival }]
+        incr count
+      } elseif { [regexp {^(BUF|ICG)} $master] } {
+        set out [expr { [string match ICG* $master] ? "GCLK" : "Y" }]
+        set below [[$inst findITerm $out] getNet]
+        if { $below ne "NULL" } { lappend nets $below }
+      }
+    }
+  }
+  if { !$count } { return "" }
+  return [expr { $sum / $count }]
+}
+
+# One more delay buffer between a tap's buffer and its local tree; returns it.
+proc flow_tap_delay { tap } {
+  global flow
+  set block [ord::get_db_block]
+  set output [$tap findITerm Y]
+  set tree [$output getNet]
+  set count 0
+  while { [$block findInst [$tap getName]_delay$count] ne "NULL" } { incr count }
+  set name [$tap getName]_delay$count
+  $output disconnect
+  set net [odb::dbNet_create $block ${name}_in]
+  $net setSigType CLOCK
+  $output connect $net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $flow(clock_buffer)] $name]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $tree
+  lassign [$tap getLocation] x y
+  $buffer setLocation $x [expr { $y + ($count + 1) * [[$buffer getMaster] getHeight] }]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# take a tap's last delay buffer out again
+proc flow_tap_undelay { tap } {
+  set output [$tap findITerm Y]
+  set net [$output getNet]
+  set buffer ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [string match *_delay* [[$iterm getInst] getName]] } { set buffer [$iterm getInst] }
+  }
+  if { $buffer eq "" } { error "clock: no delay buffer below [$tap getName]" }
+  set tree [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  $output disconnect
+  odb::dbNet_destroy $net
+  $output connect $tree
+}
+
+# Delay each local tree at its root buffer, one buffer at a time while each brings the
+# mean arrival at SS at its flip-flops closer to the target (ps); members, a dict by
+# root buffer name, names the registers to measure where not all (a dict of names).
+# Returns a dict of root buffer name to lateness against the target.
+proc flow_balance_taps { roots target members } {
+  global flow
+  set lateness [dict create]
+  foreach root $roots {
+    set name [$root getName]
+    set names [expr { [dict exists $members $name] ? [dict get $members $name] : {} }]
+    set mean [flow_tap_mean [[$root findITerm Y] getNet] ss $names]
+    if { $mean eq "" } continue
+    set late [expr { $mean - $target }]
+    while { $late < -$flow(clock_level_step) / 2.0 } {
+      flow_tap_delay $root
+      estimate_parasitics -placement
+      set next [expr { [flow_tap_mean [[$root findITerm Y] getNet] ss $names] - $target }]
+      if { abs($next) >= abs($late) } {
+        flow_tap_undelay $root
+        estimate_parasitics -placement
+        break
+      }
+      set late $next
+    }
+    puts [format "clock: %s, %d delay buffers, flip-flops %.1f ps late against the target at SS" $name [flow_tap_delays $root] $late]
+    dict set lateness $name $late
+  }
+  return $lateness
+}
+
+# the delay buffers below a local tree's root buffer
+proc flow_tap_delays { root } {
+  set count 0
+  set net [[$root findITerm Y] getNet]
+  while { 1 } {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [string match *_delay* [[$iterm getInst] getName]] } { set next [$iterm getInst] }
+    }
+    if { $next eq "" } break
+    incr count
+    set net [[$next findITerm Y] getNet]
+  }
+  return $count
+}
 
 # the rising arrival of clk at a pin in ps, midway between early and late as the flat
 # clock check reads it, or "" on a pin of another clock
@@ -346,4 +550,46 @@ proc flow_balance_routed_clocks { top_layer report_name } {
   set report [flow_report_file clock_routed_drc.rpt]
   detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_drc $report
   puts "clock: [llength $nets] clock nets routed again, [flow_route_violations $report] violations; see $report"
+}
+
+# the clock nets from a pin up to the clock port, through buffers and clock gates
+proc flow_clock_nets_above { iterm } {
+  set nets {}
+  while { [set net [$iterm getNet]] ne "NULL" } {
+    lappend nets $net
+    if { [llength [$net getBTerms]] } break
+    set driver [flow_driver_of $net]
+    if { $driver eq "" } break
+    set iterm ""
+    foreach term [$driver getITerms] {
+      if { [$term isInputSignal] && [[$term getMTerm] getName] in { CLK A } } { set iterm $term }
+    }
+    if { $iterm eq "" } break
+  }
+  return $nets
+}
+
+# The share of the clock path at SS that a slice's registers and the top's registers
+# across its pins hold in common: for each of the top's registers, the arrival where
+# its path leaves the slice's over its own arrival. Returns the least and the mean.
+proc flow_common_share { inst } {
+  global flow
+  set slice_nets [dict create]
+  foreach net [flow_clock_nets_above [$inst findITerm clk]] { dict set slice_nets $net 1 }
+  set block [ord::get_db_block]
+  set shares {}
+  foreach pin [lsort -unique [concat {*}[dict values $flow(partners,[$inst getName])]]] {
+    set register [$block findInst [regsub {/CLK$} $pin {}]]
+    set arrival [flow_clock_arrival $pin ss]
+    if { $register eq "NULL" || $arrival eq "" } continue
+    foreach net [flow_clock_nets_above [$register findITerm CLK]] {
+      if { ![dict exists $slice_nets $net] } continue
+      set driver [flow_driver_of $net]
+      set common [expr { $driver eq "" ? 0.0 : [flow_clock_arrival [$driver getName]/[expr { [string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y" }] ss] }]
+      lappend shares [expr { $common / $arrival }]
+      break
+    }
+  }
+  if { ![llength $shares] } { error "clock: no clock path in common with [$inst getName]" }
+  return [list [tcl::mathfunc::min {*}$shares] [expr { [tcl::mathop::+ {*}$shares] / [llength $shares] }]]
 }

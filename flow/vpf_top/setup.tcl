@@ -28,9 +28,10 @@ set flow(blocks) { vpf_slice }
 set flow(views) build/vpf_slice/views
 
 # Signals route on M1 to M7; M8 and M9 carry power only. The platform gives these two
-# no resistance, so they take the extraction rules' values.
+# no resistance, so they take the extraction rules' values. Clock nets above the
+# registers route on M6 and M7, on which the clock stage estimates them.
 set flow(signal_layers) M2-M7
-set flow(clock_layers) M2-M7
+set flow(clock_layers) M6-M7
 set flow(upper_rc) { M8 8.4e-3 M9 8.9e-3 }
 
 # Outline: the slices in one column against the east edge, on a pitch of whole rows
