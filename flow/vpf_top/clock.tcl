@@ -10,7 +10,7 @@ flow_load_modes groute
 # estimate takes for them; the nets at the registers route on the signal layers,
 # mostly M3 and M4 (about half their length in the release 1.0 layout, a quarter
 # above them), which the estimate takes for every other clock net.
-set_wire_rc -clock -layers { M3 M4 }
+set_wire_rc -clock -layers $flow(clock_estimate_layers)
 
 # The trunk runs in the spine's east part, west of the leaves' fences, with a buffer
 # every 125 um of M6 and M7 under a rule of twice their width and spacing.
@@ -33,7 +33,7 @@ puts "clock: [llength $sinks] pins on clk"
 set taps {}
 foreach inst [flow_insts_of $flow(slice)] {
   set box [$inst getBBox]
-  set name clock_tap_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+  set name [flow_tap_name $inst]
   set tap_y [expr { ([um [$box yMin]] + [um [$box yMax]]) / 2.0 }]
   set tap_of([$inst getName]) $name
   set place($name) [list $flow(trunk_x) $tap_y]
@@ -110,29 +110,27 @@ foreach sink $sinks {
 puts "clock: [expr { $partners - [llength $taps] }] sinks across the slices' pins on their slices' taps, [expr { [dict size $tap_of_sink] - $partners }] on the nearest tap"
 
 # Build the trunk: a root buffer beside the port, a run east to the trunk's column,
-# branches north and south to the slices' taps, and runs from the root to the host
-# and APB taps.
+# branches north and south to the slices' taps, and runs from the nearest slice tap
+# to the host and APB taps. Hung from the root, these two took chains of delay
+# buffers for the trunk's length, whose delay falls at FF far more than the trunk's
+# wires do: at FF their registers came 100 ps before the slices' taps'.
 set root [flow_clock_buffer_at clock_root $port_x $port_y $clock]
 set spine [flow_trunk_run clock_trunk $root $port_x $port_y $flow(trunk_x) $port_y]
 set tap_nets [flow_trunk_branch clock_trunk_ $spine $flow(trunk_x) $port_y $taps]
 foreach name { clock_tap_host clock_tap_apb } {
-  dict set tap_nets $name [flow_trunk_run $name $root $port_x $port_y {*}$place($name)]
+  set nearest [lindex [lsort -real -index 1 [lmap tap $taps { list [lindex $tap 0] [expr { abs([lindex $tap 1] - [lindex $place($name) 1]) }] }]] 0 0]
+  dict set tap_nets $name [flow_trunk_run $name [dict get $tap_nets $nearest] {*}$place($nearest) {*}$place($name)]
 }
 dict for {name net} $tap_nets { puts "clock: $name on [$net getName]" }
 
 # Hang the sinks on their taps. A slice's clk pin stays on its tap's net, and the top's
-# sinks there go below a buffer of their own, the root of their local tree, so that
-# they can be delayed apart from the slice: the slice's registers come its
-# insertion delay (about 230 ps at SS) after its pin.
+# sinks go below a buffer of their own, the root of their local tree, so that they
+# can be delayed apart from the slice: the slice's registers come its insertion
+# delay (about 230 ps at SS) after its pin.
 set local_roots [dict create]
-set slice_taps [lmap tap $taps { lindex $tap 0 }]
 dict for {name net} $tap_nets {
-  if { $name in $slice_taps } {
-    lassign $place($name) x y
-    dict set local_roots $name [flow_clock_buffer_at ${name}_local [expr { $x + $flow(halo) }] $y $net]
-  } else {
-    dict set local_roots $name $net
-  }
+  lassign $place($name) x y
+  dict set local_roots $name [flow_clock_buffer_at ${name}_local [expr { $x + $flow(halo) }] $y $net]
 }
 dict for {sink name} $tap_of_sink {
   if { [[$sink getInst] getMaster] eq [[ord::get_db] findMaster $flow(slice)] } {
@@ -165,21 +163,15 @@ flow_read_modes_again
 
 # Every local tree is delayed at its root until its flip-flops come with the latest
 # slice's registers, its clk pin's arrival plus the slice's mean insertion. Below a
-# slice's tap, the top's registers across its pins are measured, which come up to
-# 35 ps before the others of their tree.
+# slice's tap the mean is taken over the top's registers across its pins, against
+# which the slice is balanced next.
 set insertion [flow_block_insertion $flow(views) $flow(slice)]
 set target 0.0
-set members [dict create]
 foreach inst [flow_insts_of $flow(slice)] {
   set target [expr { max($target, [flow_clock_arrival [$inst getName]/clk ss] + [lindex [dict get $insertion *] 0]) }]
-  set names [dict create]
-  foreach pin [concat {*}[dict values $flow(partners,[$inst getName])]] {
-    dict set names [[$block findInst [regsub {/CLK$} $pin {}]] getName] 1
-  }
-  dict set members [[flow_driver_of [dict get $local_roots $tap_of([$inst getName])]] getName] $names
 }
 puts [format "clock: the latest slice's registers at %.1f ps at SS" $target]
-flow_balance_taps [lmap net [dict values $local_roots] { flow_driver_of $net }] $target $members
+flow_balance_taps [flow_tap_roots] $target [flow_tap_members]
 detailed_placement
 estimate_parasitics -placement
 flow_read_modes_again

@@ -162,23 +162,41 @@ proc flow_tap_undelay { tap } {
 # mean arrival at SS at its flip-flops closer to the target (ps); members, a dict by
 # root buffer name, names the registers to measure where not all (a dict of names).
 # Returns a dict of root buffer name to lateness against the target.
-proc flow_balance_taps { roots target members } {
+proc flow_balance_taps { roots target members { corrections {} } { touched_name "" } } {
   global flow
+  if { $touched_name ne "" } { upvar $touched_name touched }
   set lateness [dict create]
   foreach root $roots {
     set name [$root getName]
     set names [expr { [dict exists $members $name] ? [dict get $members $name] : {} }]
+    set correction [expr { [dict exists $corrections $name] ? [dict get $corrections $name] : 0.0 }]
     set mean [flow_tap_mean [[$root findITerm Y] getNet] ss $names]
     if { $mean eq "" } continue
-    set late [expr { $mean - $target }]
+    set late [expr { $mean + $correction - $target }]
     while { $late < -$flow(clock_level_step) / 2.0 } {
-      flow_tap_delay $root
+      set buffer [flow_tap_delay $root]
       estimate_parasitics -placement
-      set next [expr { [flow_tap_mean [[$root findITerm Y] getNet] ss $names] - $target }]
+      set next [expr { [flow_tap_mean [[$root findITerm Y] getNet] ss $names] + $correction - $target }]
       if { abs($next) >= abs($late) } {
         flow_tap_undelay $root
         estimate_parasitics -placement
         break
+      }
+      lappend touched {*}[flow_delay_nets $buffer]
+      set late $next
+    }
+
+    # finer by the flavour of its delay buffers, one at a time while each helps
+    foreach buffer [flow_tap_delay_buffers $root] {
+      if { abs($late) <= 2.0 } break
+      set old [$buffer getMaster]
+      set new [expr { $late > 0 ? [flow_faster_master [$old getName]] : [flow_slower_master [$old getName]] }]
+      if { $new eq "" } continue
+      $buffer swapMaster $new
+      set next [expr { [flow_tap_mean [[$root findITerm Y] getNet] ss $names] + $correction - $target }]
+      if { abs($next) >= abs($late) } {
+        $buffer swapMaster $old
+        continue
       }
       set late $next
     }
@@ -188,9 +206,47 @@ proc flow_balance_taps { roots target members } {
   return $lateness
 }
 
-# the delay buffers below a local tree's root buffer
-proc flow_tap_delays { root } {
-  set count 0
+# the local trees' root buffers
+proc flow_tap_roots {} {
+  set roots {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match clock_tap_*_local [$inst getName]] } { lappend roots $inst }
+  }
+  if { ![llength $roots] } { error "clock: no local tree root" }
+  return $roots
+}
+
+# The registers whose mean sets each local tree: below each slice's tap the top's
+# registers across its pins, below the host tap the host ports' registers, which the
+# port budgets count from the mean arrival; a dict of root buffer name to a dict of
+# register names. The host tap's gated registers came 45 ps after its port
+# registers on the extraction.
+proc flow_tap_members {} {
+  global flow
+  set block [ord::get_db_block]
+  set members [dict create]
+  set names [dict create]
+  foreach inst [flow_port_registers { host_* } $flow(port_fence_gates) $flow(scan_exclude)] { dict set names [$inst getName] 1 }
+  dict set members clock_tap_host_local $names
+  foreach inst [flow_insts_of $flow(slice)] {
+    if { ![info exists flow(partners,[$inst getName])] } { set flow(partners,[$inst getName]) [flow_block_partners $inst] }
+    set names [dict create]
+    foreach pin [concat {*}[dict values $flow(partners,[$inst getName])]] {
+      dict set names [[$block findInst [regsub {/CLK$} $pin {}]] getName] 1
+    }
+    dict set members [flow_tap_name $inst]_local $names
+  }
+  return $members
+}
+
+# the name of a slice's tap
+proc flow_tap_name { inst } {
+  return clock_tap_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+}
+
+# the delay buffers below a local tree's root buffer, from the root down
+proc flow_tap_delay_buffers { root } {
+  set buffers {}
   set net [[$root findITerm Y] getNet]
   while { 1 } {
     set next ""
@@ -198,10 +254,15 @@ proc flow_tap_delays { root } {
       if { [$iterm isInputSignal] && [string match *_delay* [[$iterm getInst] getName]] } { set next [$iterm getInst] }
     }
     if { $next eq "" } break
-    incr count
+    lappend buffers $next
     set net [[$next findITerm Y] getNet]
   }
-  return $count
+  return $buffers
+}
+
+# the number of delay buffers below a local tree's root buffer
+proc flow_tap_delays { root } {
+  return [llength [flow_tap_delay_buffers $root]]
 }
 
 # the rising arrival of clk at a pin in ps, midway between early and late as the flat
@@ -499,9 +560,10 @@ proc flow_balance_block_clocks { offsets corrections report_name } {
   return [lsort -unique $touched]
 }
 
-# On the routed layout: each slice's lateness against the top's registers across its
-# pins from the extraction, and the estimate's error kept as its correction; the
-# balance is then tuned again: delay buffers change where a slice is half a step or
+# On the routed layout: each local tree's mean arrival (at the top's registers across
+# its slice's pins, under a slice's tap) and each slice's lateness against the top's
+# registers across its pins from the extraction, and the estimate's error kept as
+# their correction; the balance is then tuned again: delay buffers change where a slice is half a step or
 # more off, the new ones placed among the routed cells, which stay where they are, and
 # the nets whose pins changed routed again; flavours change without new wires. The
 # clock stage times on estimated wires, which read the top's registers against the
@@ -516,6 +578,14 @@ proc flow_balance_routed_clocks { top_layer report_name } {
     set name [$inst getName]
     dict set extracted $name [flow_block_lateness $inst [dict get $offsets $name]]
   }
+  set roots [flow_tap_roots]
+  set members [flow_tap_members]
+  set tap_extracted [dict create]
+  foreach root $roots {
+    set name [$root getName]
+    set names [expr { [dict exists $members $name] ? [dict get $members $name] : {} }]
+    dict set tap_extracted $name [flow_tap_mean [[$root findITerm Y] getNet] ss $names]
+  }
   estimate_parasitics -placement
   set estimates [flow_block_offsets]
   set corrections [dict create]
@@ -524,9 +594,24 @@ proc flow_balance_routed_clocks { top_layer report_name } {
     dict set corrections $name [expr { [dict get $extracted $name] - [flow_block_lateness $inst [dict get $estimates $name]] }]
     puts [format "clock: %s %.1f ps late against the top's registers across its pins at SS, extracted" $name [dict get $extracted $name]]
   }
+  set tap_corrections [dict create]
+  foreach root $roots {
+    set name [$root getName]
+    set names [expr { [dict exists $members $name] ? [dict get $members $name] : {} }]
+    dict set tap_corrections $name [expr { [dict get $tap_extracted $name] - [flow_tap_mean [[$root findITerm Y] getNet] ss $names] }]
+    puts [format "clock: %s, flip-flops at %.1f ps at SS, extracted" $name [dict get $tap_extracted $name]]
+  }
   global_route -start_incremental
   set standing [lmap inst [[ord::get_db_block] getInsts] { $inst getName }]
-  set nets [flow_balance_block_clocks $estimates $corrections $report_name]
+
+  # The local trees first, to the latest, then the slices to their trees; the
+  # slices' corrections stand, as a tree's delay buffer moves its estimate and its
+  # extraction alike.
+  set nets {}
+  flow_balance_taps $roots [tcl::mathfunc::max {*}[dict values $tap_extracted]] $members $tap_corrections nets
+  set estimates [flow_block_offsets]
+  lappend nets {*}[flow_balance_block_clocks $estimates $corrections $report_name]
+  set nets [lsort -unique $nets]
   if { ![llength $nets] } {
     global_route -end_incremental -allow_congestion
     puts "clock: no clock net changed on the routed layout"

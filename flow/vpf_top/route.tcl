@@ -5,6 +5,7 @@ source flow/vpf_top/clock_balance.tcl
 
 set ::clock_tree_built 1
 flow_load_modes clock
+set_wire_rc -clock -layers $flow(clock_estimate_layers)
 if { [info exists ::env(THREADS)] } { set_thread_count $::env(THREADS) }
 
 # Setup repair at high effort: at normal effort the collector's grant to its port

@@ -29,9 +29,12 @@ set flow(views) build/vpf_slice/views
 
 # Signals route on M1 to M7; M8 and M9 carry power only. The platform gives these two
 # no resistance, so they take the extraction rules' values. Clock nets above the
-# registers route on M6 and M7, on which the clock stage estimates them.
+# registers route on M6 and M7, on which the estimate prices them; the nets at the
+# registers route on the signal layers, mostly M3 and M4, which the estimate takes
+# for them (set_wire_rc -clock).
 set flow(signal_layers) M2-M7
 set flow(clock_layers) M6-M7
+set flow(clock_estimate_layers) { M3 M4 }
 set flow(upper_rc) { M8 8.4e-3 M9 8.9e-3 }
 
 # Outline: the slices in one column against the east edge, on a pitch of whole rows
