@@ -13,11 +13,11 @@ flow_load_modes groute
 set_wire_rc -clock -layers $flow(clock_estimate_layers)
 
 # The trunk runs in the spine's east part, west of the leaves' fences, with a buffer
-# every 125 um of M6 and M7 under a rule of twice their width and spacing.
+# every 85 um of M6 and M7 under a rule of twice their width and spacing.
 set block [ord::get_db_block]
 set slice_west [tcl::mathfunc::min {*}[lmap inst [flow_insts_of $flow(slice)] { um [[$inst getBBox] xMin] }]]
 set flow(trunk_x) [expr { $slice_west - 35.0 }]
-set flow(trunk_step) 125.0
+set flow(trunk_step) 85.0
 set flow(trunk_rule) clock_trunk
 set flow(trunk_layers) M6:M7
 create_ndr -name $flow(trunk_rule) -width [list M1:M5 *1 $flow(trunk_layers) *2 M8:Pad *1] \
