@@ -1,6 +1,93 @@
 Top clock: the slices' registers against the top's
 ====================================================
 
+Trunk and local trees, commit 42d336c
+-------------------------------------
+
+The tree builder's single tree gave slice 4's pins top registers from the collector's
+status stage, early, to the gated leaf registers, late, and the slice could not be set
+within 30 ps of both. The clock stage now builds a trunk by hand (``flow/vpf_top/clock.tcl``,
+procedures in ``flow/vpf_top/clock_balance.tcl``): a root buffer beside ``clk``, a run east
+to a column 35 um west of the slices, and branches split north and south so that each of
+the eight slice taps, level with its slice, is as far from the root as the others; the host
+tap (among the registers west of the trunk within the host ports' span) and the APB tap
+(among the APB bridge's registers) hang from the nearest slice tap. A slice's ``clk`` pin
+hangs on its tap; the top's registers across its pins (found by ``flow_block_partners``),
+their clock gates, and every other sink nearest that tap hang below a root buffer of
+their own, and registers that talk with several slices go to the nearest tap. The builder
+makes one tree below each clock gate and then one below each root (``-clk_nets``, gates
+first: named together, the gated branches came 110 ps after the ungated registers of their
+tree). Delay buffers at each root bring its registers across the slice's pins (the host
+ports' registers below the host tap, all flip-flops below the APB tap) to the latest
+slice's registers; the slices are then set as before. The route stage does both again on
+the extraction, where the slices' local trees stood up to 40 ps apart though the estimate had
+them within 13 ps. Clock nets above the registers route on M6 and M7, the estimate's layers for
+them, and the nets at the registers are estimated on M3 and M4 (``flow(clock_estimate_layers)``),
+where about half of their length lay in release 1.0 (M2 9%, M3 26%, M4 25%, M5 16%, M6 14%,
+M7 10%), in the clock and route stages alike. The trunk nets carry a rule of twice the width
+and spacing on M6 and M7, but the router wrote every M6 and M7 segment of them as a taper,
+so they run at the default width.
+
+Three layouts were measured (sign-off ``--only slack`` of each for its SPEF, then ``make
+flat-clocks`` and ``make flat-timing``; the release figures are those of the clean clone's
+runs above, whose layout the flow of commit 34d9c48 rebuilt byte for byte):
+
+======================================== ============= ============= ============= =============
+Figure, ps (SS / FF)                     release 1.0   61b604d       c7ff395       42d336c
+======================================== ============= ============= ============= =============
+Trunk buffer step, host and APB taps     (no trunk)    125 um, root  125 um, tap   85 um, tap
+Insertion, mean of the top's flip-flops  548.5         568.1 / 362.6 597.3 / 382.2 639.6 / 398.6
+Spread, the top's flip-flops             \-            \-            43.7 / 49.4   35.2 / 42.4
+Spread, all registers                    62.4 / 46.5   90.7 / 88.1   55.6 / 49.5   48.2 / 42.4
+Worst pair across pins (bound 30)        34.0 / 21.3   48.3 / 43.1   29.0 / 20.5   19.9 / 21.4
+Port registers from their mean (30)      29.8 / 19.3   -45.7 / -45.5 15.1 / 11.5   15.1 / 11.5
+Path in common, mean of slices' means    25-48%        57-59%        53-59%        57-60%
+Path in common, least pair               17%           6%            37%           39%
+Flat setup at SS: worst, ends below 0    met           not run       -13.8, 40     -13.8, 3
+Flat hold                                met           not run       met           met
+Sign-off slack, worst setup / hold       pass          -7.9 / -9.0   -13.8 / +6.4  -13.8 / -0.6
+Flow's ECO stage, setup SS / hold FF     \-            +11.1 / +8.7  +10.0 / +3.9  +9.9 / -0.1
+Hold buffers (HB cells)                  7,905         8,095         5,344         6,433
+======================================== ============= ============= ============= =============
+
+The share of clock path in common is the ECO stage's record on the flow's extraction at
+SS: for each of the top's registers across a slice's pins, the arrival where its path
+leaves the slice's, over its own arrival; the release figure is the same measure of the
+release layout. In 61b604d the nets of the trunk had the names of their buffers, and
+sign-off's timer, taking the nets' SPEF nodes for the buffers' pins, dropped their
+parasitics; the nets are named apart since. There the host and APB taps hung from the
+root behind chains of up to 13 delay buffers, whose delay falls at FF much more than the
+trunk's wires do, so that at FF their registers came 100 ps before the slices' taps' and
+the host port registers 45 ps before the top's mean.
+
+``make flat-clocks`` passes at both corners in 42d336c::
+
+  SS     func   clk        48.2     41.5    621.7    669.9      15.1 g_channel[6].u_slice       -19.9  pass
+  FF     func   clk        42.4     34.5    380.1    422.5      11.5 g_channel[6].u_slice       -21.4  pass
+
+``make flat-timing`` fails at SS in the functional mode on three ends, and
+``tests/check_route.sh`` on the ECO stage's hold at FF::
+
+  SS     func   top to top          -13.8      23.4       3       0  FAIL
+  check_route: FAIL vpf_top ff hold slack -0.1 ps
+
+The three setup ends are the collector's second status stage of channel 7
+(``u_collector.g_channel[7].sts_stage2[*]``), placed at y = 637 um, 546 um north of its first
+stage beside slice 7: the first stage hangs on slice 7's tap, the second on slice 2's, so
+the two share the clock path only to the first buffer after the root, and variation takes
+about 5% of 600 ps on each side; the flow's timer put the worst setup at +9.9 ps. The ECO stage's trimming of hold buffers left ``u_host_wr.port_data[63]`` at
+-0.1 ps hold at FF (sign-off: -0.6 ps). The insertion rose by 91 ps over release 1.0: the
+slices' registers come their own 230 ps after their pins, the pins come after the trunk
+(about 340 ps at SS to a tap at the 85 um step, on the estimate), and every other tree waits for them.
+
+Not run: the kit ECO of these layouts and ``make flat-eco-clocks``; a whole sign-off run of
+the top (only its slack group, which fails as above); the slice, unchanged, had its slack
+group run for its SPEF (pass). Hold buffers are counted by ``flow/vpf_top/hold_buffers.tcl``
+by the first other cell that each chain reaches: in 42d336c 574 into scan inputs, 1,494
+into D pins, 2,266 through logic, 12 into output ports, 2,087 into slice pins (release 1.0:
+477, 2,506, 2,274, 850, 1,798); these classes are not those of the table below, which was
+counted another way.
+
 Layouts of commit 6a0e55e
 -------------------------
 

@@ -219,8 +219,8 @@ proc flow_tap_roots {} {
 # The registers whose mean sets each local tree: below each slice's tap the top's
 # registers across its pins, below the host tap the host ports' registers, which the
 # port budgets count from the mean arrival; a dict of root buffer name to a dict of
-# register names. The host tap's gated registers came 45 ps after its port
-# registers on the extraction.
+# register names. Balanced on all its flip-flops, the host tap put the host ports'
+# registers 45 ps before the top's mean in flat timing.
 proc flow_tap_members {} {
   global flow
   set block [ord::get_db_block]
