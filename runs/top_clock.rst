@@ -82,7 +82,7 @@ slices' registers come their own 230 ps after their pins, the pins come after th
 
 Not run: the kit ECO of these layouts and ``make flat-eco-clocks``; a whole sign-off run of
 the top (only its slack group, which fails as above); the slice, unchanged, had its slack
-group run for its SPEF (pass). Hold buffers are counted by ``flow/vpf_top/hold_buffers.tcl``
+group run for its SPEF (pass). Hold buffers are counted by ``make hold-buffers`` (``tests/hold_buffers.py``)
 by the first other cell that each chain reaches: in 42d336c 574 into scan inputs, 1,494
 into D pins, 2,266 through logic, 12 into output ports, 2,087 into slice pins (release 1.0:
 477, 2,506, 2,274, 850, 1,798); these classes are not those of the table below, which was

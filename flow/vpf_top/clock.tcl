@@ -12,12 +12,16 @@ flow_load_modes groute
 # above them), which the estimate takes for every other clock net.
 set_wire_rc -clock -layers $flow(clock_estimate_layers)
 
-# The trunk runs in the spine's east part, west of the leaves' fences, with a buffer
-# every 85 um of M6 and M7 under a rule of twice their width and spacing.
+# The trunk runs in the spine's east part, west of the leaves' fences, on M6 and M7
+# under a rule of twice their width and spacing. Its buffers are BUFx24 every 120 um:
+# BUFx12 every 85 um put the taps 323 to 351 ps after clk at SS, and every register of
+# the top comes a slice's insertion delay after its tap, so the variation that port
+# paths and crossing paths lose grows with the trunk's delay.
 set block [ord::get_db_block]
 set slice_west [tcl::mathfunc::min {*}[lmap inst [flow_insts_of $flow(slice)] { um [[$inst getBBox] xMin] }]]
 set flow(trunk_x) [expr { $slice_west - 35.0 }]
-set flow(trunk_step) 85.0
+set flow(trunk_step) 120.0
+set flow(trunk_buffer) BUFx24_ASAP7_75t_L
 set flow(trunk_rule) clock_trunk
 set flow(trunk_layers) M6:M7
 create_ndr -name $flow(trunk_rule) -width [list M1:M5 *1 $flow(trunk_layers) *2 M8:Pad *1] \
@@ -110,16 +114,18 @@ foreach sink $sinks {
 puts "clock: [expr { $partners - [llength $taps] }] sinks across the slices' pins on their slices' taps, [expr { [dict size $tap_of_sink] - $partners }] on the nearest tap"
 
 # Build the trunk: a root buffer beside the port, a run east to the trunk's column,
-# branches north and south to the slices' taps, and runs from the nearest slice tap
-# to the host and APB taps. Hung from the root, these two took chains of delay
-# buffers for the trunk's length, whose delay falls at FF far more than the trunk's
-# wires do: at FF their registers came 100 ps before the slices' taps'.
-set root [flow_clock_buffer_at clock_root $port_x $port_y $clock]
+# branches north and south to the slices' taps, and runs of the branches' length from
+# the branch point to the host and APB taps. Hung from the root, these two took chains
+# of delay buffers for the trunk's length, whose delay falls at FF far more than the
+# trunk's wires do: at FF their registers came 100 ps before the slices' taps'. Hung
+# from the nearest slice tap, the host's registers came 46 ps after the slices' at SS,
+# and every other tree was delayed to them.
+set root [flow_clock_buffer_at clock_root $port_x $port_y $clock $flow(trunk_buffer)]
 set spine [flow_trunk_run clock_trunk $root $port_x $port_y $flow(trunk_x) $port_y]
 set tap_nets [flow_trunk_branch clock_trunk_ $spine $flow(trunk_x) $port_y $taps]
+set branch_length [tcl::mathfunc::max {*}[lmap tap $taps { expr { abs([lindex $tap 1] - $port_y) } }]]
 foreach name { clock_tap_host clock_tap_apb } {
-  set nearest [lindex [lsort -real -index 1 [lmap tap $taps { list [lindex $tap 0] [expr { abs([lindex $tap 1] - [lindex $place($name) 1]) }] }]] 0 0]
-  dict set tap_nets $name [flow_trunk_run $name [dict get $tap_nets $nearest] {*}$place($nearest) {*}$place($name)]
+  dict set tap_nets $name [flow_trunk_detour $name $spine $flow(trunk_x) $port_y {*}$place($name) $branch_length]
 }
 dict for {name net} $tap_nets { puts "clock: $name on [$net getName]" }
 

@@ -4,10 +4,11 @@
 # output net, a clock net. The net's name differs from the buffer's: in a SPEF file
 # that names both alike, the timer takes the net's nodes for the buffer's pins and
 # drops the net's parasitics.
-proc flow_clock_buffer_at { name x y input } {
+proc flow_clock_buffer_at { name x y input { master "" } } {
   global flow
+  if { $master eq "" } { set master $flow(clock_buffer) }
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $flow(clock_buffer)] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set net [odb::dbNet_create $block ${name}_clk]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $input
@@ -36,10 +37,23 @@ proc flow_trunk_run { name input x1 y1 x2 y2 } {
       set rest [expr { $along - abs($x2 - $x1) }]
       set y [expr { $y1 + ($y2 > $y1 ? $rest : -$rest) }]
     }
-    set net [flow_clock_buffer_at ${name}_$i $x $y $net]
+    set net [flow_clock_buffer_at ${name}_$i $x $y $net $flow(trunk_buffer)]
     assign_ndr -ndr $flow(trunk_rule) -net [$net getName]
   }
   return $net
+}
+
+# A run of the trunk of a given length from one place to another: where the way is
+# shorter, it first goes on north or south past the end and comes back, so that the tap
+# at its end is as far from the root as the slices' taps. Returns the net of the last
+# buffer.
+proc flow_trunk_detour { name input x1 y1 x2 y2 length } {
+  set direct [expr { abs($x2 - $x1) + abs($y2 - $y1) }]
+  if { $direct >= $length } { return [flow_trunk_run $name $input $x1 $y1 $x2 $y2] }
+  set side [expr { $y2 >= $y1 ? 1 : -1 }]
+  set turn [expr { $y1 + $side * (abs($y2 - $y1) + ($length - $direct) / 2.0) }]
+  set net [flow_trunk_run ${name}_out $input $x1 $y1 $x1 $turn]
+  return [flow_trunk_run ${name}_back $net $x1 $turn $x2 $y2]
 }
 
 # A branch of the trunk from a place down to taps, a list of {name y}, sorted from south
