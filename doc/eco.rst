@@ -48,7 +48,7 @@ list. The rules:
 Banned                       Replacement       Slice      Top
 ============================ ================= ========== ==========
 ``OAI22xp33``, ``xp5``       ``OAI22x1``       5,112      7,990
-``HB1xp67`` to ``HB4xp67``   ``BUFx2``         2,715      10,358
+``HB1xp67`` to ``HB4xp67``   ``BUFx2``, chains 2,715      10,358
 ``INVxp33``, ``xp67``        ``INVx1``         1,585      4,743
 ``NOR2xp33``, ``xp67``       ``NOR2x1``        1,430      420
 ``XNOR2xp5``                 ``XNOR2x2``       777        47
@@ -66,9 +66,12 @@ decompositions (below)                         2,059      1,676
 
 Counts are instances in the routed databases of commit a18acac (``flow/eco/count_masters.tcl``):
 139 banned cells occur in the slice, 115 in the top. The layouts of commit a8726af have
-16,909 in the slice and 22,355 in the top. The hold buffers become ``BUFx2`` of their threshold,
-the smallest allowed buffer; they delay less than the ``HB`` cells, and the repair stage
-mends the hold that this costs with allowed buffers.
+16,909 in the slice and 22,355 in the top. ``HB1xp67`` becomes ``BUFx2`` of its threshold, the
+smallest allowed buffer. ``HB2xp67`` to ``HB4xp67`` become chains of two to four ``BUFx2``
+(decompositions ``HB2`` to ``HB4``), so that they keep about their delay: swapped for one
+``BUFx2``, the chains of ``HB4`` and ``HB2`` on the top's host inputs lost up to 60 ps of hold at
+FF, and the repair stage left 13 of them 37 ps short. The repair stage mends what hold is left
+with allowed buffers.
 
 Decompositions
 --------------

@@ -5,7 +5,8 @@ A banned cell is replaced by the smallest allowed cell whose Liberty function is
 on the same pins (every output's truth table over the same input pins), in the same
 threshold where one exists. Where no allowed cell has the function, the table names a
 decomposition from flow/eco/decompositions, whose cells take the banned cell's threshold,
-each cell passing through the same rule.
+each cell passing through the same rule. The hold delay cells (HB2 to HB4) take their
+decomposition, a chain of allowed buffers, ahead of a swap, so that they keep their delay.
 
 The banned list is the kit's file (--banned), or the rule of the late kit update
 (--derive): every SLVT XOR2 and XNOR2, and every cell of a drive below x1 ('xp').
@@ -20,6 +21,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import liberty  # noqa: E402
 
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+# Hold repair's delay cells. Swapped for one BUFx2, an HB4 chain on a host input lost
+# 60 ps of hold at FF, more than the ECO's repair could put back.
+DELAY = re.compile(r"^HB\d$")
 # the closest threshold first: a banned cell's own, then the nearest in speed
 VT_ORDER = {"SLVT": ["SLVT", "LVT", "RVT"], "LVT": ["LVT", "SLVT", "RVT"], "RVT": ["RVT", "LVT", "SLVT"]}
 
@@ -178,7 +182,8 @@ def main():
             print(f"replacements: error: banned cell {name} is in no Liberty file")
             faults += 1
             continue
-        replacement = swap_for(cell, VT_ORDER[cell.vt])
+        delay_cell = DELAY.match(cell.family) is not None and cell.family in decompositions
+        replacement = None if delay_cell else swap_for(cell, VT_ORDER[cell.vt])
         if replacement is not None:
             same_text = all(cell.pins[pin] == replacement.pins.get(pin) for pin in cell.outputs)
             if replacement.vt != cell.vt:
@@ -219,9 +224,12 @@ def main():
             masters.append(wanted.name)
             area += wanted.area
         else:
-            sizes = sorted({other.drive for other in cells.values() if other.family == cell.family})
-            reason = (f"no allowed cell computes {cell.family} (the kit has only {', '.join(sizes)}); "
-                      f"{' then '.join(re.sub('_ASAP7_75t_.*', '', master) for master in masters)}")
+            chain = ' then '.join(re.sub('_ASAP7_75t_.*', '', master) for master in masters)
+            if delay_cell:
+                reason = f"a hold delay cell keeps its delay: {chain}"
+            else:
+                sizes = sorted({other.drive for other in cells.values() if other.family == cell.family})
+                reason = f"no allowed cell computes {cell.family} (the kit has only {', '.join(sizes)}); {chain}"
             rows.append([name, cell.vt, "decomposition", decomposition.module, cell.vt,
                          " ".join(masters), f"{cell.area:.5f}", f"{area:.5f}", *count_fields, reason])
 
