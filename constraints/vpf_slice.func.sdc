@@ -91,3 +91,10 @@ set_max_delay 714 -to [get_ports scan_out*]
 # by one period instead of a port budget, and has no hold check.
 set_max_delay 714 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# The lockup latches between leaves of the tree carry only shift data, which scan_en
+# holds out of this mode: each drives only scan inputs, and the layout's netlist is
+# proved equal to the RTL with scan_en at 0. The path through them is bounded by one
+# period and has no hold check; the shift mode times it.
+set_max_delay 714 -ignore_clock_latency -through [get_pins scan_lockup_leaf_*/Q]
+set_false_path -hold -through [get_pins scan_lockup_leaf_*/Q]

@@ -293,15 +293,20 @@ Power enters through bump pads on M9, 16 um square. Each rail's pads stand on a 
 the closest that a rail's bumps may be, and the VSS grid is offset from the VDD grid by half
 a pitch in both directions. The static IR drop of 3% is shared out as 0.75% to the slice
 and 2.25% to the top. The top's check feeds each rail on its M9 straps under its own pads,
-and the slice's check feeds it where the top's M8 straps cross its M5 straps.
+and the slice's check feeds it at the top's via stacks from M8 down to its M5 straps, as
+placed over slice 1.
 
-The clock enters at the middle of the west edge. The top's tree runs down the spine to each
-slice's ``clk`` pin, to the leaves and to the top's registers. A slice's registers come after
-its ``clk`` pin by the slice's own insertion delay. The tree builder gives each slice's pin a
-leaf buffer of its own and counts the slice's insertion from its view, which leaves the
-slice's registers up to 45 ps early; delay buffers of the tree's kind between that leaf
-buffer and the pin, about 22 ps each at SS, take up the rest. SRAM clock pins hang on the
-register tree.
+The clock enters at the middle of the west edge. A trunk of BUFx24 runs from a root buffer
+beside ``clk`` east to a column 35 um west of the slices, and there splits north and south at
+the mean height of each half of the slices, and again, until it reaches a tap level with
+each slice. Every tap is then as far from the root along the trunk as any other, about
+525 um and nine buffers. The host and APB regions have taps of their own at the end of runs
+of the same length from the branch point, which go on past the tap and come back. The trunk
+routes on M6 and M7. A slice's ``clk`` pin hangs on its tap. The top's registers across the
+slice's pins, their clock gates and every other register of the top nearest that tap hang
+below a root buffer of their own, below which the tree builder makes one tree for each clock
+gate and then one for each root, for skew alone (``-no_timing``, ``-max_skew 0``), so that
+timing repair keeps them. SRAM clock pins hang on the slice's register tree.
 
 The slice's views give, for each of its pins, the earliest and latest clock arrival at the
 registers behind it, and the mean over all its flip-flops (``vpf_slice_SS.insertion``): the
@@ -320,21 +325,27 @@ where that brings it closer, routes the changed clock nets and only then repairs
 on the extraction. Moving a slice's pin up the tree instead hung it on nets high in the
 tree, whose long wires slowed every register under them.
 
-The top's tree is the tree builder's, of BUFx12, built for skew alone and with no skew
-spent on purpose (``-no_timing``, ``-max_skew 0``), so that timing repair keeps it. Built
-to spend skew on the data paths, with repair free to change the tree, the top's registers
-spread over about 75 ps at SS before routing; built for skew alone, over about 40 ps. It is
-not the trunk down the spine that this plan first drew, and it does not keep the
-registers on either side of every slice pin within the 30 ps that the budgets assume:
-``make flat-clocks`` reads 34.0 ps at SS on slice 4 (21.3 ps at FF), and 36.9 ps at SS after
-the kit update's ECO (``runs/top_clock.rst``). The top's registers across that slice's pins
-spread wider than any delay of the slice's clock can bring within 30 ps of the slice's.
-On-chip variation takes 5% of each path's clock that the launching and capturing
-registers do not share, late on one side and early on the other. A leaf register and its
-slice's register share the tree down to about 300 ps, so about 30 ps of every crossing
-path's setup goes to variation. A trunk of six levels down the spine to taps level with
-each slice would end near 300 ps and share all but the last two levels, which would give
-back about 15 ps of that.
+Each local tree is delayed at its root by buffers of the tree's kind, about 22 ps each at
+SS, until its registers across the slice's pins come with the latest slice's registers;
+below the host tap the host ports' registers set it, since the port budgets count from the
+mean arrival. The route stage measures the local trees and the slices again on the
+extraction and sets them again before its repair.
+
+On-chip variation takes 5% of each path's clock that the launching and capturing registers
+do not share, late on one side and early on the other. Below the trunk, the top's registers
+across a slice's pins share on average 54 to 58% of their clock path with the slice's
+registers, where the tree builder's single tree of release 1.0 gave 25 to 48%. In the layout
+of commit 6906dc4 every pair of registers across a slice's pins is within 30 ps: 20.9 ps at
+SS and 23.1 ps at FF (``make flat-clocks``, ``runs/top_clock.rst``). The port paths see the
+whole insertion delay as variation, since their budgets count from a reference register and
+share no clock path with it, so the trunk is kept fast: BUFx12 every 85 um put the taps
+about 30 ps later at SS.
+
+Every SDC limits transitions: 320 ps on data, the top of the standard cells' tables, so that
+no delay is extrapolated, and 71 ps on the clock paths of ``clk`` and ``pclk`` in both modes,
+10% of ``clk``'s period. The 10 ns clocks keep 71 ps, since 10% of their period lies beyond
+the tables. The tree builder aims below the clock limit, and the project's clock measure
+reads the slew at every pin of each clock's network at both corners in both modes.
 
 The pins of each level stand in a committed pin order (edge, layer and order of every port,
 by interface), which the floorplan scripts read and the project's pin check compares with

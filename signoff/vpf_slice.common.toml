@@ -62,3 +62,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_leaf_*"]
+reason = "lockup latches where a scan chain passes between leaves of the clock tree, open while the clock of the leaf before them is low"

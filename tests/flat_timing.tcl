@@ -162,7 +162,8 @@ if { [llength $loaded] > $flat(unannotated_limit) } {
 }
 
 # The constraints of the top, after the tree; the slices' derates on their macros
-# (typical views only) come from the slice's constraints of the same mode.
+# (typical views only) and their exceptions on the lockup latches of their scan chains
+# come from the slice's constraints of the same mode, the latches named in every slice.
 set ::clock_tree_built 1
 read_sdc $flat(top_sdc)
 set sdc_in [open $flat(slice_sdc)]
@@ -170,6 +171,10 @@ foreach line [split [read $sdc_in] \n] {
   if { [regexp {^\s*set_timing_derate\s.*get_lib_cells} $line] } {
     uplevel #0 $line
     flat_note "from $flat(slice_sdc): $line"
+  } elseif { [regexp {^\s*set_(max_delay|false_path)\s.*get_pins scan_lockup_leaf_} $line] } {
+    set line [string map { {get_pins scan_lockup_leaf_} {get_pins */scan_lockup_leaf_} } $line]
+    uplevel #0 $line
+    flat_note "from $flat(slice_sdc), in every slice: $line"
   }
 }
 close $sdc_in

@@ -13,14 +13,15 @@ flow_load_modes groute
 set_wire_rc -clock -layers $flow(clock_estimate_layers)
 
 # The trunk runs in the spine's east part, west of the leaves' fences, on M6 and M7
-# under a rule of twice their width and spacing. Its buffers are BUFx24 every 120 um:
-# BUFx12 every 85 um put the taps 323 to 351 ps after clk at SS, and every register of
-# the top comes a slice's insertion delay after its tap, so the variation that port
-# paths and crossing paths lose grows with the trunk's delay.
+# under a rule of twice their width and spacing. Its buffers are BUFx24 at most 125 um
+# apart, six from the root to a tap: BUFx12 every 85 um, nine to a tap, put the taps 323
+# to 351 ps after clk at SS, and every register of the top comes a slice's insertion
+# delay after its tap, so the variation that port paths and crossing paths lose grows
+# with the trunk's delay.
 set block [ord::get_db_block]
 set slice_west [tcl::mathfunc::min {*}[lmap inst [flow_insts_of $flow(slice)] { um [[$inst getBBox] xMin] }]]
 set flow(trunk_x) [expr { $slice_west - 35.0 }]
-set flow(trunk_step) 120.0
+set flow(trunk_step) 125.0
 set flow(trunk_buffer) BUFx24_ASAP7_75t_L
 set flow(trunk_rule) clock_trunk
 set flow(trunk_layers) M6:M7
