@@ -17,11 +17,14 @@ import sys
 from feed_points import die_of, stripes
 
 
-def pad_centres(low, high, pitch, shift):
-    """Centres of one rail's pads along one axis, the array centred between low and high."""
-    count = int((high - low) // pitch)
-    first = low + (high - low - (count - 1) * pitch) / 2 - pitch / 4 + shift
-    return [first + index * pitch for index in range(count + 1) if low <= first + index * pitch <= high]
+def pad_centres(low, high, pitch, pad, odd):
+    """Centres of one rail's pads along one axis. The two rails' pads together stand every
+    half pitch, as many as fit between low and high, centred there; VDD takes the odd
+    places and VSS the even ones, so each rail keeps its full pitch."""
+    step = pitch / 2
+    count = int((high - low - pad) // step) + 1
+    first = low + (high - low - (count - 1) * step) / 2
+    return [first + index * step for index in range(count) if index % 2 == odd]
 
 
 def main():
@@ -43,14 +46,14 @@ def main():
         "# floorplan; do not edit.",
         "[power.sources]",
     ]
-    for net, shift in (("VDD", 0.0), ("VSS", args.pitch / 2)):
+    for net, odd in (("VDD", 1), ("VSS", 0)):
         straps = sorted({wx0 / units for wx0, wy0, wx1, wy1 in m9.get(net, []) if wx0 == wx1})
         if not straps:
             sys.exit(f"bump_points: no vertical M9 straps of {net} in {args.def_file}")
         points = []
         pads = 0
-        for cy in pad_centres(y0, y1, args.pitch, shift):
-            for cx in pad_centres(x0, x1, args.pitch, shift):
+        for cy in pad_centres(y0, y1, args.pitch, args.pad, odd):
+            for cx in pad_centres(x0, x1, args.pitch, args.pad, odd):
                 under = [x for x in straps if abs(x - cx) <= half]
                 if not under:
                     continue

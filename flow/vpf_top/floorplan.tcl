@@ -88,27 +88,49 @@ flow_tap_bare_rows $flow(tap) $flow(tap_distance)
 # whole die an M8 and M9 mesh, which drops to the spine's M5 straps and to every M5
 # strap of a slice that it crosses; M6 and M7 hold only the vias between. pdngen's
 # own cut pitch in these vias breaks the kit's cut spacing on V5, V6 and V8, so the
-# connections give a wider one.
+# connections give a wider one. M8 and M9 are at most 2 um wide, and long straps must
+# stand 1 um apart (M8.S.8, M9.S.8). pdngen puts a VSS strap at a layer's offset and
+# the VDD strap half a pitch beyond it.
 #
-# The M8 mesh repeats with the slices, 33 pairs of straps to a slice pitch, so every
-# copy sees the same straps: a VDD strap just inside its south edge and another just
-# inside its north edge. Each copy is then fed close to its SRAM rows. M8 and M9 are
-# thin and at most 2 um wide, and long straps must stand 1 um apart (M8.S.8). The M9
-# straps are 2 um, since the eight slices draw most of the die's current through them.
+# The static drop check feeds the top at its bump pads and draws each slice's whole
+# current from the middle of the slice's M5 supply straps, so the drop at a slice is
+# set by the M9 straps from its nearest pads and by the few stacks nearest that row,
+# whose M5 between stack and middle is most of the drop.
 #
+# Place M9 under the bump pads. The pads (16 um, each rail on a 40 um grid, the rails
+# half a pitch apart, the array centred on the die) stand in columns 20 um apart, VDD
+# in the odd ones. Seven pairs of M9 straps to the bump pitch put three straps of a
+# pad's own net under every pad, where six pairs of 2 um straps gave some pads two.
+set bump_pitch 40.0
+set bump_pad 16.0
+set bump_columns [expr { int(($width - $bump_pad) / ($bump_pitch / 2)) + 1 }]
+set vdd_column [expr { ($width - ($bump_columns - 1) * $bump_pitch / 2) / 2 + $bump_pitch / 2 }]
+set m9_pitch [expr { round($bump_pitch / 7 * 1000) / 1000.0 }]
+set m9_width [expr { floor(($m9_pitch / 2 - 1.0) * 500) / 500 }]
+set m9_offset [expr { round(fmod($vdd_column - $m9_pitch / 2, $m9_pitch) * 1000) / 1000.0 }]
+
+# Place M8 by the slices' middle rows. The straps are 0.68 um, 36 pairs to a slice
+# pitch, so that a slice's M5 strap meets a stack of eight rows of cuts every 3.36 um
+# (33 pairs of 0.83 um straps gave one every 3.67 um). The VDD and VSS middle rows lie
+# 0.13 um apart and the straps of the two nets 1.68 um apart, so only one net can
+# have a strap on its middle row. The pads fall 0.96 um further south on each slice
+# to the north (slice pitch 120.96 um, three bump pitches 120 um): the VDD pads lie
+# farthest from the southmost slice's middle row and the VSS pads from the
+# northmost's. The M8 pitch is therefore 3 nm longer than 1/36 of the slice pitch,
+# which moves the straps 0.108 um north on each slice to the north: over the
+# southmost slice a VDD strap runs 0.7 um north of the middle row, over the
+# northmost a VSS strap 0.2 um south of it.
+set m8_width 0.68
+set m8_pitch [expr { round(($pitch + 0.108) / 36 * 1000) / 1000.0 }]
+set south_middle [expr { $height - ([llength $slices] - 1) * $pitch - $slice_height / 2 }]
+set m8_offset [expr { round(fmod($south_middle + 0.7 - $m8_pitch / 2, $m8_pitch) * 1000) / 1000.0 }]
+puts [format "floorplan: M9 %.3f um straps, pitch %.3f um, offset %.3f um; M8 %.2f um straps, pitch %.3f um, offset %.3f um" \
+  $m9_width $m9_pitch $m9_offset $m8_width $m8_pitch $m8_offset]
+
 # The stacks from M5 to M8 hold eight rows of cuts: their M6 pads are then 0.60 um
 # tall, within M6's largest width of 0.64 um, and each row of V7 lies inside the M7
 # pad that the V6 rows below it give. With the M8 strap's full width the pads broke
-# both rules. Eight rows of the three cuts are about 3.5 ohm a stack, nearly three
-# times the full strap's, and the stacks over the SRAM rows carry the most: the M8
-# straps are 0.83 um, 33 pairs to the slice pitch where 22 pairs of 1.6 um straps stood
-# before, which gives half as many stacks again.
-set m8_width 0.83
-set m8_pitch [expr { floor($pitch / 33 * 1000) / 1000 }]
-set m8_offset 0.4
-set m8_last [expr { $m8_offset + floor(($slice_height - $m8_offset - $m8_width) / $m8_pitch) * $m8_pitch + $m8_width }]
-if { $m8_last > $slice_height } { error "floorplan: the last M8 strap of a slice ends at $m8_last um, beyond its north edge" }
-puts [format "floorplan: M8 pitch %.3f um, VDD straps from %.2f to %.2f um of each slice" $m8_pitch $m8_offset $m8_last]
+# both rules. Eight rows of the three cuts are about 3.5 ohm a stack.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -118,7 +140,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing 1.0 -pitch $m8_pitch -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing 1.0 -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers { M1 M2 }
 add_pdn_connect -grid core -layers { M2 M5 }
 add_pdn_connect -grid core -layers { M5 M8 } -cut_pitch 0.078 -max_rows 8
