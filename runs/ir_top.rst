@@ -139,15 +139,18 @@ The cells and timing of 34d9c48 come from a build of that commit's floorplan scr
 the same flow, outside the build folder, which reproduced the old layout's 56,207 cells;
 timing is the flow's own timer (route and ECO logs). The new grid moved the placement:
 1,160 fewer cells, SLVT 14.1% against 12.8%, and less hold slack at FF.
-``make layout-top`` and ``make route-check-top`` pass on the new layout.
+``make layout-top`` and ``make route-check-top`` pass on the new layout, and
+``signoff run signoff/vpf_top.toml --only slack --out build/so_slack_1 -j 4`` passes
+(42 of 42 items): setup +4.0 ps, hold +6.8 ps, where the record of commit 6a0e55e's
+layout gave +8.9 ps and +10.1 ps (``runs/signoff_top_4.rst``).
 
 What was not run
 ----------------
 
 - The kit ECO of the new layout and its drop. The ECO does not change the grid; with the
   0.03 points that it added before, VDD would come to about 2.04%, over the 2.02% asked.
-- The top's DRC (``--only grid,drc``), its timing in sign-off (``--only slack``) and flat
-  timing: the new stacks, among them partial ones of one to seven rows where M8 straps
+- The top's DRC (``--only grid,drc``), the rest of its sign-off and flat timing: the new
+  stacks, among them partial ones of one to seven rows where M8 straps
   cross the ends of the channels' M5 straps, are checked only by pdngen and the router.
 - A layout with the old M9 straps under the new M8 straps, which the estimate puts at
   2.01% and 1.85%: it was not built or checked.
