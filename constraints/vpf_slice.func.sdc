@@ -95,6 +95,9 @@ set_false_path -hold -from [get_ports rst_n]
 # The lockup latches between leaves of the tree carry only shift data, which scan_en
 # holds out of this mode: each drives only scan inputs, and the layout's netlist is
 # proved equal to the RTL with scan_en at 0. The path through them is bounded by one
-# period and has no hold check; the shift mode times it.
-set_max_delay 714 -ignore_clock_latency -through [get_pins scan_lockup_leaf_*/Q]
-set_false_path -hold -through [get_pins scan_lockup_leaf_*/Q]
+# period and has no hold check; the shift mode times it. They exist from the clock
+# tree on.
+if { [llength [get_pins -quiet scan_lockup_leaf_*/Q]] } {
+  set_max_delay 714 -ignore_clock_latency -through [get_pins scan_lockup_leaf_*/Q]
+  set_false_path -hold -through [get_pins scan_lockup_leaf_*/Q]
+}
