@@ -20,6 +20,12 @@ source flow/$eco(block)/setup.tcl
 if { [info exists ::env(ECO_VIEWS)] } { set flow(views) $::env(ECO_VIEWS) }
 set eco(top_layer) [lindex [split $flow(signal_layers) -] end]
 
+# The kit's coupling capacitance rises 10%, and the flow's own extraction leaves coupling
+# out: on the trunk's layout sign-off read the top's collector grant paths 14 ps slower
+# than the ECO's timer (-3.6 ps against +10.5 ps), so the top's ECO keeps 20 ps of setup
+# over that timer.
+if { $eco(block) eq "vpf_top" } { set flow(setup_margin) 20 }
+
 # the kit's files must all be there before any work
 foreach name { banned_cells.txt setRC.tcl rcx_patterns.rules } {
   if { ![file exists $eco(kit)/$name] } { error "eco: the kit has no $eco(kit)/$name" }

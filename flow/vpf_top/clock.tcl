@@ -13,15 +13,17 @@ flow_load_modes groute
 set_wire_rc -clock -layers $flow(clock_estimate_layers)
 
 # The trunk runs in the spine's east part, west of the leaves' fences, on M6 and M7
-# under a rule of twice their width and spacing. Its buffers are BUFx24 at most 125 um
-# apart, six from the root to a tap: BUFx12 every 85 um, nine to a tap, put the taps 323
-# to 351 ps after clk at SS, and every register of the top comes a slice's insertion
-# delay after its tap, so the variation that port paths and crossing paths lose grows
-# with the trunk's delay.
+# under a rule of twice their width and spacing. Its buffers are BUFx24 at most 120 um
+# apart: BUFx12 every 85 um put the taps 323 to 351 ps after clk at SS, and every
+# register of the top comes a slice's insertion delay after its tap, so the variation
+# that port paths and crossing paths lose grows with the trunk's delay. At most 125 um
+# apart, six buffers to a tap against nine, the branch point drove four runs of 120 um
+# and its loads' clock slew reached 100.6 ps at SS, over the 71 ps limit; the host and
+# APB runs now start at buffers of their own.
 set block [ord::get_db_block]
 set slice_west [tcl::mathfunc::min {*}[lmap inst [flow_insts_of $flow(slice)] { um [[$inst getBBox] xMin] }]]
 set flow(trunk_x) [expr { $slice_west - 35.0 }]
-set flow(trunk_step) 125.0
+set flow(trunk_step) 120.0
 set flow(trunk_buffer) BUFx24_ASAP7_75t_L
 set flow(trunk_rule) clock_trunk
 set flow(trunk_layers) M6:M7
@@ -160,6 +162,10 @@ foreach net [dict values $local_roots] {
     if { [string match ICG* [[$inst getMaster] getName]] } { lappend gated_nets [[[$inst findITerm GCLK] getNet] getName] }
   }
 }
+# The builder aims at the SDC's clock limit only at the registers, and the buffers above
+# the rotation table's clock gates saw 76 ps at SS against 71. Its limit on the whole
+# tree leaves 16 ps of that for the kit update's added capacitance.
+configure_cts_characterization -max_slew 55
 clock_tree_synthesis -clk_nets $gated_nets -root_buf $flow(clock_buffer) -buf_list $flow(clock_buffer) -max_skew 0 -no_timing
 clock_tree_synthesis -clk_nets $root_nets -root_buf $flow(clock_buffer) -buf_list $flow(clock_buffer) -max_skew 0 -no_timing
 

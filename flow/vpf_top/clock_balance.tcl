@@ -45,9 +45,12 @@ proc flow_trunk_run { name input x1 y1 x2 y2 } {
 
 # A run of the trunk of a given length from one place to another: where the way is
 # shorter, it first goes on north or south past the end and comes back, so that the tap
-# at its end is as far from the root as the slices' taps. Returns the net of the last
-# buffer.
+# at its end is as far from the root as the slices' taps. It starts at a buffer of its
+# own, so that the branch point drives no more than the slices' branches and these
+# buffers. Returns the net of the last buffer.
 proc flow_trunk_detour { name input x1 y1 x2 y2 length } {
+  global flow
+  set input [flow_clock_buffer_at ${name}_lead $x1 $y1 $input $flow(trunk_buffer)]
   set direct [expr { abs($x2 - $x1) + abs($y2 - $y1) }]
   if { $direct >= $length } { return [flow_trunk_run $name $input $x1 $y1 $x2 $y2] }
   set side [expr { $y2 >= $y1 ? 1 : -1 }]
