@@ -1,19 +1,19 @@
 name,figure,value
 vpf_slice,bench_page_cycles,8192
 vpf_slice,bench_rebuild_cycles,8192
-vpf_slice,cell_area_um2,4461.61
-vpf_slice,core_area_um2,19586.1
-vpf_slice,die_area_um2,19586.1
-vpf_slice,excepted_endpoints,24
-vpf_slice,exceptions,10
-vpf_slice,hold_slack_ns,0.001094
+vpf_slice,cell_area_um2,4469.95
+vpf_slice,core_area_um2,19646.6
+vpf_slice,die_area_um2,19646.6
+vpf_slice,excepted_endpoints,1324
+vpf_slice,exceptions,12
+vpf_slice,hold_slack_ns,0.005637
 vpf_slice,max_delays_ns,10.714
 vpf_slice,period_ns,0.714
-vpf_slice,power_mw,99.8748
-vpf_slice,setup_slack_ns,0.00557
-vpf_slice,synth_cells,22591
-vpf_slice,timed_endpoints,30382
-vpf_slice,wire_length_um,222668
+vpf_slice,power_mw,99.9574
+vpf_slice,setup_slack_ns,0.005656
+vpf_slice,synth_cells,23275
+vpf_slice,timed_endpoints,31682
+vpf_slice,wire_length_um,235353
 vpf_slice_eco,bench_page_cycles,8192
 vpf_slice_eco,bench_rebuild_cycles,8192
 vpf_slice_eco,cell_area_um2,5309.98
