@@ -15,9 +15,9 @@ import re
 import sys
 
 
-def stripes(path, layer):
-    """{net: [(x0, y0, x1, y1), ...]} of the special wires on a layer, in DEF units."""
-    found = {}
+def special_lines(path):
+    """The DEF's distance units and its special nets' lines, as (net, line) pairs."""
+    lines = []
     net = None
     units = 1000
     in_special = False
@@ -36,36 +36,32 @@ def stripes(path, layer):
             if start:
                 net = start.group(1)
                 continue
-            wire = re.search(rf"(?:ROUTED|NEW) {layer} (\d+) .*?\( (\-?\d+) (\-?\d+) \) \( (\S+) (\S+) \)", line)
-            if wire and net:
-                x0, y0 = int(wire.group(2)), int(wire.group(3))
-                x1 = x0 if wire.group(4) == "*" else int(wire.group(4))
-                y1 = y0 if wire.group(5) == "*" else int(wire.group(5))
-                found.setdefault(net, []).append((x0, y0, x1, y1))
+            if net:
+                lines.append((net, line))
+    return units, lines
+
+
+def stripes(path, layer):
+    """{net: [(x0, y0, x1, y1), ...]} of the special wires on a layer, in DEF units."""
+    units, lines = special_lines(path)
+    found = {}
+    for net, line in lines:
+        wire = re.search(rf"(?:ROUTED|NEW) {layer} (\d+) .*?\( (\-?\d+) (\-?\d+) \) \( (\S+) (\S+) \)", line)
+        if wire:
+            x0, y0 = int(wire.group(2)), int(wire.group(3))
+            x1 = x0 if wire.group(4) == "*" else int(wire.group(4))
+            y1 = y0 if wire.group(5) == "*" else int(wire.group(5))
+            found.setdefault(net, []).append((x0, y0, x1, y1))
     return found, units
 
 
 def vias_on(path, layer):
     """{net: [(x, y), ...]} of the special vias whose lowest layer is the given one, in DEF units."""
     found = {}
-    net = None
-    in_special = False
-    with open(path) as text:
-        for line in text:
-            if line.startswith("SPECIALNETS"):
-                in_special = True
-                continue
-            if line.startswith("END SPECIALNETS"):
-                break
-            if not in_special:
-                continue
-            start = re.match(r"\s*-\s+(\S+)", line)
-            if start:
-                net = start.group(1)
-                continue
-            via = re.search(rf"(?:ROUTED|NEW) {layer} 0 .*?\( (\-?\d+) (\-?\d+) \) (\S+)", line)
-            if via and net:
-                found.setdefault(net, []).append((int(via.group(1)), int(via.group(2))))
+    for net, line in special_lines(path)[1]:
+        via = re.search(rf"(?:ROUTED|NEW) {layer} 0 .*?\( (\-?\d+) (\-?\d+) \) (\S+)", line)
+        if via:
+            found.setdefault(net, []).append((int(via.group(1)), int(via.group(2))))
     return found
 
 
