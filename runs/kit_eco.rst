@@ -1,6 +1,45 @@
 Late kit update by ECO
 ======================
 
+Fifth run, on the trunk's layouts
+---------------------------------
+
+The top's clock trunk (``runs/top_clock.rst``) raised the insertion at the top's registers,
+and with it the hold that the host inputs need at FF against the register that their
+budget counts from: their hold chains grew to ``HB4xp67`` and ``HB2xp67``. The table of
+commit 401b804 swapped every HB cell for one ``BUFx2``, which left the host inputs 36.5 ps
+short of hold at FF before the repair stage. Its hold round added 2,379 buffers, was
+undone for the setup that it cost (``RCX-0912``), and left 13 host inputs 37.2 ps short
+(``u_host_wr.port_crc[28]`` among them, with 144 ps of setup at SS). ``HB2xp67`` to
+``HB4xp67`` now become chains of two to four ``BUFx2`` (commit 6c813ae, the decompositions
+proved with the table by ``tests/eco_cells.py``), so that they keep about their delay.
+
+``make kit-eco-slice kit-eco-views-slice kit-eco-top`` (8 and 6 threads) on the layouts of
+commit 04b55c2, whose top ECO keeps 20 ps of setup over its own timer: on the trunk's
+layout of commit 6906dc4, sign-off read the collector's grant to its port registers 14 ps
+slower than that timer (-3.6 ps against +10.5 ps), since the flow's extraction leaves
+coupling out and the kit raises it by 10%.
+
+======================================= ===================== =====================
+Figure                                  Slice                 Top
+======================================= ===================== =====================
+Banned cells before, after              15,324, 0             22,781, 0
+Swapped in place                        13,011                19,874
+Decomposed (into cells)                 2,313 (6,011)         2,907 (6,526)
+Setup at SS, hold at FF after repair    +5.0, +8.7 ps         +18.0, +9.8 ps
+  (the flow's timer, kit's rules)
+Sign-off slack, setup / hold            +2.9 / +8.5 ps        +2.8 / +4.6 ps
+Flat timing, setup SS / hold FF         \-                    +0.3 / +4.2 ps
+Worst pair across slice pins, SS / FF   \-                    25.7 / 28.8 ps
+SLVT, whole block                       \-                    12.93%
+Clock-path slew at SS, worst            60.7 ps               81.4 ps (6 pins over 71)
+======================================= ===================== =====================
+
+Sign-off slack is ``signoff run signoff/vpf_top_eco.toml --only slack`` for the top and the
+slice's whole run for the slice (SIGNOFF PASS, 29 checks, recorded); flat figures are ``make flat-eco-timing`` and ``make
+flat-eco-clocks``, the rest ``make measure-eco-slice`` and ``make measure-eco-top``. Not
+run: a whole sign-off of the top after the ECO, and its drop.
+
 Fourth run, on the layouts of commit 6a0e55e
 --------------------------------------------
 

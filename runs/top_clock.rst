@@ -1,6 +1,76 @@
 Top clock: the slices' registers against the top's
 ====================================================
 
+Trunk of BUFx24, commits 6906dc4 to 04b55c2
+-------------------------------------------
+
+Built on the slice of commit 0f04215 and the transition limits, the trunk of commit
+42d336c put the host's registers 46 ps after the slices' at SS: the host tap hung from the
+nearest slice tap and ran back west, and its tree, balanced against its clock gates, was
+the deepest. The route stage then delayed every other local tree to it, the insertion came
+to about 670 ps at SS, and the route stage missed setup by 66.8 ps on the host inputs, whose
+budgets count from a reference register and so lose 5% of the whole insertion on each side.
+The host and APB taps now hang from the branch point at the end of runs as long as the
+slices' branches, which go on past the tap and come back (``flow_trunk_detour``), and the
+trunk is of BUFx24.
+
+======================================== ============= ============= ============= =============
+Figure, ps (SS / FF)                     6906dc4       f6f0219       trial         04b55c2
+======================================== ============= ============= ============= =============
+Trunk buffers, step                      BUFx24, 120   BUFx24, 125   BUFx24, 120   BUFx24, 120
+Host and APB runs                        from branch   from branch   from branch   own buffers
+Latest slice's registers, clock stage    567.2         534.6         567.1         559.2
+Worst pair across pins (bound 30)        20.9 / 23.1   21.5 / 23.6   21.1 / -      22.2 / 23.9
+Flat setup SS / hold FF, worst           +2.2 / +4.4   -0.6 / +7.7   +2.2 / +7.3   -1.3 / +7.8
+Sign-off slack, setup / hold             +4.6 / +6.4   +5.0 / +7.7   +6.7 / +7.3   +2.3 / +8.3
+Clock-path slew at SS, worst (limit 71)  not measured  100.6         76.4          75.5
+After the kit ECO: sign-off slack        -0.3 / +4.9   +2.5 / +5.7   -3.6 / +4.4   +2.8 / +4.6
+After the kit ECO: flat setup SS         -23.4, -7.7   -5.8          -4.3          +0.3
+After the kit ECO: worst pair            23.4 / 22.9   38.4 / -      26.4 / 26.3   25.7 / 28.8
+After the kit ECO: clock-path slew SS    not measured  125.2         81.7          81.4
+======================================== ============= ============= ============= =============
+
+The trial is the code of commit f6f0219 with buffers every 120 um, not committed. The ECO
+of 6906dc4 is that of commit 6c813ae; its worst flat path, -23.4 ps, ran from a slice's
+lockup latch into a scan input, a half-cycle path that the functional mode has excepted
+since commit 9f8a672, and its host inputs missed by 7.7 ps. Sign-off
+slack is ``signoff run ... --only slack`` of each layout; flat figures are ``make
+flat-timing``, ``make flat-clocks`` and their ECO targets on those runs' outputs; slew is
+the project's clock measure (``make measure-top``, ``make measure-eco-top``). In the
+trial the FF run of the flat clock check did not run: a sign-off run of the slice emptied
+the folder that it reads. At 125 um the trunk's branch point drove four runs of 120 um,
+and the first buffers of the branches read 100.6 ps of clock slew at SS; at 120 um the
+host and APB runs' first buffers still read 71.6 and 71.2 ps, and the buffers above the
+rotation table's clock gates 76.4 ps, where the tree builder aims at the limit only at the
+registers. The host and APB runs now start at buffers of their own and the tree builder
+keeps 55 ps over the whole tree (``configure_cts_characterization -max_slew``).
+
+In the ECO layouts the sign-off setup misses were the collector's grant to its port
+registers, an 8:1 select over the spine, which sign-off read 14 ps slower than the ECO's own
+timer after the kit's coupling rose; the top's ECO now keeps 20 ps of setup over that timer
+(``runs/kit_eco.rst``). On the flow's extraction the top's registers across each slice's
+pins share on average 54 to 58% of their clock path with the slice's registers, the least
+pair 13% (registers that talk with several slices hang on the nearest tap).
+
+In the layout of commit 04b55c2 every pair of registers across a slice's pins is within
+30 ps, before and after the kit ECO (``make flat-clocks``, ``make flat-eco-clocks``)::
+
+  SS     func   clk        42.0     34.5    573.7    615.6     -10.7 top                        -22.2  pass
+  FF     func   clk        39.3     31.5    370.2    409.5      -8.3 g_channel[7].u_slice       -23.9  pass
+
+The top's flip-flops come at 597.1 to 628.5 ps at SS by the project's clock measure (mean
+614.2 ps, against 548.5 ps in release 1.0), and on the flow's extraction the top's
+registers across each slice's pins share 53 to 56% of their clock path with the slice's on
+average (25 to 48% in release 1.0), the least pair 13%. Flat timing after the ECO is met
+(+0.3 ps setup at SS, +4.2 ps hold at FF); before it, four host write inputs miss setup
+at SS by up to 1.3 ps (``u_host_wr.port_crc[14]`` the worst), while the top's own sign-off
+slack passes at +2.3 ps. The clock measure finds one pin over 71 ps at SS, the input of a
+leaf buffer below one of the top's clock gates (``clkbuf_leaf_3__18134_``, 75.5 ps), and
+six after the ECO (81.4 ps): the tree builder's limit on the whole tree did not hold below
+that gate. Both stand in ``signoff/pending``. Not run on these layouts: a whole sign-off of
+the top before or after the ECO.
+
+
 Trunk and local trees, commit 42d336c
 -------------------------------------
 

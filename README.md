@@ -15,6 +15,21 @@ records are under `runs/`.
 
 ## Status
 
+Main is on its way to release 1.1 and is not signed off. Since release 1.0 the top's clock
+is a trunk of BUFx24 down the spine with a tap level with each slice (`runs/top_clock.rst`),
+the slice's scan chains are ordered by leaf with lockup latches between leaves, hold is
+mended to the flow's full margin (`runs/hold_scan.rst`), every SDC limits data and
+clock-path transitions, the kit update's ECO keeps the delay of the hold cells it replaces
+(`runs/kit_eco.rst`), and the IR-drop feed points follow the bump array and the top's via
+stacks (`runs/ir_top.rst`). On the layouts of commit 04b55c2 the slice has SIGNOFF PASS
+before and after the ECO (28 and 29 checks, whole runs, recorded), every pair of registers
+across a slice's pins is within 30 ps before and after the ECO, and sign-off's slack check
+passes at every level. Still open: flat timing of the top before the ECO misses setup by 1.3
+ps on 4 host inputs, one clock-network pin of the top reads 75.5 ps of slew against 71 (81.4
+ps after the ECO), the top's drop has not the 10% margin that was asked, and the top before
+and after the ECO have had no whole sign-off run on these layouts, so their records and the
+release run are still to come (`signoff/pending`, Open items below).
+
 Release 1.0, commit 401b804 (`doc/release.rst`, `runs/release_1_0.rst`), is not signed
 off by one release run. Each of the four configurations (slice and top, before and after
 the late kit update's ECO) passed `signoff run`, but not all in one `make signoff`. In the
@@ -25,11 +40,8 @@ against the record that the same build had just written, a comparison that could
 fail. `make signoff` at 401b804 with `SIGNOFF_FLAGS=--release` cannot pass, and in that run
 `make flat-clocks` and `make flat-eco-clocks` fail: registers on either side of slice 4's
 pins stand up to 34.0 ps apart at SS (36.9 ps after the ECO), over the 30 ps that the
-budgets assume (`runs/top_clock.rst`). Flat timing of the top with its slices is met in
-both modes at both corners, before and after the ECO, and no banned cell is left. What is
-open stands in `signoff/pending` and under Open items below. The four final layouts are the
-same files as those of commit 6a0e55e's clean clone and of the fourth ECO run, whose
-records give the figures below unless a row names another run.
+budgets assume. The table gives the figures of commit 04b55c2 where a row names it, and
+release 1.0's otherwise.
 
 The RTL was frozen at commit 8142541 and changed once since, in commit 291e872: a rebuild's
 open now waits while the write bus holds a word of its context, because the slice bench's
@@ -43,10 +55,10 @@ review or a failing test, named in its commit message.
 | Rebuild, back to back | 8,192 cycles | 8,192 | slice and top benches, `FIGURE rebuild_cycles` |
 | Write latency, host to channel | 10 cycles | 9 | top bench `test=latency`, channels 0, 7, 3, 4 |
 | Read latency, channel to host | 10 cycles | 9 | top bench `test=latency`, channels 0, 7, 3, 4 |
-| Setup and hold, slice, both modes, SS and FF | 0 ps | setup +5.6 ps, hold +1.1 ps | `runs/signoff_slice_4.rst` |
-| Setup and hold, top, both modes, SS and FF | 0 ps | setup +8.9 ps, hold +10.1 ps | `runs/signoff_top_4.rst` |
-| Setup and hold, flat, top with its slices | 0 ps | setup +8.7 ps at SS, hold +9.9 ps at FF, both modes | `runs/flat_timing.rst` |
-| Setup and hold after the kit update | 0 ps | slice +7.8 ps / +3.2 ps; top +10.3 ps / +10.3 ps; flat +6.3 ps / +10.2 ps | `runs/kit_eco.rst` |
+| Setup and hold, slice, both modes, SS and FF | 0 ps | setup +5.7 ps, hold +5.6 ps (04b55c2, whole run); release 1.0: +5.6 / +1.1 ps | `runs/hold_scan.rst`, `runs/signoff_slice_4.rst` |
+| Setup and hold, top, both modes, SS and FF | 0 ps | setup +2.3 ps, hold +8.3 ps (04b55c2, sign-off `slack` alone); release 1.0: +8.9 / +10.1 ps | `runs/top_clock.rst`, `runs/signoff_top_4.rst` |
+| Setup and hold, flat, top with its slices | 0 ps | 04b55c2: setup -1.3 ps at SS on 4 host inputs (open), hold +7.8 ps at FF; release 1.0: +8.7 / +9.9 ps | `runs/top_clock.rst`, `runs/flat_timing.rst` |
+| Setup and hold after the kit update | 0 ps | 04b55c2: slice +2.9 / +8.5 ps (whole run, SIGNOFF PASS); top +2.8 / +4.6 ps (sign-off `slack`); flat +0.3 / +4.2 ps; release 1.0: slice +7.8 / +3.2, top +10.3 / +10.3, flat +6.3 / +10.2 ps | `runs/kit_eco.rst` |
 | Uncertainty | setup 21 ps (APB 300), hold 8 ps | as set in every SDC, checked by sign-off | sign-off `sdc` |
 | Port budgets | host 357 ps, channel 286 ps, APB 4.5 ns | as set in the top's SDC, checked by sign-off | sign-off `sdc`, `slack` |
 | SLVT share | 25% of cells | slice 14.4%, top 12.8%, whole block 14.1% | `make measure-slice`, `make measure-top` |
@@ -54,9 +66,9 @@ review or a failing test, named in its commit message.
 | Top outline and aspect | at most 312,000 um2, about 3:1 | 319.68 x 958.77 um, 306,500 um2, 3.00 | sign-off `goals`, `make measure-top` |
 | Channels between slices | 10 um | 8.91 um | `make measure-top` |
 | Routing layers | slice M1-M5, top M1-M7 | signals from M2; none above | sign-off `routing` |
-| Static IR drop, slice + top | 3% per rail | VDD 0.26% + 2.21% = 2.47%, VSS 0.43% + 2.10% = 2.53% (slice 0.75%, top 2.25%) | `runs/signoff_slice_4.rst`, `runs/signoff_top_4.rst` |
-| Registers across a slice's pins | 30 ps (own bound, from the slices' 30 ps of output hold; the requirements' skew limit is 10% of the period, 71 ps) | 34.0 ps at SS (slice 4): open against the own bound; 21.3 ps at FF | `runs/top_clock.rst` |
-| Clock-path slew, every pin of each clock's network, SS and FF, both modes | 71 ps (own limit, in every SDC: 10% of `clk`'s period, kept for `pclk` and the shift mode) | release layouts at SS: slice 56.2 ps; top 76.2 ps, 59 pins over, 82.3 ps after the ECO; rebuilt with the limits at commit 7c0f9e8: slice 60.4 ps, top `clk` 62.0 ps, `pclk` 40.7 ps | `make measure-slice`, `make measure-top`, `make measure-eco-top`, `runs/checks.rst` |
+| Static IR drop, slice + top | 3% per rail | 04b55c2: VDD 0.35% + 2.21% = 2.56%, VSS 0.44% + 2.10% = 2.54% (slice 0.75%, top 2.25%); release 1.0: VDD 0.26% + 2.21%, VSS 0.43% + 2.10% | `runs/ir_top.rst`, `runs/signoff_top_4.rst` |
+| Registers across a slice's pins | 30 ps (own bound, from the slices' 30 ps of output hold; the requirements' skew limit is 10% of the period, 71 ps) | 04b55c2: 22.2 ps at SS, 23.9 ps at FF; after the ECO 25.7 / 28.8 ps; release 1.0: 34.0 ps at SS | `make flat-clocks`, `make flat-eco-clocks`, `runs/top_clock.rst` |
+| Clock-path slew, every pin of each clock's network, SS and FF, both modes | 71 ps (own limit, in every SDC: 10% of `clk`'s period, kept for `pclk` and the shift mode) | 04b55c2: slice 58.1 ps; top 75.5 ps on one pin (open), 81.4 ps after the ECO; release 1.0's top 76.2 ps | `make measure-slice`, `make measure-top`, `make measure-eco-top`, `runs/checks.rst` |
 | Scan chains flushed | every chain shifts | slice 8 of 8, top 70 of 70 | `make scan-slice`, `make scan-top` |
 | Coverage, lines and branches | 90% | slice 100% / 99.55%, top 100% / 99.72% | sign-off `coverage` |
 | Sign-off, each level before and after the ECO | SIGNOFF PASS | each level passed `signoff run` (slice 29 checks, top 30, slice after the ECO 30, top after the ECO 31), but not in one release run: the top was run again after a full disk, and the ECO top was compared with its own fresh record | `runs/release_1_0.rst` |
@@ -64,17 +76,18 @@ review or a failing test, named in its commit message.
 | Hand-off views, both levels, before and after the ECO | GDS, LEF, Liberty and SPEF at SS/TT/FF, netlist, SDCs, pin order | 4 folders of 12 files with manifests, from a clean clone | `make handoff`, `runs/handoff.rst` |
 
 The static drop is shared out as 0.75% to the slice and 2.25% to the top. The slice's check
-is fed where the top's M8 straps cross its M5 straps, the top's on the M9 straps under each
+is fed at the top's via stacks over its M5 straps, the top's on the M9 straps under each
 bump pad (DR-13).
 
 ## Size
 
-Synthesis at SS gives the slice 23,008 cells and 12 SRAMs and the top 36,229 cells, so the
-whole block has about 220,000 cells and 96 SRAMs against the estimate of 330,000. `N_CTX`
-stays at 6: it is the only value that gives the required 12 SRAMs per slice, and 7 would
-add about 1,700 cells a slice, still far from 37,000. The corrected planned size is 23,000
-cells a slice and 36,200 at the top. The design is neither padded nor cut. After layout the
-slice has 29,005 cells and the top 56,207, without fill, taps and decaps.
+Synthesis at SS gives the slice 23,275 cells and 12 SRAMs (commit 04b55c2; 23,008 before the
+SDCs limited transitions) and the top 36,229 cells (release 1.0), so the whole block has
+about 220,000 cells and 96 SRAMs against the estimate of 330,000. `N_CTX` stays at 6: it is
+the only value that gives the required 12 SRAMs per slice, and 7 would add about 1,700 cells
+a slice, still far from 37,000. The corrected planned size is 23,000 cells a slice and
+36,200 at the top. The design is neither padded nor cut. After layout (commit 04b55c2) the
+slice has 28,182 cells and the top 55,059, without fill, taps and decaps.
 
 ## Building
 
@@ -113,31 +126,33 @@ pinned (`THREADS`, 8 by default) a rebuild repeats exactly.
 
 ## Open items
 
-- `make flat-clocks` fails: registers on either side of slice 4's pins stand up to
-  34.0 ps apart at SS (the collector's status stage against the slice's
-  `sts_clearing`), over the 30 ps bound; at FF the worst pair is 21.3 ps. Each
-  slice's clock is set by delay buffers and buffer flavours within 25 ps of its worst pair
-  on the flow's extraction, which read about 7 ps short of flat timing here; the top's
-  registers across slice 4's pins spread too wide for any setting of that slice's clock to
-  keep every pair within 30 ps (`runs/top_clock.rst`).
-- The top's tree is the tree builder's, built for skew alone, not the trunk down the spine
-  that the plan first drew and that the closure asked for; the plan says what a trunk would
-  gain (`doc/plan.rst`, Floorplan).
-- The top's static drop is 2.21% on VDD and 2.10% on VSS against its share of 2.25%:
-  within the limit, but not the 10% margin (2.02%) that the kit update's larger cells were
-  to have. The earlier figure of 0.42% came from a run that counted the slices at 0 mW
-  (`runs/signoff_top_4.rst`).
-- After the kit update the top's drop is 2.24% on VDD against its 2.25% share, and the
-  registers across slice 4's pins stand 36.9 ps apart at SS (`runs/kit_eco.rst`,
-  `runs/release_1_0.rst`).
-- The release layouts were built before the SDCs limited transitions. Their top's clock
-  tree reads 76.2 ps at SS against the 71 ps clock-path limit (82.3 ps after the ECO), on
-  56 clock gates of the rotation table and three leaf buffers; both levels rebuilt with the
-  limits meet it (slice 60.4 ps, top 62.0 ps) but have not been signed off
+- Release 1.1 is not run. The slice's records, before and after the ECO, are of commit
+  04b55c2; the top and the top after the ECO have had sign-off's slack check on these
+  layouts but no whole run, and so no record, and `make signoff SIGNOFF_FLAGS=--release` needs all
+  four.
+- Flat timing of the top with its slices before the ECO misses setup by 1.3 ps at SS on 4
+  host write inputs (`u_host_wr.port_crc[14]` the worst), while the top's own sign-off
+  slack passes at +2.3 ps. A port's budget counts from a reference register, so each port
+  path loses 5% of the whole insertion delay (about 575 ps at SS with the trunk, 548 ps in
+  release 1.0) on each side, and the same inputs need hold chains at FF.
+- One pin of the top's clock network reads 75.5 ps of slew at SS against the SDCs' 71 ps,
+  the input of a leaf buffer below one of the top's clock gates (`clkbuf_leaf_3__18134_`);
+  six read up to 81.4 ps after the ECO. The tree builder's limit of 55 ps over the whole
+  tree did not hold below that gate. Sign-off's own slew check does not hold clock pins to
+  the clock-path limit, so the project's measure is the only check of it
   (`runs/checks.rst`).
+- The top's static drop has not the 10% margin (2.02%) that was asked (`runs/ir_top.rst`).
+  The check draws each slice's current at the middle of its M5 strap pins, so most of the
+  drop that it reads lies in the slices' own straps; a denser grid over the SRAM rows does
+  not move it.
+- The top's hold buffers fell by 603 only: 2,174 feed slice pins, which flat timing shows
+  with at least 60 ps of hold at FF to spare (`runs/hold_scan.rst`). The top's scan chains
+  have no lockups between leaves, and 567 hold buffers sit on their hops.
+- The trunk's rule of twice the width and spacing on M6 and M7 is assigned, but the router
+  writes the trunk at the default width.
 - The scan flush runs without delays, so it shows the chains' connections and not their
   hold timing, which sign-off's shift mode checks.
 - Sign-off's DRC reads a sample of windows drawn at random: 44 of the slice's 216 and 615
   of the top's 3,072.
-- Hold at FF is met by 1.1 ps in the slice before the ECO, on an input into its port
-  register whose outside minimum of 0 ps is the slice's own assumption.
+- Equivalence of the slice's layout netlist runs with the guard against pulses off, since
+  its lockup latches have no partner in the synthesized netlist.

@@ -37,6 +37,12 @@ timer, and the last row from sign-off's own run. The records below give the repo
 | [kit_eco](kit_eco.rst), fourth | 9c8d3b8 on the layouts of 6a0e55e | both | kit update ECO, sign-off | slice +7.8 SS, top +10.3 SS (sign-off) | | slice +3.2 FF, top +10.3 FF | | 0 | unchanged | slice 70.7%, top 54.7% |
 | [handoff](handoff.rst) | d30a9df (clean clone) | both | make kit handoff, four folders | | | | | | | |
 | [release_1_0](release_1_0.rst) | 401b804 (clean clone) | both, pre- and post-ECO | make signoff with the ECO, release bars; every level PASS (ECO top 31 under the bars) | +10.3 SS (ECO top) | 0 | +10.3 FF (ECO top) | | 0 | 319.68 x 958.77 | 54.74% (ECO top) |
+| [top_clock](top_clock.rst), trunk | 6906dc4 | top with slices | trunk of BUFx24 at 120 um, flat clocks pass (20.9 / 23.1 ps) | +4.6 SS (sign-off), flat +2.2 | 0 | +6.4 FF | | | | |
+| [top_clock](top_clock.rst), trunk | f6f0219 | top with slices | trunk at 125 um: clock slew 100.6 ps at the branch point, flat setup -0.6 SS | +5.0 SS (sign-off), flat -0.6 | | +7.7 FF | | | | |
+| [top_clock](top_clock.rst), trunk | 04b55c2 | top with slices | trunk at 120 um, own host and APB runs, tree builder at 55 ps; flat clocks pass before and after the ECO | +2.3 SS (sign-off), flat -1.3 | | +8.3 FF | | | | |
+| [hold_scan](hold_scan.rst) | 04b55c2 | slice | whole sign-off PASS, 28 checks; 732 hold buffers against 2,781, 610 lockup latches | +5.7 SS | 0 | +5.6 FF | | 0 | 175.34 x 112.05 | 63.57% |
+| [kit_eco](kit_eco.rst), fifth | 04b55c2 | both | kit update ECO with HB cells as chains of BUFx2, sign-off slack | slice +2.9 SS (whole run, PASS), top +2.8 SS | | slice +8.5 FF, top +4.6 FF | | | unchanged | |
+| [ir_top](ir_top.rst) | 04b55c2 | top | power and IR drop, feed points on the full bump array | | | | | | | |
 
 The layouts named by commit 824ab61 ran on that commit's tree with three flow changes that
 were committed afterwards in 0c08446 (the top's reset synchronizer fenced with the host
@@ -45,5 +51,5 @@ port registers, a comment in the slice's settings and the ECO repair's setup mar
 
 Pictures: `slice_groute.png` and `slice_congestion.png` (the slice after global route and
 its congested cells over the SRAM outlines), `top_groute.png` and `top_congestion.png`, and
-the final layouts of commit 6a0e55e's clean clone, `slice_final.png` and `top_final.png`
+the final layouts of commit 04b55c2, `slice_final.png` and `top_final.png`
 (rails and the M8 and M9 mesh left out), drawn by `make pictures-final`.
