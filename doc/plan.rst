@@ -299,14 +299,15 @@ placed over slice 1.
 The clock enters at the middle of the west edge. A trunk of BUFx24 runs from a root buffer
 beside ``clk`` east to a column 35 um west of the slices, and there splits north and south at
 the mean height of each half of the slices, and again, until it reaches a tap level with
-each slice. Every tap is then as far from the root along the trunk as any other, about
-525 um and nine buffers. The host and APB regions have taps of their own at the end of runs
-of the same length from the branch point, which go on past the tap and come back. The trunk
+each slice, with a buffer at most every 120 um. Every tap is then as far from the root along
+the trunk as any other, about 525 um and eight buffers. The host and APB regions have taps
+of their own at the end of runs of the same length from the branch point, each starting at
+a buffer of its own, which go on past the tap and come back. The trunk
 routes on M6 and M7. A slice's ``clk`` pin hangs on its tap. The top's registers across the
 slice's pins, their clock gates and every other register of the top nearest that tap hang
 below a root buffer of their own, below which the tree builder makes one tree for each clock
 gate and then one for each root, for skew alone (``-no_timing``, ``-max_skew 0``), so that
-timing repair keeps them. SRAM clock pins hang on the slice's register tree.
+timing repair keeps them, and with at most 55 ps of slew over the whole tree. SRAM clock pins hang on the slice's register tree.
 
 The slice's views give, for each of its pins, the earliest and latest clock arrival at the
 registers behind it, and the mean over all its flip-flops (``vpf_slice_SS.insertion``): the
@@ -333,10 +334,11 @@ extraction and sets them again before its repair.
 
 On-chip variation takes 5% of each path's clock that the launching and capturing registers
 do not share, late on one side and early on the other. Below the trunk, the top's registers
-across a slice's pins share on average 54 to 58% of their clock path with the slice's
+across a slice's pins share on average 53 to 56% of their clock path with the slice's
 registers, where the tree builder's single tree of release 1.0 gave 25 to 48%. In the layout
-of commit 6906dc4 every pair of registers across a slice's pins is within 30 ps: 20.9 ps at
-SS and 23.1 ps at FF (``make flat-clocks``, ``runs/top_clock.rst``). The port paths see the
+of commit 04b55c2 every pair of registers across a slice's pins is within 30 ps: 22.2 ps at
+SS and 23.9 ps at FF, and 25.7 and 28.8 ps after the kit update's ECO (``make flat-clocks``,
+``make flat-eco-clocks``, ``runs/top_clock.rst``). The port paths see the
 whole insertion delay as variation, since their budgets count from a reference register and
 share no clock path with it, so the trunk is kept fast: BUFx12 every 85 um put the taps
 about 30 ps later at SS.
