@@ -7,10 +7,10 @@ TEST_STEPS := lock bench-slice bench-top bench-slice-poppy bench-top-poppy forma
   function-slice function-top groute-slice layout-slice layout-check-selftest early-slice \
   route-slice route-check-slice route-check-selftest equiv-slice final-slice pins-slice pins-selftest \
   scan-slice scan-selftest handoff-selftest \
-  views-slice groute-top layout-top measure-selftest early-top route-top route-check-top equiv-top
+  views-slice groute-top fence-selftest layout-top measure-selftest early-top route-top route-check-top equiv-top
 
 .PHONY: test lock formal bench-slice bench-top bench-slice-poppy bench-top-poppy function-slice function-top \
-  layout-slice layout-top layout-check-selftest route-check-slice route-check-top route-check-selftest
+  layout-slice layout-top layout-check-selftest fence-selftest route-check-slice route-check-top route-check-selftest
 
 test:
 	tests/ci.sh $(TEST_STEPS)
@@ -54,6 +54,10 @@ layout-top: $(top_dir)/placed.odb $(slice_view_files)
 # the layout check must fail on a slice whose first SRAM is turned the wrong way
 layout-check-selftest: $(slice_dir)/placed.odb
 	tests/check_layout_selftest.sh $(slice_dir)/placed.def
+
+# a fence's pattern list with one pattern that matches nothing must fail
+fence-selftest: $(top_dir)/floorplan.odb
+	FENCE_DB=$< $(call layout,tests/fence_selftest.tcl)
 
 # the routed slice after its ECO: no router violation and no negative slack that the pending list lacks
 route-check-slice: $(slice_dir)/eco.odb

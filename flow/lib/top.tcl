@@ -151,10 +151,27 @@ proc flow_scan_stitch_bands { chains scan_in scan_out lockup } {
 # instances of no fence whose names fit the patterns
 proc flow_insts_named { patterns } {
   set found {}
+  set used [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if { [$inst getGroup] ne "NULL" } continue
-    if { [flow_matches_any [$inst getName] $patterns] } { lappend found $inst }
+    set name [$inst getName]
+    set match 0
+    foreach pattern $patterns {
+      if { [string match $pattern $name] } {
+        dict set used $pattern 1
+        set match 1
+      }
+    }
+    if { $match } { lappend found $inst }
   }
+
+  # A pattern that matches nothing is an error even when the others match: a renamed
+  # register would otherwise leave its fence and be placed anywhere.
+  set dead {}
+  foreach pattern $patterns {
+    if { ![dict exists $used $pattern] } { lappend dead $pattern }
+  }
+  if { [llength $dead] } { error "no instance outside a fence matches [join $dead {, }]" }
   return $found
 }
 
