@@ -41,8 +41,10 @@ list. The rules:
 4. Where no allowed cell has the function, the table names a decomposition from
    ``flow/eco/decompositions``. Its cells take the banned cell's threshold, and each passes
    through rules 1 to 3 itself: the SLVT half adder takes an LVT ``XNOR2x2``.
-5. A banned name that no Liberty file has (a physical cell such as ``FILLERxp5``) is a row
-   of kind ``physical``: the swap takes the old fill out, and the fill stage does not use it.
+5. A banned name that no Liberty file has would be a row of kind ``physical``: the swap
+   takes the old fill out, and the fill stage does not use it. The installed kit's list has
+   no such name, since the rule reaches only cells with a drive, so fillers, taps and decaps
+   stay allowed. ``FILLERxp5`` in particular stays in use: it is the only one-site filler.
 
 ============================ ================= ========== ==========
 Banned                       Replacement       Slice      Top

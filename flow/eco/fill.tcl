@@ -1,8 +1,9 @@
 # ECO fill and final database
 #
 # The flow's fill and final stage (flow_final) with its fill masters less the kit's
-# banned cells, writing ECO_DIR/final. A gap that no allowed filler fits stays empty and
-# fails the stage: without FILLERxp5 a gap of an odd number of sites has no filler.
+# banned cells, writing ECO_DIR/final. The installed kit bans no filler, so FILLERxp5 still
+# closes one-site gaps. A gap that no allowed filler fits stays empty and fails the stage,
+# since a kit that banned FILLERxp5 would leave gaps of an odd number of sites.
 
 source flow/eco/common.tcl
 eco_load $eco(dir)/repaired.odb

@@ -67,7 +67,7 @@ review or a failing test, named in its commit message.
 | Channels between slices | 10 um | 8.91 um | `make measure-top` |
 | Routing layers | slice M1-M5, top M1-M7 | signals from M2; none above | sign-off `routing` |
 | Static IR drop, slice + top | 3% per rail | 04b55c2: VDD 0.35% + 2.21% = 2.56%, VSS 0.44% + 2.10% = 2.54% (slice 0.75%, top 2.25%); release 1.0: VDD 0.26% + 2.21%, VSS 0.43% + 2.10% | `runs/ir_top.rst`, `runs/signoff_top_4.rst` |
-| Registers across a slice's pins | 30 ps (own bound, from the slices' 30 ps of output hold; the requirements' skew limit is 10% of the period, 71 ps) | 04b55c2: 22.2 ps at SS, 23.9 ps at FF; after the ECO 25.7 / 28.8 ps; release 1.0: 34.0 ps at SS | `make flat-clocks`, `make flat-eco-clocks`, `runs/top_clock.rst` |
+| Registers across a slice's pins | 30 ps (own bound, from the slices' 30 ps of output hold; the requirements give no skew limit, and sign-off's `clocks` check holds each level's port registers within 30 ps of their mean) | 04b55c2: 22.2 ps at SS, 23.9 ps at FF; after the ECO 25.7 / 28.8 ps; release 1.0: 34.0 ps at SS | `make flat-clocks`, `make flat-eco-clocks`, `runs/top_clock.rst` |
 | Clock-path slew, every pin of each clock's network, SS and FF, both modes | 71 ps (own limit, in every SDC: 10% of `clk`'s period, kept for `pclk` and the shift mode) | 04b55c2: slice 58.1 ps; top 75.5 ps on one pin (open), 81.4 ps after the ECO; release 1.0's top 76.2 ps | `make measure-slice`, `make measure-top`, `make measure-eco-top`, `runs/checks.rst` |
 | Scan chains flushed | every chain shifts | slice 8 of 8, top 70 of 70 | `make scan-slice`, `make scan-top` |
 | Coverage, lines and branches | 90% | slice 100% / 99.55%, top 100% / 99.72% | sign-off `coverage` |
@@ -81,13 +81,16 @@ bump pad (DR-13).
 
 ## Size
 
-Synthesis at SS gives the slice 23,275 cells and 12 SRAMs (commit 04b55c2; 23,008 before the
-SDCs limited transitions) and the top 36,229 cells (release 1.0), so the whole block has
-about 220,000 cells and 96 SRAMs against the estimate of 330,000. `N_CTX` stays at 6: it is
-the only value that gives the required 12 SRAMs per slice, and 7 would add about 1,700 cells
-a slice, still far from 37,000. The corrected planned size is 23,000 cells a slice and
-36,200 at the top. The design is neither padded nor cut. After layout (commit 04b55c2) the
-slice has 28,182 cells and the top 55,059, without fill, taps and decaps.
+Synthesis at SS gives the slice 23,275 cells besides its 12 SRAMs and the top 36,173 cells
+besides its eight slices, as sign-off's `size` check counts them (`synth_cells`, commit
+04b55c2; the synthesis log's own totals, 23,287 and 36,181, count the macros and slices
+too). The whole block so has about 222,000 cells and 96 SRAMs against the estimate of
+330,000. `N_CTX` stays at 6: it is the only value that gives the required 12 SRAMs per
+slice, and 7 would add about 1,700 cells a slice, still far from 37,000. The corrected
+planned size is 23,300 cells a slice and 36,200 at the top. The design is neither padded
+nor cut. After layout (commit 04b55c2) the slice has 28,182 cells and the top 55,059,
+without fill, taps and decaps. The records of release 1.0 in `runs/signoff.csv` give 22,591
+and 36,116 for the netlists of that release, before the constraints limited transitions.
 
 ## Building
 
