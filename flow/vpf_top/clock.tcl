@@ -164,9 +164,13 @@ foreach net [dict values $local_roots] {
 }
 # The builder aims at the SDC's clock limit only at the registers, and the buffers above
 # the rotation table's clock gates saw 76 ps at SS against 71. Its limit on the whole
-# tree leaves 16 ps of that for the kit update's added capacitance.
+# tree leaves 16 ps of that for the kit update's added capacitance. That limit did not
+# hold on the long wires of the gated trees, whose registers spread along the spine:
+# one buffer's 100 um run to a leaf buffer read 75.5 ps at SS, so their buffers stand at
+# most flow(gated_tree_step) apart.
 configure_cts_characterization -max_slew 55
-clock_tree_synthesis -clk_nets $gated_nets -root_buf $flow(clock_buffer) -buf_list $flow(clock_buffer) -max_skew 0 -no_timing
+clock_tree_synthesis -clk_nets $gated_nets -root_buf $flow(clock_buffer) -buf_list $flow(clock_buffer) -max_skew 0 -no_timing \
+  -distance_between_buffers $flow(gated_tree_step)
 clock_tree_synthesis -clk_nets $root_nets -root_buf $flow(clock_buffer) -buf_list $flow(clock_buffer) -max_skew 0 -no_timing
 
 flow_scan_order_by_leaf

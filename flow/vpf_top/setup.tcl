@@ -52,6 +52,10 @@ set flow(halo) 1.0
 # gets up to four more such buffers before it (about 22 ps each at SS) where the slice
 # comes early; a slice is set again when it is half a step (10 ps) or more off.
 set flow(clock_buffer) BUFx12_ASAP7_75t_L
+# Buffers of the trees below the top's clock gates are at most 60 um apart: with that
+# step the worst clock pin read 65.5 ps at SS against 75.5 ps (route stage, flow's
+# extraction), and 70.9 ps with the kit update's capacitance, under the SDCs' 71 ps.
+set flow(gated_tree_step) 60
 set flow(clock_level_step) 20
 set flow(clock_delays_max) 4
 # Registers across a slice's pins stay within 30 ps of each other (make flat-clocks);
