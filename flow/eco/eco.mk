@@ -112,8 +112,8 @@ $(eval $(call eco_level,top,vpf_top,$(BUILD)/vpf_slice/kit_eco/views,$(BUILD)/vp
 .PHONY: kit-eco-views-slice
 kit-eco-views-slice: $(slice_eco_views)
 
-$(slice_eco)/views/stamps/views: $(slice_eco)/repaired.odb FORCE
-	$(call stamp,$(slice_eco)/repaired.odb $(eco_kit) $(slice_flow) $(slice_sdc) flow/eco/views.tcl)
+$(slice_eco)/views/stamps/views: $(slice_eco)/final/vpf_slice.odb FORCE
+	$(call stamp,$(slice_eco)/final/vpf_slice.odb $(eco_kit) $(slice_flow) $(slice_sdc) flow/eco/views.tcl)
 
 $(slice_eco)/views/vpf_slice.lef: $(slice_eco)/views/stamps/views
 	@mkdir -p $(slice_eco)/logs

@@ -1,8 +1,9 @@
 # Views of a level after the ECO
 #
 # As flow/vpf_slice/views.tcl and flow/vpf_top/views.tcl make them before the ECO, here
-# with the kit's wire values and extraction rules: the slice's from the ECO's repaired
-# database, for the top's ECO stages; the top's from its final database, for the chip.
+# with the kit's wire values and extraction rules, each from the level's final database
+# (filled), which the hand-off delivers: the slice's for the top's ECO stages and the
+# chip, the top's for the chip.
 # VIEW is lef, SS, TT or FF; the views go to ECO_DIR/views. The ECO moves no pin, so
 # the abstract keeps its pins.
 
@@ -11,15 +12,13 @@ set view $::env(VIEW)
 set views $eco(dir)/views
 file mkdir $views
 
+set db $eco(dir)/final/$flow(block).odb
+set set_rc eco_set_rc
 if { $eco(block) eq "vpf_slice" } {
   # the slice routes on M1 to M5, so the top may cross it on M6 and up only
-  set db $eco(dir)/repaired.odb
   set obstruct { M1 M2 M3 M4 M5 }
-  set set_rc eco_set_rc
 } else {
-  set db $eco(dir)/final/$flow(block).odb
   set obstruct {}
-  set set_rc eco_set_rc
 }
 
 if { $view eq "lef" } {
