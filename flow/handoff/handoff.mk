@@ -1,59 +1,119 @@
 # Hand-off: each level's views for the chip, before and after the kit-update ECO
 #
 # Included by the Makefile after the levels' and the ECO's rules. make handoff builds
-# whatever is missing and copies, for each level and state, the GDS, the abstract, the
-# Liberty views at SS, TT and FF, the netlist, the SPEF of each corner, the SDC of each
-# mode and the pin order into $(BUILD)/handoff/LEVEL/STATE/, with a MANIFEST.txt that
-# names each file, its source, the make target that wrote it and the commit. The
-# views of the slice are those the top was built on; the SDCs are the level's own.
+# whatever is missing and copies, for each level and state, all that an STA needs to time
+# the level alone and the views for the level above into $(BUILD)/handoff/LEVEL/STATE/,
+# with a MANIFEST.txt that names each file, its kind, its source, the make target that
+# wrote it and the commit: the GDS, the abstract, the level's Liberty views at SS, TT and
+# FF, the netlist, the parasitics of the final layout, the constraints of each mode and
+# corner written from it (flow/handoff/write_sdc.tcl), the kit's libraries of the
+# standard cells and the SRAM, for the top the slice's Liberty views of the same state,
+# for the slice the clock arrival behind its pins beside each view, the pin order and
+# the supply feed points. Work files go to $(BUILD)/handoff_work/BLOCK/STATE/.
 
 HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+# the sign-off installation's helper, which the committed constraints source
+HANDOFF_HELPER ?= /opt/signoff/sdc.tcl
 handoff_corners := SS TT FF
+handoff_modes := func shift
+handoff_platform := $(FLOW_HOME)/platforms/asap7
 
-# $(call handoff_views,FOLDER,BLOCK,STAGE): LEF, Liberty and SPEF of a views folder
-handoff_views = lef=$(1)/$(2).lef=$(3) \
-  $(foreach corner,$(handoff_corners),liberty_$(corner)=$(1)/$(2)_$(corner).lib=$(3) spef_$(corner)=$(1)/$(2)_$(corner).spef=$(3))
+# The standard cells of a corner, one library a group and threshold voltage, as the
+# levels' setup files read them. Where the kit holds two of a group (SIMPLE RVT at FF:
+# 211120 and 250407) the first by name is taken, the one that sign-off's timing reads.
+# $(call handoff_cells,CORNER)
+handoff_cells = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+  $(firstword $(sort $(wildcard $(handoff_platform)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))))
+# the SRAM has one typical view, which the constraints derate
+handoff_macro := $(handoff_platform)/lib/NLDM/fakeram_256x64.lib
 
-# $(call handoff_common,BLOCK): the constraints of each mode and the pin order
-handoff_common = sdc_func=constraints/$(1).func.sdc=committed sdc_shift=constraints/$(1).shift.sdc=committed \
-  pin_order=flow/$(1)/pin_order.txt=committed
+# $(call handoff_views,FOLDER,BLOCK,STAGE): abstract and Liberty views of a views folder
+handoff_views = lef=$(1)/$(2).lef=$(3) $(foreach corner,$(handoff_corners),liberty_$(corner)=$(1)/$(2)_$(corner).lib=$(3))
 
-handoff_slice_pre := gds=$(slice_dir)/final/vpf_slice.gds=gds-slice netlist=$(slice_dir)/final/vpf_slice.v=final-slice \
-  $(call handoff_views,$(slice_views),vpf_slice,views-slice) $(call handoff_common,vpf_slice)
-handoff_slice_post := gds=$(slice_eco)/final/vpf_slice.gds=kit-eco-gds-slice netlist=$(slice_eco)/final/vpf_slice.v=kit-eco-fill-slice \
-  $(call handoff_views,$(slice_eco)/views,vpf_slice,kit-eco-views-slice) $(call handoff_common,vpf_slice)
-handoff_top_pre := gds=$(top_dir)/final/vpf_top.gds=gds-top netlist=$(top_dir)/final/vpf_top.v=final-top \
-  $(call handoff_views,$(top_views),vpf_top,views-top) $(call handoff_common,vpf_top)
-handoff_top_post := gds=$(top_eco)/final/vpf_top.gds=kit-eco-gds-top netlist=$(top_eco)/final/vpf_top.v=kit-eco-fill-top \
-  $(call handoff_views,$(top_eco)/views,vpf_top,kit-eco-views-top) $(call handoff_common,vpf_top)
+# $(call handoff_libraries,VIEWS): the kit's libraries, and for the top the slice's
+# Liberty views with the clock arrival behind each of its pins, from the folder VIEWS
+handoff_libraries = $(foreach corner,$(handoff_corners),$(foreach lib,$(call handoff_cells,$(corner)),cells_liberty_$(corner)=$(lib)=kit)) \
+  macro_liberty=$(handoff_macro)=kit \
+  $(if $(1),$(foreach corner,$(handoff_corners),block_liberty_$(corner)=$(1)/vpf_slice_$(corner).lib=views \
+    block_insertion_$(corner)=$(1)/vpf_slice_$(corner).insertion=views))
+
+# $(call handoff_written,WORK,BLOCK): the parasitics and the constraints of each mode and
+# corner written from the final layout
+handoff_written = spef=$(1)/$(2).spef=handoff \
+  $(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),sdc_$(mode)_$(corner)=$(1)/$(2).$(mode).$(corner).sdc=handoff))
+
+# $(call handoff_common,BLOCK): the pin order and the supply feed points
+handoff_common = pin_order=flow/$(1)/pin_order.txt=committed feed_points=signoff/$(1).feed.toml=committed
+
+# $(call handoff_sdc,STATE,BLOCK,FINAL,SLICE_VIEWS,MODE,CORNER): the constraints of one
+# mode and corner, written from the final layout on the hand-off's parasitics. The
+# session runs in openroad, as sign-off's timing does: laypnr's timer read the slice's
+# reference register 4.2 ps later at SS on the same parasitics.
+define handoff_sdc
+$(HANDOFF_WORK)/$(2)/$(1)/stamps/sdc_$(5)_$(6): $(HANDOFF_WORK)/$(2)/$(1)/$(2).spef FORCE
+	$$(call stamp,$(3)/$(2).def $(HANDOFF_WORK)/$(2)/$(1)/$(2).spef constraints/$(2).$(5).sdc \
+	  $(if $(4),$(4)/vpf_slice.lef $(4)/vpf_slice_$(6).lib) $(call handoff_cells,$(6)) $(handoff_macro) \
+	  flow/lib/platform.tcl flow/$(2)/setup.tcl $(HANDOFF_HELPER) flow/handoff/write_sdc.tcl)
+
+$(HANDOFF_WORK)/$(2)/$(1)/$(2).$(5).$(6).sdc: $(HANDOFF_WORK)/$(2)/$(1)/stamps/sdc_$(5)_$(6)
+	@mkdir -p $(HANDOFF_WORK)/$(2)/$(1)/logs
+	FLOW_DIR=$(patsubst %/final,%,$(3)) HANDOFF_BLOCK=$(2) HANDOFF_DEF=$(3)/$(2).def $(if $(4),HANDOFF_VIEWS=$(4)) \
+	  HANDOFF_SPEF=$(HANDOFF_WORK)/$(2)/$(1)/$(2).spef HANDOFF_SDC=constraints/$(2).$(5).sdc \
+	  HANDOFF_STATE=$(1) HANDOFF_MODE=$(5) HANDOFF_CORNER=$(6) \
+	  HANDOFF_LIBS="$(call handoff_cells,$(6)) $(handoff_macro) $(if $(4),$(4)/vpf_slice_$(6).lib)" HANDOFF_OUT=$$@ \
+	  openroad -no_splash -no_init -threads $(THREADS) -exit flow/handoff/write_sdc.tcl \
+	  2>&1 | tee $(HANDOFF_WORK)/$(2)/$(1)/logs/sdc_$(5)_$(6).log
+endef
+
+# $(call handoff_set,LEVEL,STATE,BLOCK,FINAL,VIEWS,SLICE_VIEWS,RC,RULES,GDS_STAGE,FINAL_STAGE,VIEWS_STAGE)
+# writes the parasitics and constraints of one level and state from its final layout
+# (FINAL: folder of BLOCK.odb, .def, .v and .gds) and copies its hand-off folder. VIEWS
+# holds the level's own views; SLICE_VIEWS the slice's of the same state, for the top.
+define handoff_set
+handoff_$(1)_$(2)_work := $(HANDOFF_WORK)/$(3)/$(2)
+handoff_$(1)_$(2)_env = FLOW_DIR=$(patsubst %/final,%,$(4)) HANDOFF_BLOCK=$(3) $(if $(6),HANDOFF_VIEWS=$(6))
+handoff_$(1)_$(2) := gds=$(4)/$(3).gds=$(9) netlist=$(4)/$(3).v=$(10) \
+  $(call handoff_views,$(5),$(3),$(11)) \
+  $(if $(filter vpf_slice,$(3)),$(foreach corner,$(handoff_corners),insertion_$(corner)=$(5)/$(3)_$(corner).insertion=$(11))) \
+  $(call handoff_libraries,$(6)) $$(call handoff_written,$$(handoff_$(1)_$(2)_work),$(3)) $(call handoff_common,$(3))
+
+# parasitics of the final layout at every corner
+$$(handoff_$(1)_$(2)_work)/stamps/spef: $(4)/$(3).def FORCE
+	$$(call stamp,$(4)/$(3).def $(7) $(8) $(if $(6),$(6)/vpf_slice.lef) flow/$(3)/setup.tcl flow/handoff/extract.tcl)
+
+$$(handoff_$(1)_$(2)_work)/$(3).spef: $$(handoff_$(1)_$(2)_work)/stamps/spef
+	@mkdir -p $$(handoff_$(1)_$(2)_work)/logs
+	$$(handoff_$(1)_$(2)_env) HANDOFF_DEF=$(4)/$(3).def HANDOFF_RC=$(7) HANDOFF_RULES=$(8) HANDOFF_OUT=$$@ \
+	  openroad -no_splash -no_init -threads $(THREADS) -exit flow/handoff/extract.tcl 2>&1 | tee $$(handoff_$(1)_$(2)_work)/logs/spef.log
+
+.PHONY: handoff-$(1)-$(firstword $(subst _, ,$(2)))
+handoff-$(1)-$(firstword $(subst _, ,$(2))): $$(call handoff_sources,$$(handoff_$(1)_$(2)))
+	python3 flow/handoff/manifest.py --level $(3) --state $(2) --out $(HANDOFF)/$(3)/$(2) \
+	  $$(foreach item,$$(handoff_$(1)_$(2)),--file $$(item))
+endef
 
 # the files each set needs, built first by their own targets
 handoff_sources = $(foreach item,$(1),$(word 2,$(subst =, ,$(item))))
 
-.PHONY: handoff handoff-slice-pre handoff-slice-post handoff-top-pre handoff-top-post
+$(eval $(call handoff_set,slice,pre_eco,vpf_slice,$(slice_dir)/final,$(slice_views),,$(handoff_platform)/setRC.tcl,$(handoff_platform)/rcx_patterns.rules,gds-slice,final-slice,views-slice))
+$(eval $(call handoff_set,slice,post_eco,vpf_slice,$(slice_eco)/final,$(slice_eco)/views,,$(KIT)/setRC.tcl,$(KIT)/rcx_patterns.rules,kit-eco-gds-slice,kit-eco-fill-slice,kit-eco-views-slice))
+$(eval $(call handoff_set,top,pre_eco,vpf_top,$(top_dir)/final,$(top_views),$(slice_views),$(handoff_platform)/setRC.tcl,$(handoff_platform)/rcx_patterns.rules,gds-top,final-top,views-top))
+$(eval $(call handoff_set,top,post_eco,vpf_top,$(top_eco)/final,$(top_eco)/views,$(slice_eco)/views,$(KIT)/setRC.tcl,$(KIT)/rcx_patterns.rules,kit-eco-gds-top,kit-eco-fill-top,kit-eco-views-top))
+
+# constraints of each mode and corner, one session each
+$(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners), \
+  $(eval $(call handoff_sdc,pre_eco,vpf_slice,$(slice_dir)/final,,$(mode),$(corner))) \
+  $(eval $(call handoff_sdc,post_eco,vpf_slice,$(slice_eco)/final,,$(mode),$(corner))) \
+  $(eval $(call handoff_sdc,pre_eco,vpf_top,$(top_dir)/final,$(slice_views),$(mode),$(corner))) \
+  $(eval $(call handoff_sdc,post_eco,vpf_top,$(top_eco)/final,$(slice_eco)/views,$(mode),$(corner)))))
+
+.PHONY: handoff
 handoff: handoff-slice-pre handoff-slice-post handoff-top-pre handoff-top-post
 
-handoff-slice-pre: $(call handoff_sources,$(handoff_slice_pre))
-	python3 flow/handoff/manifest.py --level vpf_slice --state pre_eco --out $(HANDOFF)/vpf_slice/pre_eco \
-	  $(foreach item,$(handoff_slice_pre),--file $(item))
-
-handoff-slice-post: $(call handoff_sources,$(handoff_slice_post))
-	python3 flow/handoff/manifest.py --level vpf_slice --state post_eco --out $(HANDOFF)/vpf_slice/post_eco \
-	  $(foreach item,$(handoff_slice_post),--file $(item))
-
-handoff-top-pre: $(call handoff_sources,$(handoff_top_pre))
-	python3 flow/handoff/manifest.py --level vpf_top --state pre_eco --out $(HANDOFF)/vpf_top/pre_eco \
-	  $(foreach item,$(handoff_top_pre),--file $(item))
-
-handoff-top-post: $(call handoff_sources,$(handoff_top_post))
-	python3 flow/handoff/manifest.py --level vpf_top --state post_eco --out $(HANDOFF)/vpf_top/post_eco \
-	  $(foreach item,$(handoff_top_post),--file $(item))
-
-# each views session writes a corner's SPEF beside its Liberty view
-$(slice_views)/vpf_slice_%.spef: $(slice_views)/vpf_slice_%.lib ;
-$(slice_eco)/views/vpf_slice_%.spef: $(slice_eco)/views/vpf_slice_%.lib ;
-$(top_views)/vpf_top_%.spef: $(top_views)/vpf_top_%.lib ;
-$(top_eco)/views/vpf_top_%.spef: $(top_eco)/views/vpf_top_%.lib ;
+# each slice views session writes the clock arrival behind the pins beside its Liberty view
+$(slice_views)/vpf_slice_%.insertion: $(slice_views)/vpf_slice_%.lib ;
+$(slice_eco)/views/vpf_slice_%.insertion: $(slice_eco)/views/vpf_slice_%.lib ;
 
 # The manifest's writer must refuse a missing file and copy a present one whole.
 .PHONY: handoff-selftest
@@ -69,3 +129,4 @@ handoff-selftest:
 	  && grep -q "^text  present.txt  $$(sha256sum $$work/present.txt | cut -d' ' -f1)  9  " $$work/out/MANIFEST.txt \
 	  || { echo "handoff-selftest: a present file was not copied and listed"; echo "0 passed, 1 failed"; exit 1; }; \
 	echo "handoff-selftest: missing file refused, present file copied and listed"; echo "1 passed, 0 failed"
+
