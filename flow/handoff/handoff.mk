@@ -130,3 +130,34 @@ handoff-selftest:
 	  || { echo "handoff-selftest: a present file was not copied and listed"; echo "0 passed, 1 failed"; exit 1; }; \
 	echo "handoff-selftest: missing file refused, present file copied and listed"; echo "1 passed, 0 failed"
 
+# Each hand-off folder timed alone by plain sta (tests/handoff_sta.tcl), one session a
+# level, state, mode and corner, and compared with sign-off's timing of the same
+# configuration: setup at SS, hold at FF, both at TT. Where the hand-off is whole, the
+# timer reads the same netlist, parasitics and libraries as sign-off and a port delay
+# written to 0.001 ps, so the two agree to the rounding of sign-off's report (0.001 ps);
+# the tolerance of 1 ps still finds a budget moved by 1 ps, a fifth of the slice's setup
+# margin. HANDOFF_SIGNOFF_NAME names the sign-off output folder of a configuration.
+HANDOFF_TOLERANCE := 1.0
+HANDOFF_STA_JOBS ?= 4
+HANDOFF_SIGNOFF_vpf_slice_pre_eco ?= $(BUILD)/signoff/vpf_slice
+HANDOFF_SIGNOFF_vpf_slice_post_eco ?= $(BUILD)/signoff/vpf_slice_eco
+HANDOFF_SIGNOFF_vpf_top_pre_eco ?= $(BUILD)/signoff/vpf_top
+HANDOFF_SIGNOFF_vpf_top_post_eco ?= $(BUILD)/signoff/vpf_top_eco
+handoff_sets := vpf_slice/pre_eco vpf_slice/post_eco vpf_top/pre_eco vpf_top/post_eco
+handoff_sessions := $(foreach set,$(handoff_sets),$(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),$(set)/$(mode)/$(corner))))
+
+.PHONY: handoff-sta handoff-sta-selftest
+handoff-sta: handoff
+	@rm -rf $(BUILD)/handoff_sta; mkdir -p $(BUILD)/handoff_sta
+	@printf '%s\n' $(handoff_sessions) | xargs -P $(HANDOFF_STA_JOBS) -I{} sh -c 'set -- $$(echo {} | tr / " "); \
+	  HANDOFF_DIR=$(HANDOFF)/$$1/$$2 HANDOFF_MODE=$$3 HANDOFF_CORNER=$$4 HANDOFF_RESULT=$(BUILD)/handoff_sta/$$1.$$2.$$3.$$4.txt \
+	  sta -no_init -exit tests/handoff_sta.tcl > $(BUILD)/handoff_sta/$$1.$$2.$$3.$$4.log 2>&1 \
+	  || echo "handoff-sta: $$* failed; see $(BUILD)/handoff_sta/$$1.$$2.$$3.$$4.log"'
+	python3 tests/handoff_compare.py --tolerance $(HANDOFF_TOLERANCE) --table $(BUILD)/handoff_sta/table.txt \
+	  $(foreach session,$(handoff_sessions),--result $(BUILD)/handoff_sta/$(subst /,.,$(session)).txt) \
+	  $(foreach set,$(handoff_sets),--signoff $(set)=$(HANDOFF_SIGNOFF_$(subst /,_,$(set))))
+
+# the check must fail on a folder without its SDC and on a port delay moved by 50 ps
+handoff-sta-selftest: handoff-slice-pre
+	HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) tests/handoff_sta_selftest.sh $(HANDOFF)/vpf_slice/pre_eco \
+	  $(HANDOFF_SIGNOFF_vpf_slice_pre_eco) $(BUILD)/handoff_sta_selftest

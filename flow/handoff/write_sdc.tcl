@@ -94,11 +94,12 @@ foreach line $written {
 set out [open $out_file w]
 puts $out "# Hand-off constraints of $flow(block), $::env(HANDOFF_STATE), mode $::env(HANDOFF_MODE), corner $corner"
 puts $out "#"
-puts $out "# Written from $sdc on $def by flow/handoff/write_sdc.tcl (make handoff); do not"
-puts $out "# edit. The committed constraints are the source. Each port delay is a figure from"
-puts $out "# the clock's ideal edge: the committed budget plus (inputs) or minus (outputs) the"
-puts $out "# clock arrival at its reference register at this corner, late for -max and early"
-puts $out "# for -min. Units: ps and fF. Clocks propagate."
+puts $out "# Written from $sdc"
+puts $out "# on $def"
+puts $out "# by flow/handoff/write_sdc.tcl (make handoff); do not edit: the committed constraints"
+puts $out "# are the source. Each port delay is a figure from the clock's ideal edge: the committed"
+puts $out "# budget plus (inputs) or minus (outputs) the clock's arrival at its reference register"
+puts $out "# at this corner, late for -max and early for -min. Units: ps and fF. Clocks propagate."
 puts $out "set_operating_conditions -analysis_type on_chip_variation"
 puts $out [join $written \n]
 close $out
