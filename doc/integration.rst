@@ -122,15 +122,84 @@ NAME alone, since a run cannot both record and compare.
 Hand-off
 --------
 
-``make handoff`` builds whatever is missing and copies, for each level before and after the
-kit-update ECO, the GDS, the abstract (LEF), the Liberty views at SS, TT and FF, the
-Verilog netlist, the SPEF of each corner, the SDC of each mode and the pin order into
-``build/handoff/vpf_slice/pre_eco``, ``.../post_eco``, ``build/handoff/vpf_top/pre_eco``
-and ``.../post_eco``. Each folder has a ``MANIFEST.txt`` that names every file with its
-SHA-256, the build file that it was copied from, the make target that wrote it and the
-commit of the checkout (``flow/handoff/manifest.py``, which ``make handoff-selftest`` sees
-refuse a missing file). The slice's views are those that the top was built on. The top's
-views are written from its final database one corner a session, with the slices read by
-their own views of that corner (``make views-top``, and ``make kit-eco-views-top`` after
-the ECO, on the kit's wire values and extraction rules).
+``make handoff`` builds whatever is missing and writes, for each level before and after the
+kit-update ECO, a folder that a static timer reads alone, with nothing from the
+repository, the kit or the sign-off installation: ``build/handoff/vpf_slice/pre_eco``,
+``.../post_eco``, ``build/handoff/vpf_top/pre_eco`` and ``.../post_eco``. Each folder's
+``MANIFEST.txt`` names every file with its kind, SHA-256, size, the build file that it was
+copied from, the make target that wrote it and the commit of the checkout
+(``flow/handoff/manifest.py``, which ``make handoff-selftest`` sees refuse a missing file).
+The kinds are:
 
+===================== =================================================================
+Kind                  File
+===================== =================================================================
+``gds``, ``lef``      The level's layout and abstract.
+``netlist``           The final Verilog netlist, fill and tap cells included.
+``spef``              The parasitics of the final layout (``BLOCK.spef``), for every
+                      corner: the kit has one set of extraction rules (after the ECO the
+                      kit's own), and each via has the kit's resistance.
+``sdc_MODE_CORNER``   The constraints of mode ``func`` or ``shift`` at SS, TT or FF
+                      (``BLOCK.MODE.CORNER.sdc``), see below.
+``cells_liberty_C``   The kit's standard-cell libraries of corner C, one a group and
+                      threshold voltage (RVT, LVT, SLVT).
+``macro_liberty``     The SRAM's library, ``fakeram_256x64.lib``: a typical view for
+                      every corner, which the constraints derate by 10%.
+``liberty_C``         The level's own Liberty view at corner C, for the level above.
+``insertion_C``       The slice only: beside each view, the earliest and latest clock
+                      arrival at the registers behind each pin (see Clocks and resets).
+``block_liberty_C``   The top only: the slice's Liberty views of the same state, by which
+``block_insertion_C`` the top times its eight slices, and their arrival files.
+``pin_order``         The committed pin order (see Pin orders).
+``feed_points``       The supply feed points of the level's drop check (see Power).
+===================== =================================================================
+
+The committed constraints count each port budget from the clock pin of a reference
+register near the mean clock arrival, which the sign-off installation's helper picks on
+the built tree at each corner. The hand-off's constraints are written from them, one
+file a mode and corner, by ``flow/handoff/write_sdc.tcl``: it reads the final layout,
+the libraries of the corner and the folder's SPEF in openroad, reads the committed SDC
+with the tree taken as built, as sign-off's timing does, and writes what the timer holds
+with each budget as a plain figure from the clock's ideal edge: the budget plus (inputs)
+or minus (outputs) the clock's arrival at the reference register, late for ``-max`` and
+early for ``-min``. Since that arrival differs by corner, so do the figures. Each file
+names its source and holds clocks, propagated clocks, uncertainty, transition limits,
+derates, drivers and loads, port delays, the mode's case analysis and the exceptions of
+the committed file, whose reasons stand there; nothing else. Do not edit them: change
+the committed file and run ``make handoff`` again.
+
+To time a level, read in one session the libraries of one corner, the netlist, the SPEF
+and the SDC of the mode and corner. In OpenSTA (``sta``), for the top at SS in the
+functional mode, from inside ``build/handoff/vpf_top/post_eco``::
+
+    foreach lib [glob asap7sc7p5t_*_SS_*.lib*] { read_liberty $lib }
+    read_liberty fakeram_256x64.lib
+    read_liberty vpf_slice_SS.lib
+    read_verilog vpf_top.v
+    link_design vpf_top
+    read_spef vpf_top.spef
+    read_sdc vpf_top.func.SS.sdc
+    set sta_recovery_removal_checks_enabled 1
+    set sta_gated_clock_checks_enabled 1
+    report_checks -path_delay min_max
+
+Read one corner a session; a library of each group and threshold voltage, as the manifest
+lists them (the kit also holds a second SIMPLE RVT library at FF, 250407, which sign-off
+does not read). Sign-off's timing also checks recovery, removal and clock gating, which
+OpenSTA leaves out unless the two variables above are set. Time setup at SS, hold at FF
+and both at TT, in both modes.
+
+``make handoff-sta`` times every folder so, one session a level, state, mode and corner,
+with ``tests/handoff_sta.tcl``, which reads only the files that the folder's manifest
+names from the folder itself, and compares the worst setup and hold slack, and those of
+the paths at output ports and from input ports, with sign-off's timing of the same
+layout (``tests/handoff_compare.py``; a difference over 1 ps fails, as does a missing
+file or figure). ``make handoff-sta-selftest`` sees it fail on a folder without its SDC
+and on an input delay moved by 50 ps (``tests/cases/handoff_sta``). The comparison of the
+current layouts is in the run record ``Hand-off folders``.
+
+The slice's views before the ECO are those that the top was built on, written from the
+slice's routed database before fill; after the ECO they are written from its final
+database. The top's views are written from its final database one corner a session, with
+the slices read by their own views of that corner (``make views-top``, and ``make
+kit-eco-views-top`` after the ECO, on the kit's wire values and extraction rules).
