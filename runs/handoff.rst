@@ -1,91 +1,146 @@
 Hand-off folders
 ================
 
-``make kit handoff`` (4 threads) on a clean clone of commit d30a9df with an empty build
-folder, 18 minutes: both levels from synthesis to GDS, the top's views, the kit, both
-levels' ECO and their views, and the four hand-off folders of ``doc/integration.rst``.
-The final DEF of each level, before and after the ECO, is the same file, byte for byte,
-as that of the clean clone's ``make signoff`` at commit 6a0e55e and of the ECO run of
-``runs/kit_eco.rst``; the GDS files differ only as their writer's time stamps do.
-Below, each folder's manifest as ``flow/handoff/manifest.py`` wrote it, without the
-source column; every SHA-256 is cut to its first 16 digits.
+Commit 8c6c48c, on the build of both levels and both ECOs of commit 04b55c2's layouts:
+``make kit-eco-views-slice kit-eco-top kit-eco-views-top ECO_THREADS=4 THREADS=4``, then
+``make -j4 handoff THREADS=4`` and ``make handoff-sta THREADS=4
+HANDOFF_SIGNOFF_vpf_top_post_eco=build/signoff_handoff/vpf_top_eco`` (3 minutes), and
+``make handoff-sta-selftest``.
 
-``build/handoff/vpf_slice/pre_eco``
------------------------------------
+Cause
+-----
 
-============ ==================== ================ =========== =========================
-Kind         File                 SHA-256          Bytes       Written by
-============ ==================== ================ =========== =========================
-gds          vpf_slice.gds        36ff927192b2db16  47,520,290 gds-slice
-netlist      vpf_slice.v          73d7746c42ad5f05   3,677,793 final-slice
-lef          vpf_slice.lef        2feb3102d5952023     140,825 views-slice
-liberty_SS   vpf_slice_SS.lib     3af041bbe7d92e43   1,131,685 views-slice
-spef_SS      vpf_slice_SS.spef    e38e5d2e68b91ce3  42,642,567 views-slice
-liberty_TT   vpf_slice_TT.lib     2746d813d686aba8   1,138,756 views-slice
-spef_TT      vpf_slice_TT.spef    15ab3ae287936bcc  42,642,613 views-slice
-liberty_FF   vpf_slice_FF.lib     575b19791189c3c1   1,114,671 views-slice
-spef_FF      vpf_slice_FF.spef    cf36eb2606eaa494  42,642,607 views-slice
-sdc_func     vpf_slice.func.sdc   4affc3b22458de1d       4,014 committed
-sdc_shift    vpf_slice.shift.sdc  11fccea35699b020       2,031 committed
-pin_order    pin_order.txt        87cfe3ac6faa5d54       1,050 committed
-============ ==================== ================ =========== =========================
+The hand-off folders of the earlier record (commit d30a9df) held the committed SDCs,
+which source the sign-off installation's helper and take each port budget from a
+reference register's clock pin that the helper picks on the built tree: a timer without
+that installation could not read them, or timed the ports from the ideal edge. The folders
+lacked the kit's libraries, the slice's pin arrival files and the feed points, and the
+slice's views after the ECO were written from ``repaired.odb``, not from its final
+database.
 
-``build/handoff/vpf_slice/post_eco``
-------------------------------------
+Fix
+---
 
-============ ==================== ================ =========== =========================
-Kind         File                 SHA-256          Bytes       Written by
-============ ==================== ================ =========== =========================
-gds          vpf_slice.gds        b4eb99dec34e4856  48,942,556 kit-eco-gds-slice
-netlist      vpf_slice.v          32c944d57d213840   4,052,556 kit-eco-fill-slice
-lef          vpf_slice.lef        2feb3102d5952023     140,825 kit-eco-views-slice
-liberty_SS   vpf_slice_SS.lib     2e5d572012a38c77   1,123,428 kit-eco-views-slice
-spef_SS      vpf_slice_SS.spef    a89e83a646224d8a  45,924,745 kit-eco-views-slice
-liberty_TT   vpf_slice_TT.lib     ad8d3841edfe7ecd   1,136,213 kit-eco-views-slice
-spef_TT      vpf_slice_TT.spef    d4a60d36fbbce549  45,924,792 kit-eco-views-slice
-liberty_FF   vpf_slice_FF.lib     1b5dbb449ed3226d   1,107,122 kit-eco-views-slice
-spef_FF      vpf_slice_FF.spef    72c43d675a8e3d93  45,924,789 kit-eco-views-slice
-sdc_func     vpf_slice.func.sdc   4affc3b22458de1d       4,014 committed
-sdc_shift    vpf_slice.shift.sdc  11fccea35699b020       2,031 committed
-pin_order    pin_order.txt        87cfe3ac6faa5d54       1,050 committed
-============ ==================== ================ =========== =========================
+``flow/handoff/write_sdc.tcl`` writes one SDC a level, state, mode and corner: it reads
+the final DEF, the corner's libraries and the folder's SPEF in openroad, reads the
+committed SDC with the tree taken as built, and writes what the timer holds with each
+budget resolved to a figure (budget plus or minus the reference register's arrival, late
+for ``-max``, early for ``-min``). It refuses a line that still names a reference pin,
+``/opt/`` or ``source``. A first version ran in laypnr, as the views do; on the slice at
+SS it read the reference register 4.2 ps later than sign-off's timing on the same SPEF,
+and the hand-off's worst setup came out at 9.8 ps against sign-off's 5.7, so the writer
+runs in openroad, as sign-off's timing does. A first rule took an output's ``-max`` from
+the early arrival; the output ports then read 38.6 ps off (20.6 against 59.2 ps), since
+the timer takes the reference pin on the side of the check at outputs too.
 
-``build/handoff/vpf_top/pre_eco``
----------------------------------
+The SPEF is extracted from the final DEF by ``flow/handoff/extract.tcl`` with the kit's
+via resistances: laypnr's extractor, which wrote the views' SPEF, gives the slice 44.8 pF
+of net capacitance, openroad's 40.6 pF, the same file as sign-off's, line for line after
+the header. The kit has one set of rules, so one SPEF serves every corner.
 
-============ ==================== ================ =========== =========================
-Kind         File                 SHA-256          Bytes       Written by
-============ ==================== ================ =========== =========================
-gds          vpf_top.gds          b0f9e082287ed2fb 198,638,818 gds-top
-netlist      vpf_top.v            4ff17a156c65bfe4   7,308,724 final-top
-lef          vpf_top.lef          03a7b65403836a8a     971,947 views-top
-liberty_SS   vpf_top_SS.lib       0f450142c5aabdee   4,948,386 views-top
-spef_SS      vpf_top_SS.spef      a05767456b58fa9c 126,890,328 views-top
-liberty_TT   vpf_top_TT.lib       a4fcc7895c032bf2   4,955,046 views-top
-spef_TT      vpf_top_TT.spef      c6ca5c5ccc85c3e2 126,890,325 views-top
-liberty_FF   vpf_top_FF.lib       526744b72cc66589   4,879,415 views-top
-spef_FF      vpf_top_FF.spef      734941e1737e6717 126,890,477 views-top
-sdc_func     vpf_top.func.sdc     b9f91453eb845595       6,141 committed
-sdc_shift    vpf_top.shift.sdc    6e4e6a1d9b5301ab       4,129 committed
-pin_order    pin_order.txt        59ed8086f95f6f70       4,030 committed
-============ ==================== ================ =========== =========================
+Each folder now holds 64 (slice) or 67 (top) files: GDS, LEF, the level's Liberty views,
+netlist, SPEF, six SDCs, 45 cell libraries and the SRAM's, the slice's pin arrival files
+(for the top the slice's views and arrival files of the same state), pin order and feed
+points. An strace of one top session read nothing outside the folder but the script.
 
-``build/handoff/vpf_top/post_eco``
-----------------------------------
+Slice views after the ECO from the final database
+-------------------------------------------------
 
-============ ==================== ================ =========== =========================
-Kind         File                 SHA-256          Bytes       Written by
-============ ==================== ================ =========== =========================
-gds          vpf_top.gds          114949829389402f 204,767,544 kit-eco-gds-top
-netlist      vpf_top.v            ba4db2d20b50cd88   7,581,378 kit-eco-fill-top
-lef          vpf_top.lef          03a7b65403836a8a     971,947 kit-eco-views-top
-liberty_SS   vpf_top_SS.lib       52525037944f521b   4,950,154 kit-eco-views-top
-spef_SS      vpf_top_SS.spef      27afdf77eee601e9 132,755,962 kit-eco-views-top
-liberty_TT   vpf_top_TT.lib       9d995c1f8afd1cd5   4,958,853 kit-eco-views-top
-spef_TT      vpf_top_TT.spef      bd4f36a6b5382d2b 132,755,962 kit-eco-views-top
-liberty_FF   vpf_top_FF.lib       d12c46aa2feca0a2   4,882,212 kit-eco-views-top
-spef_FF      vpf_top_FF.spef      49ad27c757974c27 132,756,145 kit-eco-views-top
-sdc_func     vpf_top.func.sdc     b9f91453eb845595       6,141 committed
-sdc_shift    vpf_top.shift.sdc    6e4e6a1d9b5301ab       4,129 committed
-pin_order    pin_order.txt        59ed8086f95f6f70       4,030 committed
-============ ==================== ================ =========== =========================
+The slice's ECO views from ``final/vpf_slice.odb`` differ from those of ``repaired.odb``
+(Liberty tables, pin arrivals by at most 0.2 ps, the mean 248.2 ps at SS both), so the
+top's ECO ran again from its swap stage (3 minutes 43 s): its final DEF differs (542,580
+components against 542,775), eqcheck proves it equal to the signed-off netlist, and
+``signoff run signoff/vpf_top_eco.toml --only slack --out
+build/signoff_handoff/vpf_top_eco -j 4`` passes (5 minutes):
+
+=================== ================= =================
+Top after the ECO   Before (old run)  After
+=================== ================= =================
+Setup, func, SS     +2.763 ps         +7.366 ps
+Setup, func, TT     +88.319 ps        +93.649 ps
+Hold, func, TT      +16.896 ps        +16.850 ps
+Hold, func, FF      +4.570 ps         +10.268 ps
+Hold, shift, FF     +4.570 ps         +10.268 ps
+=================== ================= =================
+
+Comparison with sign-off
+------------------------
+
+``tests/handoff_sta.tcl`` in sta, one session a level, state, mode and corner, against
+the sign-off output folders (``build/signoff/vpf_slice``, ``vpf_slice_eco``, ``vpf_top``,
+and for the top after the ECO the run above). The worst slack, in ps:
+
+========= ======== ===== ====== ===== ======== ======== ===========
+Level     State    Mode  Corner Check Hand-off Sign-off Difference
+========= ======== ===== ====== ===== ======== ======== ===========
+vpf_slice pre_eco  func  SS     setup    5.656    5.656  0.000
+vpf_slice pre_eco  func  TT     setup   69.876   69.876  0.000
+vpf_slice pre_eco  func  TT     hold    15.214   15.214  0.000
+vpf_slice pre_eco  func  FF     hold     5.637    5.637  0.000
+vpf_slice pre_eco  shift SS     setup 4640.548 4640.548  0.000
+vpf_slice pre_eco  shift TT     setup 4740.498 4740.497 +0.001
+vpf_slice pre_eco  shift TT     hold    14.480   15.214 -0.734
+vpf_slice pre_eco  shift FF     hold     4.377    5.637 -1.260 FAIL
+vpf_slice post_eco func  SS     setup    2.910    2.910  0.000
+vpf_slice post_eco func  TT     setup   68.157   68.156 +0.001
+vpf_slice post_eco func  TT     hold    17.487   17.487  0.000
+vpf_slice post_eco func  FF     hold     8.481    8.482 -0.001
+vpf_slice post_eco shift SS     setup 4630.825 4630.825  0.000
+vpf_slice post_eco shift TT     setup 4731.796 4731.796  0.000
+vpf_slice post_eco shift TT     hold    17.230   17.487 -0.257
+vpf_slice post_eco shift FF     hold     7.429    8.482 -1.053 FAIL
+vpf_top   pre_eco  func  SS     setup    2.335    2.335  0.000
+vpf_top   pre_eco  func  TT     setup   94.146   94.147 -0.001
+vpf_top   pre_eco  func  TT     hold    15.081   15.081  0.000
+vpf_top   pre_eco  func  FF     hold     8.304    8.304  0.000
+vpf_top   pre_eco  shift SS     setup 4138.888 4138.887 +0.001
+vpf_top   pre_eco  shift TT     setup 4287.864 4287.864  0.000
+vpf_top   pre_eco  shift TT     hold    15.081   15.081  0.000
+vpf_top   pre_eco  shift FF     hold     6.348    8.304 -1.956 FAIL
+vpf_top   post_eco func  SS     setup    7.366    7.366  0.000
+vpf_top   post_eco func  TT     setup   93.649   93.649  0.000
+vpf_top   post_eco func  TT     hold    16.850   16.850  0.000
+vpf_top   post_eco func  FF     hold    10.268   10.268  0.000
+vpf_top   post_eco shift SS     setup 4114.452 4114.452  0.000
+vpf_top   post_eco shift TT     setup 4264.716 4264.716  0.000
+vpf_top   post_eco shift TT     hold    16.850   16.850  0.000
+vpf_top   post_eco shift FF     hold    10.050   10.268 -0.218
+========= ======== ===== ====== ===== ======== ======== ===========
+
+The same comparison for the paths that end at output ports and those that start at input
+ports gives 96 rows in all (``build/handoff_sta/table.txt``): 77 pass, 19 fail. Every row
+of the functional mode agrees to 0.001 ps. Every failure is in the shift mode, at hold at
+TT or FF (and one setup at SS on the slice's ports after the ECO, 1.2 ps), and the input
+and output rows of each differ by the same figure with opposite signs, up to 4.4 ps (the
+top before the ECO at FF): the budgets count from a reference register whose arrival the
+writer reads differently in the shift mode. The tolerance of 1 ps stays.
+
+The cause is the kit's clock-gate cells: their CLK to GCLK arcs carry ``when :
+"(ENA) + (!ENA * SE)"``, and sign-off times with copies of the SEQ libraries from which
+that condition is removed. With sign-off's copies of the FF SEQ libraries, the writer
+reads the slice's reference register at 141.935 ps early in the shift mode (140.675 ps
+with the kit's), as in the functional mode, and the slice's shift FF row then agrees
+(5.637 ps, outputs 43.921 ps, inputs 5.637 ps, each within 0.001 ps). The hand-off gives
+the kit's libraries; whether it gives them without that condition, as sign-off times, is
+open.
+
+Selftest
+--------
+
+::
+
+    handoff-sta-selftest: the unchanged folder agrees with sign-off
+    handoff-sta-selftest: missing_sdc fails the comparison: Error 340: vpf_slice.func.SS.sdc line 1, cannot open ...
+    handoff-sta-selftest: port_delay fails the comparison: vpf_slice pre_eco func SS setup worst -44.344 5.656 -50.000 FAIL
+    3 passed, 0 failed
+
+Not run
+-------
+
+The slice's views before the ECO are still written from its routed database before fill
+(``eco.odb``), and their SPEF by laypnr's extractor; neither is part of the comparison.
+After the top's ECO ran again, only sign-off's ``slack`` ran on it: its whole sign-off
+run, ``make measure-eco-top``, flat timing and flat clocks of the ECO were not run again,
+nor ``make handoff`` from a clean clone. The GDS files were not opened. No other timer
+than OpenSTA read the folders. The sessions with the top have 14 unannotated drivers:
+unconnected ports and slice pins, nets of one pin.

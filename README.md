@@ -73,7 +73,7 @@ review or a failing test, named in its commit message.
 | Coverage, lines and branches | 90% | slice 100% / 99.55%, top 100% / 99.72% | sign-off `coverage` |
 | Sign-off, each level before and after the ECO | SIGNOFF PASS | each level passed `signoff run` (slice 29 checks, top 30, slice after the ECO 30, top after the ECO 31), but not in one release run: the top was run again after a full disk, and the ECO top was compared with its own fresh record | `runs/release_1_0.rst` |
 | Banned cells after the kit update | 0 | 0 at both levels; SLVT 13.6% over the whole block | `make measure-eco-slice`, `make measure-eco-top` |
-| Hand-off views, both levels, before and after the ECO | GDS, LEF, Liberty and SPEF at SS/TT/FF, netlist, SDCs, pin order | 4 folders of 12 files with manifests, from a clean clone | `make handoff`, `runs/handoff.rst` |
+| Hand-off folders, both levels, before and after the ECO, each timed alone | GDS, LEF, Liberty views, netlist, SPEF, an SDC a mode and corner with plain port delays, the kit's libraries, pin order, feed points; plain sta agrees with sign-off within 1 ps | 8c6c48c: 77 of 96 figures agree (every one of the functional mode, to 0.001 ps); 19 of the shift mode differ by up to 4.4 ps, from the clock gates' `when` conditions that sign-off removes from its copies of the SEQ libraries (open) | `make handoff`, `make handoff-sta`, `runs/handoff.rst` |
 
 The static drop is shared out as 0.75% to the slice and 2.25% to the top. The slice's check
 is fed at the top's via stacks over its M5 straps, the top's on the M9 straps under each
