@@ -109,7 +109,8 @@ include flow/handoff/handoff.mk
 SIGNOFF_FLAGS ?= --record
 signoff_flags = $(or $(SIGNOFF_FLAGS_$(1)),$(SIGNOFF_FLAGS))
 SIGNOFF_STEPS := signoff-slice measure-slice scan-slice pins-slice signoff-top measure-top scan-top pins-top \
-  flat-timing flat-clocks $(SIGNOFF_ECO_STEPS) measure-selftest scan-selftest flat-selftest pins-selftest
+  flat-timing flat-clocks $(SIGNOFF_ECO_STEPS) handoff-sta measure-selftest scan-selftest flat-selftest pins-selftest \
+  handoff-sta-selftest
 
 .PHONY: signoff signoff-slice signoff-top
 signoff:

@@ -133,10 +133,12 @@ handoff-selftest:
 # Each hand-off folder timed alone by plain sta (tests/handoff_sta.tcl), one session a
 # level, state, mode and corner, and compared with sign-off's timing of the same
 # configuration: setup at SS, hold at FF, both at TT. Where the hand-off is whole, the
-# timer reads the same netlist, parasitics and libraries as sign-off and a port delay
-# written to 0.001 ps, so the two agree to the rounding of sign-off's report (0.001 ps);
-# the tolerance of 1 ps still finds a budget moved by 1 ps, a fifth of the slice's setup
-# margin. HANDOFF_SIGNOFF_NAME names the sign-off output folder of a configuration.
+# timer reads the same netlist and parasitics as sign-off and a port delay written to
+# 0.001 ps, so the two agree to the rounding of sign-off's report (0.001 ps); the
+# tolerance of 1 ps still finds a budget moved by 1 ps, a fifth of the slice's setup
+# margin. The libraries are the kit's, whose clock gates carry when conditions on their
+# clock arcs that sign-off's copies leave out, so the shift mode's hold can differ by more.
+# HANDOFF_SIGNOFF_NAME names the sign-off output folder of a configuration.
 HANDOFF_TOLERANCE := 1.0
 HANDOFF_STA_JOBS ?= 4
 HANDOFF_SIGNOFF_vpf_slice_pre_eco ?= $(BUILD)/signoff/vpf_slice
