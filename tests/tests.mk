@@ -6,7 +6,7 @@
 TEST_STEPS := lock bench-slice bench-top bench-slice-poppy bench-top-poppy formal kit kit-selftest \
   function-slice function-top groute-slice layout-slice layout-check-selftest early-slice \
   route-slice route-check-slice route-check-selftest equiv-slice final-slice pins-slice pins-selftest \
-  scan-slice scan-selftest handoff-selftest \
+  frozen-places-selftest scan-slice scan-selftest handoff-selftest \
   views-slice groute-top layout-top measure-selftest early-top route-top route-check-top equiv-top
 
 .PHONY: test lock formal bench-slice bench-top bench-slice-poppy bench-top-poppy function-slice function-top \

@@ -173,8 +173,8 @@ kit-eco-cells-selftest:
 # extraction rules and a [frozen] table against the signed-off database), the project's
 # count of banned cells in each ECO layout, which must be 0, and flat timing and clock
 # arrival of the two ECO layouts. Every step runs; the target fails if any of them failed.
-SIGNOFF_ECO_STEPS := kit signoff-eco-slice measure-eco-slice signoff-eco-top measure-eco-top \
-  flat-eco-timing flat-eco-clocks
+SIGNOFF_ECO_STEPS := kit signoff-eco-slice measure-eco-slice frozen-places-slice signoff-eco-top measure-eco-top \
+  frozen-places-top flat-eco-timing flat-eco-clocks frozen-places-selftest
 
 .PHONY: signoff-eco signoff-eco-slice signoff-eco-top measure-eco-slice measure-eco-top
 signoff-eco:
@@ -220,3 +220,18 @@ measure-eco-top: $(top_eco)/final/vpf_top.odb $(top_dir)/floorplan.odb $(slice_e
 	$(call measure_clocks,vpf_top,$(top_dir),$<,$(top_eco)/reports,$(KIT)/rcx_patterns.rules,MEASURE_VIEWS=$(slice_eco)/views); \
 	if [ $$failed -ne 0 ]; then echo "measure: vpf_top ECO FAIL; see $(top_eco)/reports/measure_*.rpt"; exit 1; fi; \
 	echo "measure: vpf_top ECO PASS"
+
+# Each ECO layout's macros and ports against the signed-off layout's: every macro (a
+# master of LEF CLASS BLOCK, PAD, RING or COVER) keeps its origin, orientation and
+# status, every port its layers, shapes, place and orientation, and none appears or goes.
+.PHONY: frozen-places-slice frozen-places-top frozen-places-selftest
+frozen-places-slice: $(slice_dir)/final/vpf_slice.def $(slice_eco)/final/vpf_slice.def
+	python3 tests/frozen_places.py $^ --lef $(slice_lefs)
+
+frozen-places-top: $(top_dir)/final/vpf_top.def $(top_eco)/final/vpf_top.def $(slice_eco)/views/vpf_slice.lef
+	python3 tests/frozen_places.py $(top_dir)/final/vpf_top.def $(top_eco)/final/vpf_top.def \
+	  --lef $(slice_lefs) $(slice_eco)/views/vpf_slice.lef
+
+# the frozen-places check must pass the good pair of tests/cases/frozen_places and fail each bad case
+frozen-places-selftest:
+	tests/frozen_places_selftest.sh
