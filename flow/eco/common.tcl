@@ -164,6 +164,190 @@ proc eco_changed {} {
   return $names
 }
 
+# Every instance's master and place: a dict of name to {master x y orientation}
+proc eco_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+# The instances that are new, or have another master or place, since PLACES
+proc eco_changed_since { places } {
+  set changed [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $places $name]
+         || [dict get $places $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] } {
+      dict set changed $name 1
+    }
+  }
+  return $changed
+}
+
+# Detailed placement of the CHANGED cells (a dict of names): every other placed cell is
+# LOCKED while the legalizer runs, and PLACED again after it. Macros, taps and other
+# fixed cells keep their own status. Returns the unchanged cells freed (below).
+proc eco_place_changed { changed } {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [dict exists $changed [$inst getName]] } continue
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "eco: [llength $locked] unchanged cells locked, [dict size $changed] changed cells free"
+
+  # Where a changed cell finds no room among the locked ones, the unchanged standard
+  # cells within a few um of any changed cell are freed as well, and moved only as far
+  # as legalizing needs.
+  set freed [dict create]
+  if { [catch { detailed_placement } message] } {
+    set radius [dbu 6.0]
+    set grid [dict create]
+    foreach name [dict keys $changed] {
+      set inst [$block findInst $name]
+      if { $inst eq "NULL" } continue
+      lassign [$inst getLocation] x y
+      dict lappend grid "[expr { $x / $radius }] [expr { $y / $radius }]" [list $x $y]
+    }
+    set still {}
+    foreach inst $locked {
+      lassign [$inst getLocation] x y
+      set near 0
+      set gx [expr { $x / $radius }]
+      set gy [expr { $y / $radius }]
+      foreach dx { -1 0 1 } {
+        foreach dy { -1 0 1 } {
+          if { ![dict exists $grid "[expr { $gx + $dx }] [expr { $gy + $dy }]"] } continue
+          foreach point [dict get $grid "[expr { $gx + $dx }] [expr { $gy + $dy }]"] {
+            if { abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $radius } { set near 1 ; break }
+          }
+          if { $near } break
+        }
+        if { $near } break
+      }
+      if { $near && ![$inst isDoNotTouch] && [[$inst getMaster] getType] eq "CORE" } {
+        $inst setPlacementStatus PLACED
+        dict set freed [$inst getName] 1
+      } else {
+        lappend still $inst
+      }
+    }
+    set locked $still
+    puts "eco: legalizing with every unchanged cell locked failed ([lindex [split $message \n] 0]); [dict size $freed] unchanged cells within 6 um of a changed cell freed"
+    detailed_placement
+  }
+
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  return $freed
+}
+
+# Cells moved since BEFORE (eco_places) and how far, added to REPORTS/REPORT and the
+# log: the CHANGED cells, the unchanged cells that were FREED, and any other unchanged
+# cell, which must not have moved. Returns the freed cells that moved.
+proc eco_report_displacement { report before changed freed } {
+  set moved 0
+  set total 0.0
+  set farthest 0.0
+  set locked_moved 0
+  set freed_moved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before $name] } continue
+    lassign [dict get $before $name] master x0 y0
+    lassign [$inst getLocation] x1 y1
+    if { $x0 == $x1 && $y0 == $y1 } continue
+    if { [dict exists $freed $name] } {
+      lappend freed_moved $name
+      continue
+    }
+    if { ![dict exists $changed $name] } {
+      incr locked_moved
+      continue
+    }
+    set distance [expr { [um [expr { abs($x1 - $x0) + abs($y1 - $y0) }]] }]
+    incr moved
+    set total [expr { $total + $distance }]
+    set farthest [expr { max($farthest, $distance) }]
+  }
+  set out [open [flow_report_file $report] a]
+  puts $out "changed cells [dict size $changed]"
+  puts $out "moved $moved"
+  puts $out [format "displacement mean %.2f um, largest %.2f um" [expr { $moved ? $total / $moved : 0.0 }] $farthest]
+  puts $out "unchanged cells moved $locked_moved"
+  puts $out "unchanged cells freed [dict size $freed], moved [llength $freed_moved]"
+  close $out
+  puts [format "eco: %d of %d changed cells moved, mean %.2f um, largest %.2f um; %d unchanged cells moved; see %s" \
+    $moved [dict size $changed] [expr { $moved ? $total / $moved : 0.0 }] $farthest $locked_moved [flow_report_file $report]]
+  if { $locked_moved } { error "eco: $locked_moved unchanged cells moved" }
+  return $freed_moved
+}
+
+# Cells that a repair added, resized, removed, or moved while keeping their master,
+# since PLACES (eco_places), added to REPORTS/REPORT and the log under LABEL. Returns the
+# names of the cells moved with their master kept.
+proc eco_report_moves { report label places } {
+  set added 0
+  set resized 0
+  set kept 0
+  set moved {}
+  set lines {}
+  set farthest 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $places $name] } {
+      incr added
+      continue
+    }
+    incr kept
+    lassign [dict get $places $name] master x0 y0 orient
+    lassign [$inst getLocation] x1 y1
+    if { $master ne [[$inst getMaster] getName] } {
+      incr resized
+    } elseif { $x0 != $x1 || $y0 != $y1 || $orient ne [$inst getOrient] } {
+      set distance [um [expr { abs($x1 - $x0) + abs($y1 - $y0) }]]
+      lappend moved $name
+      lappend lines [format "  %s %s %.2f um" $name $master $distance]
+      set farthest [expr { max($farthest, $distance) }]
+    }
+  }
+  set removed [expr { [dict size $places] - $kept }]
+  set out [open [flow_report_file $report] a]
+  puts $out "$label: added $added, resized $resized, removed $removed"
+  puts $out [format "%s: moved with their master kept %d, largest %.2f um" $label [llength $moved] $farthest]
+  foreach line $lines { puts $out $line }
+  close $out
+  puts [format "eco: %s added %d cells, resized %d, removed %d; %d moved with their master kept, largest %.2f um" \
+    $label $added $resized $removed [llength $moved] $farthest]
+  return $moved
+}
+
+# Placement after a repair, which makes room for the cells that it enlarges by shifting
+# their neighbours along the row: the cells that it moved with their master kept go back
+# to their place in PLACES (eco_places), and those that it added or resized are legalized
+# with every other cell locked. Moves and displacement go to REPORTS/REPORT under LABEL.
+# Returns the number of cells put back.
+proc eco_place_repaired { report label places } {
+  set block [ord::get_db_block]
+  set moved [eco_report_moves $report $label $places]
+  foreach name $moved {
+    lassign [dict get $places $name] master x y orient
+    set inst [$block findInst $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+  }
+  set changed [eco_changed_since $places]
+  set before [eco_places]
+  set freed [eco_place_changed $changed]
+  check_placement
+  eco_report_displacement $report $before $changed $freed
+  return [llength $moved]
+}
+
 # Signal nets on the pins of the named instances
 proc eco_nets_of { names } {
   set nets [dict create]

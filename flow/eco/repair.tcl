@@ -3,7 +3,8 @@
 # Setup at the slow corner, hold at both corners in both modes, slew and capacitance, on
 # wires extracted with the kit's rules, with the banned cells barred: hold gets allowed
 # buffers, not the HB cells. Repair routes what it changes; the timing after it is the
-# stage's result.
+# stage's result. Only the cells that a repair adds or resizes move, and their unchanged
+# neighbours only where a changed cell finds no room otherwise; any other move is an error.
 
 source flow/eco/common.tcl
 eco_load_modes route
@@ -21,8 +22,13 @@ set start [clock seconds]
 set report [flow_report_file eco_repair_drc.rpt]
 set layers [list -bottom_routing_layer M2 -top_routing_layer $eco(top_layer)]
 global_route -start_incremental
+file delete -force [flow_report_file eco_repair_placement.rpt]
+set places [eco_places]
 repair_timing -setup -setup_margin $flow(setup_margin)
-detailed_placement
+
+# Legalize the cells that the repair added or resized, with every other cell locked: a
+# legalizer free to move any cell once moved an unchanged one by 90.56 um.
+eco_place_repaired eco_repair_placement.rpt "setup repair" $places
 global_route -end_incremental -allow_congestion
 detailed_route {*}$layers -droute_time_limit $flow(route_time_limit) -output_drc $report
 puts [format "eco: %d router violations after setup repair" [flow_route_violations $report]]
@@ -45,12 +51,23 @@ if { [llength $joined] } {
   puts [format "eco: %d nets joined by taking out hold buffers routed again, %d router violations" [llength $joined] $violations]
 }
 
-# hold at both corners and in both modes, limits, and setup again, on the kit's rules
-eco_extract
-repair_routed_timing -more_rounds -setup_margin $flow(setup_margin) -hold_margin $flow(hold_margin) -design_args -case_ports \
-  -extract_args [list -ext_model_file $eco(rules)] \
-  -route_args [concat $layers -droute_time_limit $flow(route_time_limit)]
-detailed_route -check_only -output_drc $report
+# Hold at both corners and in both modes, limits, and setup again, on the kit's rules.
+# The routed repair shifts unchanged cells aside for the cells that it enlarges: they go
+# back, the enlarged and new cells are legalized around them, and the nets that they
+# touch are routed again. What timing that costs, the next pass takes back, until a pass
+# shifts no cell.
+for { set pass 1 } { $pass <= 4 } { incr pass } {
+  eco_extract
+  set places [eco_places]
+  repair_routed_timing -more_rounds -setup_margin $flow(setup_margin) -hold_margin $flow(hold_margin) -design_args -case_ports \
+    -extract_args [list -ext_model_file $eco(rules)] \
+    -route_args [concat $layers -droute_time_limit $flow(route_time_limit)]
+  global_route -start_incremental
+  set shifted [eco_place_repaired eco_repair_placement.rpt "routed repair, pass $pass" $places]
+  global_route -end_incremental -allow_congestion
+  detailed_route {*}$layers -droute_time_limit $flow(route_time_limit) -output_drc $report
+  if { !$shifted } break
+}
 set violations [eco_route_clean $report $layers]
 puts [format "eco: %d router violations after repair, %.1f minutes; see %s" $violations \
   [expr { ([clock seconds] - $start) / 60.0 }] $report]
