@@ -163,12 +163,13 @@ Script          Database           Work
 ``repair``      ``repaired``       The kit's ``setRC.tcl`` in place of the platform's (it
                                    must set every layer the platform's sets), every banned
                                    cell ``dont_use``, extraction by the kit's rules; setup
-                                   sizing; hold buffers (named ``hold*``) on paths under
+                                   sizing, its cells legalized with the others locked;
+                                   hold buffers (named ``hold*``) on paths under
                                    the setup margin taken out where hold keeps its margin;
                                    ``repair_routed_timing`` for hold (margin 8 ps), slew,
-                                   capacitance and setup, routing what changed; checks
-                                   left under their margins mended by threshold voltage
-                                   (never onto a banned cell)
+                                   capacitance and setup, routing what changed, in passes
+                                   (below); checks left under their margins mended by
+                                   threshold voltage (never onto a banned cell)
 ``fill``        ``final/BLOCK``    The flow's ``flow_final`` with its fill cells less the
                                    banned ones; fails on an empty gap or a banned cell
 ``views``                          Each level's LEF and a Liberty view and SPEF a corner,
@@ -185,6 +186,53 @@ stage), so the targets are ``kit-eco-slice`` and ``kit-eco-top`` (GDS and equiva
 ``kit-eco-cells`` and ``kit-eco-cells-selftest``. ``KIT`` (``build/kit``) names the kit's
 folder and ``ECO_THREADS`` (4) the threads. Everything goes to ``build/BLOCK/kit_eco/``.
 
+Places kept
+-----------
+
+The requirements' exit criterion says that the ECO moves no slice outline, pin or macro.
+Sign-off's ``[frozen]`` table keeps the ports, pins, pin order and outline, but compares
+no place of an SRAM or a slice. Two things keep and check the rest.
+
+The check. ``tests/frozen_places.py`` reads a level's signed-off DEF
+(``build/BLOCK/final/BLOCK.def``) and its ECO's (``build/BLOCK/kit_eco/final/BLOCK.def``)
+as streams, up to the end of their ``COMPONENTS`` and ``PINS`` sections, with the LEF
+files that the level's GDS is made from (the top's with the slice's ECO LEF). A macro is
+an instance of a master whose LEF ``CLASS`` is ``BLOCK``, ``PAD``, ``RING`` or ``COVER``:
+the twelve ``fakeram_256x64`` of the slice, the eight ``vpf_slice`` of the top. Every
+macro must keep its master, origin, orientation and placement status; every port its
+layers, shapes, placement point, orientation and status; the outline its ``DIEAREA``; and
+no macro or port may appear or go. Each difference is printed, then the counts compared::
+
+    make frozen-places-slice
+    make frozen-places-top
+    make frozen-places-selftest
+
+It cannot pass on what it could not read: a missing file, a missing ``COMPONENTS`` or
+``PINS`` section, a line outside a statement, a section whose count differs from its
+statements, a master in none of the LEF files, or no macro at all ends it with exit code
+2 (a difference with 1). The selftest runs the check on the hand-written cases of
+``tests/cases/frozen_places/``: the good pair, whose ECO resizes, moves, adds and removes
+standard cells, must pass, and each bad case (a macro moved, flipped, made ``PLACED``,
+missing or new; a pin moved, on another layer, of another shape or missing; no ``PINS``,
+no ``COMPONENTS``, a line that is no statement, a wrong count, an unknown master, no
+macro, no file) must fail for its own reason, with its one difference alone. ``make
+signoff-eco`` runs the two checks and the selftest; ``make test`` runs the selftest.
+
+The lock. Both placements of the repair stage move only what the repair changed. After
+``repair_timing -setup``, the cells that it added or resized are legalized by
+``detailed_placement`` with every other placed cell ``LOCKED``, with the legalize
+stage's procedures in ``flow/eco/common.tcl``: lock the unchanged cells, free those within
+6 um of a changed cell only if legalizing fails, report the displacement, fail if a locked
+cell moved. ``repair_routed_timing`` makes room for the cells that it enlarges by shifting
+their neighbours along the row; it also does so in the setup repair, by a few sites. After
+each repair the cells moved with their master kept go back to their place, the added and
+resized cells are legalized around them, and their nets are routed again. The routed
+repair then runs again, since the legalization costs it some timing, until a pass shifts
+no cell (four passes at most). ``reports/eco_repair_placement.rpt`` and the log give for
+each repair the cells added, resized and removed, the cells that it shifted (listed, with
+the distance), and the displacement of the legalization: changed cells moved, mean and
+largest, and unchanged cells moved, which must be 0.
+
 What was run
 ------------
 
@@ -196,3 +244,8 @@ on the layouts of commits a18acac, 664f46e and a8726af, and the sign-off runs ar
 run record ``runs/kit_eco.rst``. From commit 401b804 on, ``make signoff`` runs the ECO and
 its sign-off after the frozen design's, and the release run of that commit built the same
 ECO layouts from a clean clone (``runs/release_1_0.rst``).
+
+The sixth run, in the same record, measured the lock of the repair stage and the
+frozen-places check on the fifth run's layouts (commit 04b55c2) with the scripts of commit
+da754f2: no macro, pin or unchanged cell moved, and the flow's timing after repair and
+sign-off's slack stayed met at both levels.

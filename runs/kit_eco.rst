@@ -1,6 +1,96 @@
 Late kit update by ECO
 ======================
 
+Sixth run: places kept
+----------------------
+
+The requirements' exit criterion is that the ECO moves no slice outline, pin or macro, and
+sign-off's ``[frozen]`` table compares no place of an SRAM or a slice. ``make
+frozen-places-slice`` and ``make frozen-places-top`` (``tests/frozen_places.py``, commit
+8ec0888) compare each level's ECO DEF with its signed-off DEF: every macro's master,
+origin, orientation and status, every port's layers, shapes, place and orientation. On the
+fifth run's layouts they passed before any change of the repair::
+
+    frozen_places: PASS: compared 12 macros (fakeram_256x64 12) and 421 pins, 421 ports with 2213 shapes; 0 differences
+    frozen_places: PASS: compared 8 macros (vpf_slice 8) and 1925 pins, 1925 ports with 17281 shapes; 0 differences
+
+and again on this run's layouts. The selftest (``make frozen-places-selftest``) passes the
+good pair of ``tests/cases/frozen_places/`` and fails each of its 16 bad cases for its own
+reason (``17 passed, 0 failed``); with the orientation comparison taken out, or with a
+missing ``PINS`` or ``COMPONENTS`` section let through, it failed (``16 passed, 1 failed``
+and ``15 passed, 2 failed``).
+
+The repair stage's ``detailed_placement`` after ``repair_timing -setup`` ran with nothing
+locked. Comparing every instance before and after ``repair_routed_timing`` showed that the
+routed repair moves unchanged cells too: on the slice's ``route.odb`` it shifted 49 cells
+of unchanged master by up to 0.43 um, and it resized 119 and added 10. Its own
+``detailed_placement`` reported no displacement; the shifted cells lie in the rows of the
+cells that it enlarged (``AND3x1`` to ``AND3x4``, ``AND2x2`` to ``AND2x4``, a flop from x1
+to x4), pushed aside along the row by one to eight sites. ``-skip_cell_moves`` in its
+``-repair_args`` and ``-hold_args`` left the same 49 cells moved; ``LOCKED`` on every cell
+during the routed repair kept it from sizing them (2 resized against 119), and it ended at
+-5.6 ps of setup by its own count (``RCX-0911``) against +5.0 ps.
+
+The fix (commit da754f2): after each repair the cells moved with their master kept go back
+to their place, the cells that it added or resized are legalized with every other cell
+``LOCKED``, by the legalize stage's procedures now in ``flow/eco/common.tcl``, and their
+nets are routed again; the routed repair runs again until a pass shifts no cell. A single
+pass of the routed repair with the shifts put back left the slice's setup at -5.0 ps; the
+passes take that back. Lines of ``build/vpf_top/kit_eco/reports/eco_repair_placement.rpt``::
+
+    routed repair, pass 1: added 1642, resized 264, removed 0
+    routed repair, pass 1: moved with their master kept 33, largest 0.81 um
+    changed cells 1906
+    moved 21
+    displacement mean 3.19 um, largest 26.19 um
+    unchanged cells moved 0
+
+``make kit-eco-slice THREADS=4``, then ``make kit-eco-top THREADS=4`` (``ECO_THREADS`` 4),
+with ``-o`` on the slice's ``swap.odb``, ``legal.odb``, ``route.odb`` and
+``replacements.tsv``: the new scripts change the stamps of every stage, and the slice's
+repair was to start from the fifth run's ``route.odb``. The top's ECO ran from its swap on,
+since the slice's views changed. The legalize stage's results stayed the same: its
+``legal.def`` and ``legalize.rpt`` are byte for byte those of the previous script, on the
+slice and on the top. Sign-off slack: ``signoff run signoff/vpf_slice_eco.toml --only slack
+-j 4`` and ``signoff run signoff/vpf_top_eco.toml --only slack -j 4``, each ``PASS slack
+42 of 42 items passed``; the worst setup is a host input into its port register at both
+levels (``hs_wr_data[43]`` at the slice, ``host_wr_data[105]`` at the top), the top timed
+with the slice's Liberty views, not flat.
+
+======================================= ===================== =====================
+Figure                                  Slice                 Top
+======================================= ===================== =====================
+Setup repair: resized, added            84, 0                 278, 0
+  shifted with master kept, put back    5 (0.11 um)           0
+  changed cells moved (mean, most)      5 (1.77, 2.81 um)     0
+Routed repair, pass 1: resized, added   126, 10               264, 1,642
+  shifted, put back                     52 (0.27 um)          33 (0.81 um)
+  changed cells moved (mean, most)      19 (2.01, 7.72 um)    21 (3.19, 26.19 um)
+Routed repair, pass 2: resized, added   30, 2                 25, 246
+  shifted, put back                     10 (0.27 um)          13 (0.43 um)
+Routed repair, pass 3                   no change             no change
+Unchanged cells moved                   0                     0
+Router violations after repair          0                     0
+Setup at SS, hold at FF after repair    +5.0, +8.0 ps         +20.3, +8.1 ps
+  (fifth run)                           (+5.0, +8.7 ps)       (+18.0, +9.8 ps)
+Cells after repair, utilization         31,846, 70.5%         60,589, 54.9%
+  (fifth run)                           (31,844, 70.5%)       (61,467, 55.0%)
+Sign-off slack, setup / hold            +3.4 / +7.7 ps        +8.5 / +9.2 ps
+  (fifth run)                           (+2.9 / +8.5 ps)      (+2.8 / +4.6 ps)
+Frozen places                           PASS                  PASS
+Equivalence with the signed-off netlist proved                proved
+======================================= ===================== =====================
+
+Not run: the whole sign-off of either level after this change (only its slack), flat
+timing and clocks, the measurement (``make measure-eco-*``) and the drop. The slice's
+``swap``, ``legal`` and ``route`` databases are the fifth run's, so its stamps still name
+the earlier scripts and a plain ``make kit-eco-slice`` redoes those stages; their results
+should not change, since the legalize stage gives the same result byte for byte, but that
+whole chain was not run. With the unchanged cells locked, the legalizer found no room
+near some enlarged cells and took them far (``DPL-9537``): on the top three cells over 12
+rows, the host port register ``u_host_wr.port_chan[2]`` (resized) by 26.2 um, on the slice
+``remap4426`` by 7.7 um. The timing after repair and sign-off's slack include these moves.
+
 Fifth run, on the trunk's layouts
 ---------------------------------
 

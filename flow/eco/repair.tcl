@@ -26,8 +26,8 @@ file delete -force [flow_report_file eco_repair_placement.rpt]
 set places [eco_places]
 repair_timing -setup -setup_margin $flow(setup_margin)
 
-# Legalize the cells that the repair added or resized, with every other cell locked: a
-# legalizer free to move any cell once moved an unchanged one by 90.56 um.
+# Legalize the cells that the repair added or resized, with every other cell locked,
+# since the legalizer otherwise may move any cell of the block.
 eco_place_repaired eco_repair_placement.rpt "setup repair" $places
 global_route -end_incremental -allow_congestion
 detailed_route {*}$layers -droute_time_limit $flow(route_time_limit) -output_drc $report
