@@ -50,8 +50,8 @@ with ``-o`` on the slice's ``swap.odb``, ``legal.odb``, ``route.odb`` and
 ``replacements.tsv``: the new scripts change the stamps of every stage, and the slice's
 repair was to start from the fifth run's ``route.odb``. The top's ECO ran from its swap on,
 since the slice's views changed. The legalize stage's results stayed the same: its
-``legal.def`` and ``legalize.rpt`` are byte for byte those of the previous script, on the
-slice and on the top. Sign-off slack: ``signoff run signoff/vpf_slice_eco.toml --only slack
+``legal.def`` (apart from its header comments) and ``legalize.rpt`` are byte for byte
+those of the previous script, on the slice and on the top. Sign-off slack: ``signoff run signoff/vpf_slice_eco.toml --only slack
 -j 4`` and ``signoff run signoff/vpf_top_eco.toml --only slack -j 4``, each ``PASS slack
 42 of 42 items passed``; the worst setup is a host input into its port register at both
 levels (``hs_wr_data[43]`` at the slice, ``host_wr_data[105]`` at the top), the top timed
@@ -81,15 +81,18 @@ Frozen places                           PASS                  PASS
 Equivalence with the signed-off netlist proved                proved
 ======================================= ===================== =====================
 
+Then ``make kit-eco-slice kit-eco-top frozen-places-slice frozen-places-top THREADS=4``
+at commit d0a68dc, without ``-o``, took the slice through every stage from the signed-off
+database (the top from its repair, whose script changed by a comment): both final DEFs
+are byte for byte those measured above, apart from their header comments, and both
+frozen-places checks passed.
+
 Not run: the whole sign-off of either level after this change (only its slack), flat
-timing and clocks, the measurement (``make measure-eco-*``) and the drop. The slice's
-``swap``, ``legal`` and ``route`` databases are the fifth run's, so its stamps still name
-the earlier scripts and a plain ``make kit-eco-slice`` redoes those stages; their results
-should not change, since the legalize stage gives the same result byte for byte, but that
-whole chain was not run. With the unchanged cells locked, the legalizer found no room
-near some enlarged cells and took them far (``DPL-9537``): on the top three cells over 12
-rows, the host port register ``u_host_wr.port_chan[2]`` (resized) by 26.2 um, on the slice
-``remap4426`` by 7.7 um. The timing after repair and sign-off's slack include these moves.
+timing and clocks, the measurement (``make measure-eco-*``) and the drop. With the
+unchanged cells locked, the legalizer found no room near some enlarged cells and took
+them far (``DPL-9537``): on the top three cells over 12 rows, the host port register
+``u_host_wr.port_chan[2]`` (resized) by 26.2 um, on the slice ``remap4426`` by 7.7 um.
+The timing after repair and sign-off's slack include these moves.
 
 Fifth run, on the trunk's layouts
 ---------------------------------
