@@ -3,7 +3,7 @@
 # The level rules build the top's stages. The rules here write the slice's views, which
 # every stage of the top reads, and synthesize the top with each slice as a black box.
 
-# views of the routed slice after its ECO: its LEF abstract, and one Liberty view and SPEF a corner
+# views of the slice's final database: its LEF abstract, and one Liberty view and SPEF a corner
 slice_views := $(slice_dir)/views
 slice_view_files := $(slice_views)/vpf_slice.lef $(foreach corner,SS TT FF,$(slice_views)/vpf_slice_$(corner).lib)
 
@@ -11,8 +11,8 @@ slice_view_files := $(slice_views)/vpf_slice.lef $(foreach corner,SS TT FF,$(sli
 views-slice: $(slice_view_files)
 
 # the views keep their stamp and logs in their own folder
-$(slice_views)/stamps/views: $(slice_dir)/eco.odb FORCE
-	$(call stamp,$(slice_dir)/eco.odb $(slice_flow) flow/vpf_slice/views.tcl $(slice_sdc))
+$(slice_views)/stamps/views: $(slice_dir)/final/vpf_slice.odb FORCE
+	$(call stamp,$(slice_dir)/final/vpf_slice.odb $(slice_flow) flow/vpf_slice/views.tcl $(slice_sdc))
 
 $(slice_views)/vpf_slice.lef: $(slice_views)/stamps/views
 	@mkdir -p $(slice_views)/logs
