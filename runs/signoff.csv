@@ -16,19 +16,19 @@ vpf_slice,timed_endpoints,31682
 vpf_slice,wire_length_um,235353
 vpf_slice_eco,bench_page_cycles,8192
 vpf_slice_eco,bench_rebuild_cycles,8192
-vpf_slice_eco,cell_area_um2,5307.81
+vpf_slice_eco,cell_area_um2,5308.26
 vpf_slice_eco,core_area_um2,19646.6
 vpf_slice_eco,die_area_um2,19646.6
 vpf_slice_eco,excepted_endpoints,1324
 vpf_slice_eco,exceptions,12
-vpf_slice_eco,hold_slack_ns,0.008482
+vpf_slice_eco,hold_slack_ns,0.007699
 vpf_slice_eco,max_delays_ns,10.714
 vpf_slice_eco,period_ns,0.714
-vpf_slice_eco,power_mw,100.98
-vpf_slice_eco,setup_slack_ns,0.00291
+vpf_slice_eco,power_mw,100.983
+vpf_slice_eco,setup_slack_ns,0.003377
 vpf_slice_eco,synth_cells,23275
 vpf_slice_eco,timed_endpoints,31682
-vpf_slice_eco,wire_length_um,245454
+vpf_slice_eco,wire_length_um,245556
 vpf_top,bench_page_cycles,8192
 vpf_top,bench_rd_latency_cycles,9
 vpf_top,bench_rebuild_cycles,8192
