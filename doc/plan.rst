@@ -307,7 +307,10 @@ routes on M6 and M7. A slice's ``clk`` pin hangs on its tap. The top's registers
 slice's pins, their clock gates and every other register of the top nearest that tap hang
 below a root buffer of their own, below which the tree builder makes one tree for each clock
 gate and then one for each root, for skew alone (``-no_timing``, ``-max_skew 0``), so that
-timing repair keeps them, and with at most 55 ps of slew over the whole tree. SRAM clock pins hang on the slice's register tree.
+timing repair keeps them, and with at most 55 ps of slew over the whole tree. The
+builder holds that slew only at registers, so the trees below the clock gates, whose
+registers spread along the spine, have their buffers at most 60 um apart; a run of 100 um
+from one buffer had read 75.5 ps at SS. SRAM clock pins hang on the slice's register tree.
 
 The slice's views give, for each of its pins, the earliest and latest clock arrival at the
 registers behind it, and the mean over all its flip-flops (``vpf_slice_SS.insertion``): the
