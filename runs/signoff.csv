@@ -33,20 +33,20 @@ vpf_top,bench_page_cycles,8192
 vpf_top,bench_rd_latency_cycles,9
 vpf_top,bench_rebuild_cycles,8192
 vpf_top,bench_wr_latency_cycles,9
-vpf_top,cell_area_um2,9568.94
-vpf_top,core_area_um2,306500
-vpf_top,die_area_um2,306500
-vpf_top,die_aspect,2.99916
+vpf_top,cell_area_um2,9643.42
+vpf_top,core_area_um2,306603
+vpf_top,die_area_um2,306603
+vpf_top,die_aspect,2.99814
 vpf_top,excepted_endpoints,3702
 vpf_top,exceptions,31
-vpf_top,hold_slack_ns,0.010058
+vpf_top,hold_slack_ns,0.00663
 vpf_top,max_delays_ns,11.164
 vpf_top,period_ns,0.714
-vpf_top,power_mw,827.59
-vpf_top,setup_slack_ns,0.008915
-vpf_top,synth_cells,36116
+vpf_top,power_mw,831.416
+vpf_top,setup_slack_ns,0.00523
+vpf_top,synth_cells,36130
 vpf_top,timed_endpoints,74995
-vpf_top,wire_length_um,1.01494e+06
+vpf_top,wire_length_um,1.02417e+06
 vpf_top_eco,bench_page_cycles,8192
 vpf_top_eco,bench_rd_latency_cycles,9
 vpf_top_eco,bench_rebuild_cycles,8192
