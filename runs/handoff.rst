@@ -1,6 +1,21 @@
 Hand-off folders
 ================
 
+On the layouts of commit 2f44d9f
+---------------------------------
+
+``make handoff`` and ``make handoff-sta THREADS=4`` in the build of commit 2f44d9f's
+layouts, against the whole sign-off runs of ``runs/signoff_1_1.rst``: 78 of 96 figures
+agree within 1 ps, every functional-mode figure within 0.001 ps (top after the ECO, func SS
+setup 13.955 ps in both). The 18 that differ are all shift-mode hold at TT and FF, by 1.2
+to 1.7 ps at the slice and up to 4.6 ps at the top (after the ECO, FF, paths from inputs:
+4.175 ps against 8.753 ps), for the cause given below: the kit's clock gates carry ``when``
+conditions on their clock arcs that sign-off's copies of the libraries leave out. The
+check stays at 1 ps and the miss stands in ``signoff/pending``.
+
+Record of commit 8c6c48c
+------------------------
+
 Commit 8c6c48c, on the build of both levels and both ECOs of commit 04b55c2's layouts:
 ``make kit-eco-views-slice kit-eco-top kit-eco-views-top ECO_THREADS=4 THREADS=4``, then
 ``make -j4 handoff THREADS=4`` and ``make handoff-sta THREADS=4

@@ -1,6 +1,37 @@
 Late kit update by ECO
 ======================
 
+Seventh run: the layouts of commit 2f44d9f
+------------------------------------------
+
+The ECO of the sixth run's scripts on the layouts of commit 2f44d9f: the slice's signed-off
+layout is that of 04b55c2, the top's has the gated trees' buffers at most 60 um apart, and
+the top's ECO reads the slice's ECO views written from its final database. ``make
+kit-eco-slice kit-eco-views-slice kit-eco-top kit-eco-views-top THREADS=8`` (ECO stages at
+4 threads):
+
+======================================== ======================= =======================
+Figure                                   slice                   top
+======================================== ======================= =======================
+Setup repair, cells changed / moved      84 / 5 (largest 2.8 um) 145 / 0
+Routed repair, pass 1: added, resized    10, 126                 2,612, 1,440
+Unchanged cells shifted, put back        52, then 10             1,239
+Changed cells moved, mean / largest      2.0 / 7.7 um (pass 1)   1.1 / 8.4 um
+Passes until none shifted                3                       2
+Unchanged cells moved at the end         0                       0
+Flow's timing after repair, SS / FF      +5.0 / +8.0 ps          +20.9 / +10.5 ps
+Sign-off, setup / hold                   +3.4 / +7.7 ps (PASS)   +14.0 / +6.8 ps (PASS)
+Frozen places                            12 SRAMs, 421 pins, 0   8 slices, 1,925 pins, 0
+Clock-path slew at SS (limit 71)         60.7 ps                 57.8 ps
+Equivalence with the signed-off netlist  proved                  proved
+======================================== ======================= =======================
+
+Flat timing of the ECO top with its slices is met (+5.9 ps setup at SS, +4.6 ps hold at FF,
+``make flat-eco-timing``) and every pair across a slice's pins is within 30 ps (26.9 ps at
+SS on slice 6, 20.1 ps at FF, ``make flat-eco-clocks``). Sign-off figures are the whole runs
+of ``runs/signoff_1_1.rst``.
+
+
 Sixth run: places kept
 ----------------------
 

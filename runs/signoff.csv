@@ -51,17 +51,17 @@ vpf_top_eco,bench_page_cycles,8192
 vpf_top_eco,bench_rd_latency_cycles,9
 vpf_top_eco,bench_rebuild_cycles,8192
 vpf_top_eco,bench_wr_latency_cycles,9
-vpf_top_eco,cell_area_um2,10405
-vpf_top_eco,core_area_um2,306500
-vpf_top_eco,die_area_um2,306500
-vpf_top_eco,die_aspect,2.99916
+vpf_top_eco,cell_area_um2,10770.1
+vpf_top_eco,core_area_um2,306603
+vpf_top_eco,die_area_um2,306603
+vpf_top_eco,die_aspect,2.99814
 vpf_top_eco,excepted_endpoints,3702
 vpf_top_eco,exceptions,31
-vpf_top_eco,hold_slack_ns,0.010285
+vpf_top_eco,hold_slack_ns,0.006825
 vpf_top_eco,max_delays_ns,11.164
 vpf_top_eco,period_ns,0.714
-vpf_top_eco,power_mw,839.119
-vpf_top_eco,setup_slack_ns,0.010273
-vpf_top_eco,synth_cells,36116
+vpf_top_eco,power_mw,842.885
+vpf_top_eco,setup_slack_ns,0.013955
+vpf_top_eco,synth_cells,36130
 vpf_top_eco,timed_endpoints,74995
-vpf_top_eco,wire_length_um,1.03683e+06
+vpf_top_eco,wire_length_um,1.04361e+06

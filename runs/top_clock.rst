@@ -1,6 +1,58 @@
 Top clock: the slices' registers against the top's
 ====================================================
 
+Trees below the clock gates, commit eafb42f
+-------------------------------------------
+
+On the layout of commit 04b55c2 one clock-network pin of the top read 75.5 ps at SS
+against the SDCs' 71 ps, and six up to 81.4 ps after the kit ECO: the input of
+``clkbuf_leaf_3__18134_``, one of four leaf buffers that a BUFx16f drove across 186 um of
+the spine, 100 um from the driver, below the clock gate ``_18134_``. The tree builder aims
+its slew only at the registers, so ``configure_cts_characterization -max_slew 55`` did not
+reach that wire. The trees below the clock gates now have their buffers at most 60 um
+apart (``-distance_between_buffers``, ``flow(gated_tree_step)``). Two trials were run from
+the groute database of 04b55c2, each through the route stage and the flow's ECO stage, and
+measured by ``tests/measure_clock.tcl`` on the ECO stage's database:
+
+================================== ============== ============== ==============
+Figure (SS unless named)           04b55c2        gated only     gated and taps
+================================== ============== ============== ==============
+Worst clock pin, platform rules    75.5 ps        65.5 ps        69.2 ps
+Worst clock pin, kit update rules  81.4 ps        70.9 ps        71.2 ps
+Register arrival, mean / skew      614.2 / 31.4   622.5 / 28.9   646.2 / 41.3
+ECO stage, setup SS / hold FF      +10.0 / +6.7   +9.4 / +8.2    +10.6 / +7.3
+================================== ============== ============== ==============
+
+With the same step on the slice taps' trees the worst pin moved there
+(``clkbuf_2_2__f_clock_tap_g_channel_7_u_slice_local_clk``, 69.2 ps) and the registers came
+24 ps later, so only the gated trees take it. The layouts of commit 2f44d9f then add the
+slice's views from its final database, which moves the top's synthesis and every stage a
+little. On them:
+
+======================================== ===================== =====================
+Figure, ps (SS / FF)                     04b55c2               2f44d9f
+======================================== ===================== =====================
+Clock-path slew, worst (limit 71)        75.5 / not measured   54.2 / 47.3
+After the kit ECO: clock-path slew       81.4 / not measured   57.8 / 53.5
+Top's registers at SS, min / max / mean  597.1 / 628.5 / 614.2 602.6 / 644.7 / 621.9
+Worst pair across pins (bound 30)        22.2 / 23.9           21.8 / 19.7
+Flat setup SS / hold FF, worst           -1.3 / +7.8           -1.9 / +3.7
+Sign-off slack, setup / hold             +2.3 / +8.3           +5.2 / +6.6 (PASS)
+After the kit ECO: sign-off slack        +2.8 / +4.6           +14.0 / +6.8 (PASS)
+After the kit ECO: flat setup / hold     +0.3 / +4.2           +5.9 / +4.6
+After the kit ECO: worst pair            25.7 / 28.8           26.9 / 20.1
+Hold buffers at the top                  5,167                 5,206
+======================================== ===================== =====================
+
+Flat timing still misses setup at SS, now by 1.9 ps on three host inputs
+(``host_rd_ready`` into the collector's port register the worst). The top's own sign-off
+passes at +5.2 ps; flat timing takes the budgets' reference register at the mean clock
+arrival over every register, the slices' included. It stays in ``signoff/pending``.
+Figures of 2f44d9f: ``make measure-top``, ``make measure-eco-top``, ``make flat-clocks``,
+``make flat-timing`` and their ECO targets, and the whole sign-off runs of
+``runs/signoff_1_1.rst``.
+
+
 Trunk of BUFx24, commits 6906dc4 to 04b55c2
 -------------------------------------------
 

@@ -15,20 +15,21 @@ records are under `runs/`.
 
 ## Status
 
-Main is on its way to release 1.1 and is not signed off. Since release 1.0 the top's clock
+Main is on its way to release 1.1 and is not signed off: its release run, one clean-clone
+`make signoff SIGNOFF_FLAGS=--release`, has not been run. Since release 1.0 the top's clock
 is a trunk of BUFx24 down the spine with a tap level with each slice (`runs/top_clock.rst`),
 the slice's scan chains are ordered by leaf with lockup latches between leaves, hold is
 mended to the flow's full margin (`runs/hold_scan.rst`), every SDC limits data and
 clock-path transitions, the kit update's ECO keeps the delay of the hold cells it replaces
-(`runs/kit_eco.rst`), and the IR-drop feed points follow the bump array and the top's via
-stacks (`runs/ir_top.rst`). On the layouts of commit 04b55c2 the slice has SIGNOFF PASS
-before and after the ECO (28 and 29 checks, whole runs, recorded), every pair of registers
-across a slice's pins is within 30 ps before and after the ECO, and sign-off's slack check
-passes at every level. Still open: flat timing of the top before the ECO misses setup by 1.3
-ps on 4 host inputs, one clock-network pin of the top reads 75.5 ps of slew against 71 (81.4
-ps after the ECO), the top's drop has not the 10% margin that was asked, and the top before
-and after the ECO have had no whole sign-off run on these layouts, so their records and the
-release run are still to come (`signoff/pending`, Open items below).
+and locks every cell that its repairs do not change (`runs/kit_eco.rst`), the hand-off
+folders carry SDCs with plain port delays and are timed alone (`runs/handoff.rst`), and the
+IR-drop feed points follow the bump array and the top's via stacks (`runs/ir_top.rst`).
+The records that the release run compares with are in `runs/signoff.csv`: on the layouts
+of commit 2f44d9f (the slice's is that of 04b55c2, byte for byte) each of the four
+configurations had a whole sign-off run with SIGNOFF PASS (`runs/signoff_1_1.rst`). Still
+open: flat timing of the top before the ECO misses setup by 1.9 ps at SS on 3 host
+inputs, the hand-off's timer differs from sign-off by up to 4.6 ps on shift-mode hold, and
+the top's drop has not the 10% margin that was asked (`signoff/pending`, Open items below).
 
 Release 1.0, commit 401b804 (`doc/release.rst`, `runs/release_1_0.rst`), is not signed
 off by one release run. Each of the four configurations (slice and top, before and after
@@ -40,7 +41,7 @@ against the record that the same build had just written, a comparison that could
 fail. `make signoff` at 401b804 with `SIGNOFF_FLAGS=--release` cannot pass, and in that run
 `make flat-clocks` and `make flat-eco-clocks` fail: registers on either side of slice 4's
 pins stand up to 34.0 ps apart at SS (36.9 ps after the ECO), over the 30 ps that the
-budgets assume. The table gives the figures of commit 04b55c2 where a row names it, and
+budgets assume. The table gives the figures of commit 2f44d9f where a row names it, and
 release 1.0's otherwise.
 
 The RTL was frozen at commit 8142541 and changed once since, in commit 291e872: a rebuild's
@@ -55,25 +56,26 @@ review or a failing test, named in its commit message.
 | Rebuild, back to back | 8,192 cycles | 8,192 | slice and top benches, `FIGURE rebuild_cycles` |
 | Write latency, host to channel | 10 cycles | 9 | top bench `test=latency`, channels 0, 7, 3, 4 |
 | Read latency, channel to host | 10 cycles | 9 | top bench `test=latency`, channels 0, 7, 3, 4 |
-| Setup and hold, slice, both modes, SS and FF | 0 ps | setup +5.7 ps, hold +5.6 ps (04b55c2, whole run); release 1.0: +5.6 / +1.1 ps | `runs/hold_scan.rst`, `runs/signoff_slice_4.rst` |
-| Setup and hold, top, both modes, SS and FF | 0 ps | setup +2.3 ps, hold +8.3 ps (04b55c2, sign-off `slack` alone); release 1.0: +8.9 / +10.1 ps | `runs/top_clock.rst`, `runs/signoff_top_4.rst` |
-| Setup and hold, flat, top with its slices | 0 ps | 04b55c2: setup -1.3 ps at SS on 4 host inputs (open), hold +7.8 ps at FF; release 1.0: +8.7 / +9.9 ps | `runs/top_clock.rst`, `runs/flat_timing.rst` |
-| Setup and hold after the kit update | 0 ps | 04b55c2: slice +2.9 / +8.5 ps (whole run, SIGNOFF PASS); top +2.8 / +4.6 ps (sign-off `slack`); flat +0.3 / +4.2 ps; release 1.0: slice +7.8 / +3.2, top +10.3 / +10.3, flat +6.3 / +10.2 ps | `runs/kit_eco.rst` |
+| Setup and hold, slice, both modes, SS and FF | 0 ps | setup +5.7 ps, hold +5.6 ps (04b55c2 = 2f44d9f, whole run); release 1.0: +5.6 / +1.1 ps | `runs/signoff_1_1.rst`, `runs/hold_scan.rst` |
+| Setup and hold, top, both modes, SS and FF | 0 ps | setup +5.2 ps, hold +6.6 ps (2f44d9f, whole run); release 1.0: +8.9 / +10.1 ps | `runs/signoff_1_1.rst`, `runs/top_clock.rst` |
+| Setup and hold, flat, top with its slices | 0 ps | 2f44d9f: setup -1.9 ps at SS on 3 host inputs (open), hold +3.7 ps at FF; release 1.0: +8.7 / +9.9 ps | `runs/top_clock.rst`, `runs/flat_timing.rst` |
+| Setup and hold after the kit update | 0 ps | 2f44d9f: slice +3.4 / +7.7 ps, top +14.0 / +6.8 ps (whole runs, SIGNOFF PASS); flat +5.9 / +4.6 ps; release 1.0: slice +7.8 / +3.2, top +10.3 / +10.3, flat +6.3 / +10.2 ps | `runs/signoff_1_1.rst`, `runs/kit_eco.rst` |
 | Uncertainty | setup 21 ps (APB 300), hold 8 ps | as set in every SDC, checked by sign-off | sign-off `sdc` |
 | Port budgets | host 357 ps, channel 286 ps, APB 4.5 ns | as set in the top's SDC, checked by sign-off | sign-off `sdc`, `slack` |
-| SLVT share | 25% of cells | slice 14.4%, top 12.8%, whole block 14.1% | `make measure-slice`, `make measure-top` |
+| SLVT share | 25% of cells | 2f44d9f: slice 12.29%, top 12.55%, whole block 12.34% | `make measure-top` |
 | Slice outline at 63% utilization | 19,100 to 20,150 um2 | 174.8 x 112.05 um, 19,586 um2; 63.56% at the floorplan, 66.38% final | sign-off `goals`, `make measure-slice` |
 | Top outline and aspect | at most 312,000 um2, about 3:1 | 319.68 x 958.77 um, 306,500 um2, 3.00 | sign-off `goals`, `make measure-top` |
 | Channels between slices | 10 um | 8.91 um | `make measure-top` |
 | Routing layers | slice M1-M5, top M1-M7 | signals from M2; none above | sign-off `routing` |
-| Static IR drop, slice + top | 3% per rail | 04b55c2: VDD 0.35% + 2.21% = 2.56%, VSS 0.44% + 2.10% = 2.54% (slice 0.75%, top 2.25%); release 1.0: VDD 0.26% + 2.21%, VSS 0.43% + 2.10% | `runs/ir_top.rst`, `runs/signoff_top_4.rst` |
-| Registers across a slice's pins | 30 ps (own bound, from the slices' 30 ps of output hold; the requirements give no skew limit, and sign-off's `clocks` check holds each level's port registers within 30 ps of their mean) | 04b55c2: 22.2 ps at SS, 23.9 ps at FF; after the ECO 25.7 / 28.8 ps; release 1.0: 34.0 ps at SS | `make flat-clocks`, `make flat-eco-clocks`, `runs/top_clock.rst` |
-| Clock-path slew, every pin of each clock's network, SS and FF, both modes | 71 ps (own limit, in every SDC: 10% of `clk`'s period, kept for `pclk` and the shift mode) | 04b55c2: slice 58.1 ps; top 75.5 ps on one pin (open), 81.4 ps after the ECO; release 1.0's top 76.2 ps | `make measure-slice`, `make measure-top`, `make measure-eco-top`, `runs/checks.rst` |
+| Static IR drop, slice + top | 3% per rail | 2f44d9f: VDD 0.35% + 2.21% = 2.56%, VSS 0.44% + 2.10% = 2.54% (slice 0.75%, top 2.25%); after the ECO VDD 0.35% + 2.24% = 2.59%, VSS 0.43% + 2.12% = 2.55%; release 1.0: VDD 0.26% + 2.21%, VSS 0.43% + 2.10% | `runs/signoff_1_1.rst`, `runs/ir_top.rst` |
+| Registers across a slice's pins | 30 ps (own bound, from the slices' 30 ps of output hold; the requirements give no skew limit, and sign-off's `clocks` check holds each level's port registers within 30 ps of their mean) | 2f44d9f: 21.8 ps at SS, 19.7 ps at FF; after the ECO 26.9 / 20.1 ps; release 1.0: 34.0 ps at SS | `make flat-clocks`, `make flat-eco-clocks`, `runs/top_clock.rst` |
+| Clock-path slew, every pin of each clock's network, SS and FF, both modes | 71 ps (own limit, in every SDC: 10% of `clk`'s period, kept for `pclk` and the shift mode) | 2f44d9f: slice 58.1 ps, top 54.2 ps; after the ECO slice 60.7 ps, top 57.8 ps; release 1.0's top 76.2 ps | `make measure-slice`, `make measure-top`, `make measure-eco-*`, `runs/top_clock.rst` |
 | Scan chains flushed | every chain shifts | slice 8 of 8, top 70 of 70 | `make scan-slice`, `make scan-top` |
 | Coverage, lines and branches | 90% | slice 100% / 99.55%, top 100% / 99.72% | sign-off `coverage` |
-| Sign-off, each level before and after the ECO | SIGNOFF PASS | each level passed `signoff run` (slice 29 checks, top 30, slice after the ECO 30, top after the ECO 31), but not in one release run: the top was run again after a full disk, and the ECO top was compared with its own fresh record | `runs/release_1_0.rst` |
-| Banned cells after the kit update | 0 | 0 at both levels; SLVT 13.6% over the whole block | `make measure-eco-slice`, `make measure-eco-top` |
-| Hand-off folders, both levels, before and after the ECO, each timed alone | GDS, LEF, Liberty views, netlist, SPEF, an SDC a mode and corner with plain port delays, the kit's libraries, pin order, feed points; plain sta agrees with sign-off within 1 ps | 8c6c48c: 77 of 96 figures agree (every one of the functional mode, to 0.001 ps); 19 of the shift mode differ by up to 4.4 ps, from the clock gates' `when` conditions that sign-off removes from its copies of the SEQ libraries (open) | `make handoff`, `make handoff-sta`, `runs/handoff.rst` |
+| Sign-off, each level before and after the ECO | SIGNOFF PASS | 2f44d9f, whole runs with `--record`, one at a time: slice 28 checks, top 29, slice after the ECO 29, top after the ECO 30; the release run is still to come. Release 1.0: each passed, but not in one release run | `runs/signoff_1_1.rst`, `runs/release_1_0.rst` |
+| Banned cells after the kit update | 0 | 0 at both levels; SLVT 12.23% over the whole block (2f44d9f) | `make measure-eco-slice`, `make measure-eco-top` |
+| Macros, slices and ports after the ECO | no move (requirements' exit criterion 3) | 2f44d9f: slice 12 SRAMs and 421 pins, top 8 slices and 1,925 pins, 0 differences; unchanged cells locked around both repairs, 0 moved | `make frozen-places-slice`, `make frozen-places-top`, `runs/kit_eco.rst` |
+| Hand-off folders, both levels, before and after the ECO, each timed alone | GDS, LEF, Liberty views, netlist, SPEF, an SDC a mode and corner with plain port delays, the kit's libraries, pin order, feed points; plain sta agrees with sign-off within 1 ps | 2f44d9f: 78 of 96 figures agree (every one of the functional mode, to 0.001 ps); 18 of the shift mode's hold differ by up to 4.6 ps, from the clock gates' `when` conditions that sign-off removes from its copies of the SEQ libraries (open) | `make handoff`, `make handoff-sta`, `runs/handoff.rst` |
 
 The static drop is shared out as 0.75% to the slice and 2.25% to the top. The slice's check
 is fed at the top's via stacks over its M5 straps, the top's on the M9 straps under each
@@ -81,16 +83,17 @@ bump pad (DR-13).
 
 ## Size
 
-Synthesis at SS gives the slice 23,275 cells besides its 12 SRAMs and the top 36,173 cells
-besides its eight slices, as sign-off's `size` check counts them (`synth_cells`, commit
-04b55c2; the synthesis log's own totals, 23,287 and 36,181, count the macros and slices
-too). The whole block so has about 222,000 cells and 96 SRAMs against the estimate of
-330,000. `N_CTX` stays at 6: it is the only value that gives the required 12 SRAMs per
-slice, and 7 would add about 1,700 cells a slice, still far from 37,000. The corrected
-planned size is 23,300 cells a slice and 36,200 at the top. The design is neither padded
-nor cut. After layout (commit 04b55c2) the slice has 28,182 cells and the top 55,059,
-without fill, taps and decaps. The records of release 1.0 in `runs/signoff.csv` give 22,591
-and 36,116 for the netlists of that release, before the constraints limited transitions.
+Synthesis at SS gives the slice 23,275 cells besides its 12 SRAMs (commit 04b55c2) and the
+top 36,130 cells besides its eight slices (commit 2f44d9f), as sign-off's `size` check
+counts them (`synth_cells`; the synthesis logs' own totals, 23,287 and 36,138, count the
+macros and slices too). The whole block so has about 222,000 cells and 96 SRAMs against
+the estimate of 330,000. `N_CTX` stays at 6: it is the only value that gives the required
+12 SRAMs per slice, and 7 would add about 1,700 cells a slice, still far from 37,000. The
+corrected planned size is 23,300 cells a slice and 36,100 at the top. The design is
+neither padded nor cut. After layout (commit 2f44d9f) the slice has 28,182 cells and the
+top 55,695, without fill, taps and decaps. The records of release 1.0 in `runs/signoff.csv`
+gave 22,591 and 36,116 for the netlists of that release, before the constraints limited
+transitions.
 
 ## Building
 
@@ -119,7 +122,7 @@ order), `flat-timing` and `flat-clocks`, then the kit update's steps (`make sign
 and each check's selftest. The kit update's layouts have their own sign-off
 configurations, `signoff/vpf_slice_eco.toml` and `signoff/vpf_top_eco.toml`, with the same
 limits, the kit's extraction rules and a `[frozen]` table; `measure-eco-*` must count no
-banned cell and measures the clocks on the kit's extraction rules, and `flat-eco-timing` and `flat-eco-clocks` time the ECO layouts flat.
+banned cell and measures the clocks on the kit's extraction rules, `frozen-places-*` compare each macro's and port's place with the signed-off DEF, and `flat-eco-timing` and `flat-eco-clocks` time the ECO layouts flat. `handoff-sta` then times each hand-off folder alone and compares it with sign-off.
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars at each level instead of
 recording; they compare the figures with `runs/signoff.csv`, so a configuration without a
 record yet is given `SIGNOFF_FLAGS_NAME=--record` (NAME as `vpf_top_eco`). `make handoff` writes each level's views into
@@ -129,28 +132,30 @@ pinned (`THREADS`, 8 by default) a rebuild repeats exactly.
 
 ## Open items
 
-- Release 1.1 is not run. The slice's records, before and after the ECO, are of commit
-  04b55c2; the top and the top after the ECO have had sign-off's slack check on these
-  layouts but no whole run, and so no record, and `make signoff SIGNOFF_FLAGS=--release` needs all
-  four.
-- Flat timing of the top with its slices before the ECO misses setup by 1.3 ps at SS on 4
-  host write inputs (`u_host_wr.port_crc[14]` the worst), while the top's own sign-off
-  slack passes at +2.3 ps. A port's budget counts from a reference register, so each port
-  path loses 5% of the whole insertion delay (about 575 ps at SS with the trunk, 548 ps in
-  release 1.0) on each side, and the same inputs need hold chains at FF.
-- One pin of the top's clock network reads 75.5 ps of slew at SS against the SDCs' 71 ps,
-  the input of a leaf buffer below one of the top's clock gates (`clkbuf_leaf_3__18134_`);
-  six read up to 81.4 ps after the ECO. The tree builder's limit of 55 ps over the whole
-  tree did not hold below that gate. Sign-off's own slew check does not hold clock pins to
-  the clock-path limit, so the project's measure is the only check of it
-  (`runs/checks.rst`).
+- Release 1.1 is not run: one clean-clone `make signoff SIGNOFF_FLAGS=--release` at the
+  release commit, against the records of `runs/signoff_1_1.rst`.
+- Flat timing of the top with its slices before the ECO misses setup by 1.9 ps at SS on 3
+  host inputs (`host_rd_ready` into `u_collector.port_entry[102]` the worst), while the
+  top's own sign-off slack passes at +5.2 ps. A port's budget counts from a reference
+  register at the mean clock arrival, so each port path loses 5% of the whole insertion
+  delay (about 600 ps at SS) on each side, and flat timing takes that mean over every
+  register, the slices' included. After the ECO flat timing is met (+5.9 ps).
+- The hand-off's own timer (`make handoff-sta`) reads shift-mode hold up to 4.6 ps away
+  from sign-off's, past its 1 ps tolerance: the kit's clock gates carry `when` conditions
+  on their clock arcs that sign-off's copies of the libraries leave out
+  (`runs/handoff.rst`, layouts of 2f44d9f: 18 of 96 figures).
 - The top's static drop has not the 10% margin (2.02%) that was asked (`runs/ir_top.rst`).
   The check draws each slice's current at the middle of its M5 strap pins, so most of the
   drop that it reads lies in the slices' own straps; a denser grid over the SRAM rows does
   not move it.
-- The top's hold buffers fell by 603 only: 2,174 feed slice pins, which flat timing shows
-  with at least 60 ps of hold at FF to spare (`runs/hold_scan.rst`). The top's scan chains
-  have no lockups between leaves, and 567 hold buffers sit on their hops.
+- The top has 5,206 hold buffers (2f44d9f), 1,499 of them on slice pins, which flat timing
+  showed with at least 60 ps of hold at FF to spare on the layout of 04b55c2
+  (`runs/hold_scan.rst`). The top's scan chains have no lockups between leaves, and 561
+  hold buffers sit on their hops.
+- Around the kit ECO's routed repair, which shifts neighbours of the cells it enlarges, the
+  shifted cells are put back and the repair runs again until none shifts; a fourth pass
+  that still shifted cells would leave them put back without timing recovery, seen only in
+  the timing reports (`runs/kit_eco.rst`).
 - The trunk's rule of twice the width and spacing on M6 and M7 is assigned, but the router
   writes the trunk at the default width.
 - The scan flush runs without delays, so it shows the chains' connections and not their

@@ -43,6 +43,10 @@ timer, and the last row from sign-off's own run. The records below give the repo
 | [hold_scan](hold_scan.rst) | 04b55c2 | slice | whole sign-off PASS, 28 checks; 732 hold buffers against 2,781, 610 lockup latches | +5.7 SS | 0 | +5.6 FF | | 0 | 175.34 x 112.05 | 63.57% |
 | [kit_eco](kit_eco.rst), fifth | 04b55c2 | both | kit update ECO with HB cells as chains of BUFx2, sign-off slack | slice +2.9 SS (whole run, PASS), top +2.8 SS | | slice +8.5 FF, top +4.6 FF | | | unchanged | |
 | [ir_top](ir_top.rst) | 04b55c2 | top | power and IR drop, feed points on the full bump array | | | | | | | |
+| [top_clock](top_clock.rst), gated trees | eafb42f (trials), 2f44d9f | top with slices | buffers below the clock gates at most 60 um apart: clock-path slew 54.2 ps at SS (75.5 before); flat clocks pass (21.8 / 19.7 ps) | +5.2 SS (sign-off), flat -1.9 | 0 | +6.6 FF | | 0 | 319.79 x 958.77 | 54.63% |
+| [kit_eco](kit_eco.rst), seventh | 2f44d9f | both | kit update ECO, repairs with unchanged cells locked, frozen places pass | slice +3.4 SS, top +14.0 SS (sign-off) | 0 | slice +7.7 FF, top +6.8 FF | | 0 | unchanged | slice 70.49%, top 54.99% |
+| [signoff_1_1](signoff_1_1.rst) | 2f44d9f (slice 04b55c2, same layout) | both, pre- and post-ECO | whole sign-off with --record, one at a time: PASS 28, 29, 29, 30 | +5.2 SS (top) | 0 | +5.6 FF (slice) | | 0 | | |
+| [handoff](handoff.rst) | 2f44d9f | both | hand-off folders timed alone by plain sta: 78 of 96 figures within 1 ps, 18 shift-mode hold up to 4.6 ps off | | | | | | | |
 
 The layouts named by commit 824ab61 ran on that commit's tree with three flow changes that
 were committed afterwards in 0c08446 (the top's reset synchronizer fenced with the host
@@ -51,5 +55,5 @@ port registers, a comment in the slice's settings and the ECO repair's setup mar
 
 Pictures: `slice_groute.png` and `slice_congestion.png` (the slice after global route and
 its congested cells over the SRAM outlines), `top_groute.png` and `top_congestion.png`, and
-the final layouts of commit 04b55c2, `slice_final.png` and `top_final.png`
+the final layouts of commit 2f44d9f, `slice_final.png` and `top_final.png`
 (rails and the M8 and M9 mesh left out), drawn by `make pictures-final`.
