@@ -5,18 +5,12 @@ import argparse
 import re
 import sys
 
+from pin_order import Unreadable, read_point, unescape
+
 # LEF classes of masters that are placed as blocks rather than in the rows
 MACRO_CLASSES = ("BLOCK", "PAD", "RING", "COVER")
 ORIENTATIONS = ("N", "S", "W", "E", "FN", "FS", "FW", "FE")
 COMMENT = re.compile(r"(^|\s)#.*")
-
-
-class Unreadable(Exception):
-    pass
-
-
-def unescape(name):
-    return name.replace("\\[", "[").replace("\\]", "]")
 
 
 def is_macro(kind):
@@ -52,16 +46,6 @@ def read_lefs(paths):
     if not classes:
         raise Unreadable("the LEF files name no master")
     return classes
-
-
-def read_point(tokens, index, context):
-    """A point ( x y ) at tokens[index]; the point and the index after it."""
-    try:
-        if tokens[index] != "(" or tokens[index + 3] != ")":
-            raise ValueError
-        return (int(tokens[index + 1]), int(tokens[index + 2])), index + 4
-    except (IndexError, ValueError):
-        raise Unreadable(f"{context}: expected a point ( x y ) at '{' '.join(tokens[index:index + 4])}'")
 
 
 def read_place(tokens, index, context):
