@@ -39,6 +39,8 @@ module vpf_host_wr
 );
 
   localparam int ENTRY_W = BEAT_W + CHAN_W + CTX_W + PAGE_W + 2 + CRC_W;
+  localparam int SECTOR_BEATS = SECTOR_WORDS / 2;
+  localparam int BEAT_COUNT_W = $clog2(SECTOR_BEATS);
 
   logic                           ready;
   logic                           accept;
@@ -63,7 +65,8 @@ module vpf_host_wr
   logic [SLOT_W-1:0]              head_slot;
   logic [N_CHAN-1:0]              seen_clearing;
   logic                           clear_done;
-  logic [N_CHAN-1:0]              in_sector;
+  logic [N_CHAN-1:0][BEAT_COUNT_W-1:0] beat_count;
+  logic [N_CHAN-1:0]              sector_start;
   logic [N_CHAN-1:0][SLOT_W-1:0]  pslot_held;
   logic                           page_open;
 
@@ -154,18 +157,21 @@ module vpf_host_wr
     end
   end
 
-  // sector boundaries per channel, from last
+  // Count each channel's beats to find its sector boundaries, as the slice counts its words.
+  // Last is only checked, by the slice, so a misplaced last moves no boundary.
   always_ff @(posedge clk) begin
     if (rst) begin
-      in_sector <= '0;
+      beat_count <= '0;
+      sector_start <= '1;
     end else if (head_go) begin
-      in_sector[head_chan] <= ~head_last;
+      beat_count[head_chan] <= beat_count[head_chan] + 1'b1;
+      sector_start[head_chan] <= &beat_count[head_chan];
     end
   end
 
   // parity slot: the entry of a page's first beat, held for its channel (reset, as a sector
   // that opens no page reads it)
-  assign page_open = ~in_sector[head_chan] & head_first;
+  assign page_open = sector_start[head_chan] & head_first;
   assign head_pslot = page_open ? head_slot : pslot_held[head_chan];
 
   always_ff @(posedge clk) begin

@@ -1916,6 +1916,18 @@ module vpf_top_tb;
     clear_errors(1);
     clear_errors(6);
     check_irq("after clearing every error");
+
+    // A sector without last still ends at its 256th beat, so the first sector after it opens
+    // a page that looks up its own parity slot: page 8 has slot 8, page 7 slot 7.
+    $display("errors: channel 2: a sector without last (ERR 4), then a new page in another context");
+    queue_sector(2, 2, 8, 1'b1);
+    queue_sector(2, 2, 8, 1'b0, 1'b0, 1'b1);
+    queue_page(2, 1, 7);
+    wait_idle("errors, the page after a missing last");
+    check_registers(8'b0000_0100, "after the missing last");
+    clear_errors(2);
+    check_irq("after clearing the missing last");
+    abort_context(2, 2);
     abort_context(6, 1);
     abort_context(6, 2);
     wait_cycles(BANK_CLEAR_CYCLES + 64);
