@@ -16,7 +16,9 @@ levels' sign-off ``clocks`` checks, whole runs of ``runs/signoff_1_1.rst``). The
 at 10 ns. ``rst_n`` and ``presetn`` may be asserted at any time, asynchronously; hold
 ``rst_n`` for at least 30 ns (3 ``pclk`` periods) and ``presetn`` for at least 20 ns. After
 ``rst_n`` the block clears its SRAM banks for about 260 cycles before ``host_wr_ready`` and
-``ch_rd_ready`` rise. Keep ``test_mode`` and ``scan_en`` at 0 in functional use.
+``ch_rd_ready`` rise. Keep ``test_mode`` and ``scan_en`` at 0 in functional use. Either
+clock may stop and restart. An APB access then waits until ``clk`` runs, and ends with
+``apb_pslverr`` = 1 while ``rst_n`` is low.
 
 Each slice synchronizes ``rst_n`` itself behind its pin, so the top's reset check sees the
 raw reset reach the top's own synchronizer and the slices' ``rst_n`` pins, and the slice's

@@ -45,8 +45,9 @@ Host write stream (west edge, middle)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 One beat is one word pair: ``host_wr_data[63:0]`` is the even word and ``[127:64]`` the odd
-word. A sector is 256 beats. The sideband is sampled on the first beat of each sector and
-must be held for the whole sector.
+word. A sector is 256 beats. ``host_wr_chan``, ``host_wr_ctx``, ``host_wr_page`` and
+``host_wr_first`` are sampled on the first beat of each sector and must be held for the
+whole sector.
 
 =================== ====== ===== ==========================================================
 Port                Dir    Width Description
@@ -59,7 +60,8 @@ Port                Dir    Width Description
 ``host_wr_page``    in     16    Page number; ``page[3:0]`` indexes the rotation table
 ``host_wr_first``   in     1     This sector is the first of a new page
 ``host_wr_last``    in     1     Last beat of a sector
-``host_wr_crc``     in     32    Expected CRC-32 of the sector, sampled with ``host_wr_last``
+``host_wr_crc``     in     32    Expected CRC-32 of the sector, sampled with the sector's
+                                    256th beat; need not be held on other beats
 =================== ====== ===== ==========================================================
 
 Host read stream (west edge, middle)
@@ -148,7 +150,8 @@ Port                  Dir    Width Description
 ``hs_wr_pslot``       in     4     Parity slot of the page, from the rotation table
 ``hs_wr_first``       in     1     As ``host_wr_first``
 ``hs_wr_last``        in     1     Last word of a sector (odd word of the last beat)
-``hs_wr_crc``         in     32    Expected CRC-32, sampled with the sector's 512th word
+``hs_wr_crc``         in     32    Expected CRC-32, sampled with the sector's 512th word;
+                                    need not be held on other words
 ``hs_rd_valid``       out    1
 ``hs_rd_ready``       in     1
 ``hs_rd_data``        out    64
@@ -172,8 +175,8 @@ Write path
 ----------
 
 The host writes a page as 15 sectors of 4 KiB, in order, to one context of one channel. The
-first sector has ``host_wr_first`` = 1, the others 0. On each channel a sector's 256 beats
-are contiguous, from its first beat up to ``host_wr_last``. Beats for different channels may
+first sector has ``host_wr_first`` = 1, the others 0. On each channel a sector is 256
+contiguous beats, and its 256th beat carries ``host_wr_last``. Beats for different channels may
 interleave at any beat. Several pages may be open on one channel in different contexts,
 and their sectors may follow each other in any order.
 
@@ -201,22 +204,25 @@ accepted after it. With ``ch_wr_ready`` held at 1 a channel sends one word every
 page and its parity take 8,192 cycles with no idle cycle before the next page.
 
 ``P`` is the rotation table's entry for the channel and ``page[3:0]``, read when the page's
-first sector is accepted at the top. A later change of that entry does not affect an open
-page.
+first sector is accepted at the top. The top counts each channel's beats as the slice
+counts its words, so a sector starts on every 256th beat of its channel whatever
+``host_wr_last`` says. A later change of that entry does not affect an open page.
 
 CRC-32 is that of IEEE 802.3, reflected, with an initial value and final XOR of
 ``0xFFFFFFFF``, over the sector's 4,096 bytes in address order (word 0 byte 0 first). The
 check value of the ASCII string ``123456789`` is ``0xCBF43926``. A mismatch does not hold
 data back. It sets ``ch_wr_crc_err`` on the sector's last channel word, pulses ERR bit 9
-and adds one to CRC_ERRORS. ``host_wr_last`` must come with the 256th beat; if it does not,
-ERR bit 4 is set, and the slice still ends the sector at its 512th word.
+and adds one to CRC_ERRORS. ``host_wr_last`` must come with the 256th beat and with no
+other. ERR bit 4 is set when last comes with any beat but the 256th, or not with the 256th,
+and the slice still ends the sector at its 512th word.
 
 Write checks
 ~~~~~~~~~~~~
 
 The slice checks a sector on its first word, in this order. The first failing check
 decides. A failing sector is accepted and dropped: none of its words leaves on ``ch_wr``
-or changes a context.
+or changes a context. Its CRC-32 is not checked, but a misplaced last in it still sets ERR
+bit 4.
 
 ===== ============================================================================= =======
 Order Condition                                                                     ERR bit
@@ -229,9 +235,13 @@ Order Condition                                                                 
 ===== ============================================================================= =======
 
 A write context becomes busy when its first sector is accepted and free when the page's
-last data word has been accepted, before its parity leaves. A new page may therefore open in
-the same context right after the last sector of the previous one; its words wait in the
-slice until the old parity has been read out, and still leave without an idle cycle.
+last data word has been accepted, before its parity leaves. BUSY still shows the context
+until its parity has left. A new page may therefore open in the same context right after
+the last sector of the previous one; its words wait in the slice until the old parity has
+been read out, and still leave without an idle cycle.
+
+A context that holds an accumulating rebuild is busy with another page. One whose rebuilt
+codeword is leaving is free, and the new page's words wait for the readout.
 
 Read path
 ---------
@@ -258,9 +268,15 @@ lost codeword. It leaves on ``host_rd`` in offset order with ``host_rd_rebuilt``
 not all in. It is read and cleared as it leaves, and the context is then free.
 
 The slice switches its read output between forwarded pairs and the rebuilt codeword only
-between pairs. While a rebuilt codeword leaves, the read input is held. With
-``host_rd_ready`` held at 1, a rebuild takes 7,680 sibling cycles and at most 512 more
-while the codeword leaves, 8,192 in all, before the next rebuild's first word is accepted.
+between pairs. A channel's forwarded pairs leave in the order they were accepted, and a
+rebuilt codeword leaves whole between two of them. Where it falls among the pairs accepted
+around its completion, and the order of codewords that complete together, are free.
+
+While a rebuilt codeword leaves, the read input is held. With ``host_rd_ready`` held at 1,
+a rebuild takes 7,680 sibling cycles and at most 512 more while the codeword leaves, 8,192
+in all, before the next rebuild's first word is accepted, while no other channel's rebuilt
+codeword leaves. Codewords of n channels that leave together share the host port, and each
+takes up to 256 x n cycles to leave.
 
 Read checks
 ~~~~~~~~~~~
@@ -272,7 +288,8 @@ A word with ``acc`` = 1 is checked in this order, and is not accumulated if a ch
 Order Condition                                                                     ERR bit
 ===== ============================================================================= =======
 1     ``ctx >= N_CTX`` or ``ctx < cfg_wr_ctx`` (not a rebuild context)              5
-2     ``open`` = 0 and the context is free or its codeword is leaving               6
+2     ``open`` = 0 and the context holds no rebuild (free, its codeword leaving, or  6
+      a write page)
 3     ``open`` = 0 and the word's chunk is already in                               7
 ===== ============================================================================= =======
 
@@ -281,8 +298,9 @@ accumulated. An open word on a context whose codeword is leaving opens it at onc
 free one. Its words are accumulated once the engine has read the last word of the old
 codeword, which keeps its own slot tag, so no read-port cycle is lost. An open word on a
 context that is still accumulating abandons that rebuild: the input is held while the
-context's banks and state are cleared (256 cycles), ERR bit 8 is set, and the word then
-opens the context as new.
+context's banks and state are cleared (256 cycles). ERR bit 8 is set, and the word is
+then checked again and, if it passes, opens the context as new. An ABORT of the context
+during that clear has no further effect.
 
 An open word on a context that still holds an open write page (``cfg_wr_ctx`` has made it a
 rebuild context since the page opened) waits, with the read input held, until the page's
@@ -302,9 +320,10 @@ value, so a write page in a context that has become a rebuild context gets no fu
 sector (ERR bit 1) until it is aborted.
 
 A free context holds zeros. After ``rst_n`` each slice clears all banks (256 cycles) before
-its ports take a transfer. An abort (register ABORT) makes a context free and clears its
-banks. A write-side abort waits for the end of a sector in progress in that context, a
-read-side abort for the end of a codeword leaving it. While a context's banks are cleared,
+its ports take a transfer. Each ABORT during it lengthens it by up to 256 cycles. An abort
+(register ABORT) makes a context free and clears its banks. A write-side abort waits for
+the end of a sector in progress in that context and for its parity to leave, a read-side
+abort for the end of a codeword leaving it. While a context's banks are cleared,
 a word for it is held at the slice's input, and the other contexts go on.
 
 Resets
@@ -321,8 +340,8 @@ Reset       Domain     Minimum length             Clears
 and starts the bank clear. The APB bridge keeps running. While the core is in reset the
 bridge ends every access with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect. The
 first access whose setup phase starts after the core's reset has been seen released in the
-``pclk`` domain (at most 3 ``pclk`` edges after ``rst_n`` rises, 2 with a core clock
-running) is served normally. An access that was already crossing when ``rst_n`` fell
+``pclk`` domain (3 ``pclk`` edges after ``rst_n`` rises, with ``clk`` running; the core
+stays in reset while ``clk`` is stopped) is served normally. An access that was already crossing when ``rst_n`` fell
 either completes with its data or ends with ``apb_pslverr`` = 1; it never returns wrong
 data and never writes a wrong register or value.
 
@@ -341,7 +360,8 @@ Registers
 Registers are 32 bits wide. Unlisted addresses (0x140 and above, and the gaps below) read
 0 and end with ``apb_pslverr`` = 1; a write to them has no effect. A write to a read-only
 register is ignored and ends without an error. Writes honour ``apb_pstrb``. A read clears
-nothing. ``k`` is a channel, 0 to 7.
+nothing. Bits outside the listed fields read 0 and ignore writes. ``k`` is a channel, 0 to
+7.
 
 =============== ================== ====== ===================================================
 Address         Name               Access Fields
@@ -350,12 +370,18 @@ Address         Name               Access Fields
 0x004           CFG                RW     ``[2:0]`` wr_ctx, reset N_CTX - 2
 0x008           IRQ_EN             RW     ``[7:0]`` interrupt enable per channel, reset 0xFF
 0x00C           IRQ_STATUS         RO     ``[7:0]`` channel k has an ERR bit set
-0x010           ABORT              WO     ``[2:0]`` context, ``[6:4]`` channel; reads 0
-0x014           STATUS             RO     ``[7:0]`` channel k is clearing banks
+0x010           ABORT              WO     ``[2:0]`` context, ``[6:4]`` channel; reads 0;
+                                          a context at or above ``N_CTX`` is ignored
+0x014           STATUS             RO     ``[7:0]`` channel k is clearing banks after
+                                          ``rst_n``, an abort or an abandoning open (a
+                                          readout does not count)
 0x040 + 4k      ERR k              W1C    Sticky error bits of channel k, below
 0x060 + 4k      CRC_ERRORS k       RW     ``[15:0]`` CRC-32 mismatches, saturating; a
                                           write with byte 0 or 1 enabled clears it
-0x080 + 4k      BUSY k             RO     ``[N_CTX-1:0]`` busy contexts of channel k
+0x080 + 4k      BUSY k             RO     ``[N_CTX-1:0]`` contexts of channel k that hold
+                                          a page or rebuild, whose parity or rebuilt
+                                          codeword has not all left, or whose abort or
+                                          bank clear is pending
 0x100 + 8k + 4w ROT k, w           RW     ``[4i+3:4i]`` parity slot of page ``8w+i``,
                                           ``w`` 0 or 1; reset: the entry equals ``8w+i``
 =============== ================== ====== ===================================================
@@ -370,7 +396,7 @@ Bit Event
 1   Write sector names a rebuild context
 2   Write sector names a busy context (first sector) or one busy with another page
 3   Write sector names a context that is not open
-4   ``last`` did not come with a sector's 512th word
+4   ``last`` came with a beat other than a sector's 256th, or not with the 256th
 5   Accumulated word names a context outside the rebuild range
 6   Accumulated word names a context that is not open
 7   Accumulated word's chunk is already in
@@ -383,11 +409,14 @@ Bit Event
 An access takes several ``pclk`` cycles: the request crosses into the ``clk`` domain, is
 served there, and its acknowledgement crosses back. Accesses are served one at a time in the
 order they are made. A write to ROT takes effect for every page first accepted after the
-write's ``apb_pready``. A write to CFG takes effect for every check made after it.
+write's ``apb_pready``. A write to CFG takes effect for every check made after it. Pages and
+checks during the access may see the old or the new value.
 
 Latency and throughput
 ----------------------
 
 Without contention a write beat reaches its channel port 9 cycles after it is accepted at
 the host port, and a good read word reaches the host port 9 cycles after it is accepted at
-the channel port. The limit of the requirements is 10 each way.
+the channel port. The limit of the requirements is 10 each way. Latency is counted in
+``clk`` edges from the edge that accepts the beat (a read pair's even word) to the edge
+that transfers its even word on ``ch_wr`` (the pair on ``host_rd``).
