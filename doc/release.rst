@@ -1,6 +1,10 @@
 Release 1.0
 ===========
 
+Every setup and hold slack and every power figure in this note is an estimate. It rests on
+the SRAM's only timing view, which is at typical conditions and whose delays the
+constraints derate by 10% (late x1.10, early x0.90) at every corner.
+
 This note tells you what release 1.0 of Cagliari-VPF is, what stands open, and from which
 commit and runs its figures come.
 

@@ -1,6 +1,10 @@
 The project's own checks
 ========================
 
+Every setup and hold slack and every power figure in this record is an estimate. It rests on
+the SRAM's only timing view, which is at typical conditions and whose delays the
+constraints derate by 10% (late x1.10, early x0.90) at every corner.
+
 ``make measure-slice scan-slice measure-top scan-top THREADS=2`` on the final databases and
 netlists of commit a18acac. Each check is seen to fail on bad inputs by ``make
 measure-selftest`` and ``make scan-selftest`` (in CI) and ``make flat-selftest``; flat timing

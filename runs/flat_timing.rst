@@ -1,6 +1,10 @@
 Flat timing of the top with its slices
 ======================================
 
+Every setup and hold slack and every power figure in this record is an estimate. It rests on
+the SRAM's only timing view, which is at typical conditions and whose delays the
+constraints derate by 10% (late x1.10, early x0.90) at every corner.
+
 ``make flat-timing`` (``tests/flat_timing.tcl`` in laypnr, one corner and one mode a
 session, 2 threads, about 15 s a session) times the top with its eight slices flat, from
 the sign-off outputs of both levels: the top's ``layout/final.v`` and

@@ -1,6 +1,10 @@
 Hold buffers, scan order and hold margin
 ========================================
 
+Every setup and hold slack and every power figure in this record is an estimate. It rests on
+the SRAM's only timing view, which is at typical conditions and whose delays the
+constraints derate by 10% (late x1.10, early x0.90) at every corner.
+
 Release 1.0 held 2,781 hold buffers in the slice and 5,770 at the top (``make hold-buffers``,
 ``tests/hold_buffers.py``: every cell that hold repair put in, named ``hold*``, counted by the
 first cell past its chain of hold and plain buffers). In the slice 1,289 of them sat on scan

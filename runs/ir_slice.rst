@@ -1,6 +1,10 @@
 Static IR drop of the slice
 ===========================
 
+Every setup and hold slack and every power figure in this record is an estimate. It rests on
+the SRAM's only timing view, which is at typical conditions and whose delays the
+constraints derate by 10% (late x1.10, early x0.90) at every corner.
+
 The slice's share of the static drop is 0.75% of 0.7 V (5.25 mV) per rail. Its sign-off
 check feeds each rail where the top's M8 straps cross the slice's M5 straps
 (``signoff/vpf_slice.feed.toml``, written by ``make feed-points-slice`` from the top's

@@ -1,6 +1,10 @@
 Static IR drop of the top
 =========================
 
+Every setup and hold slack and every power figure in this record is an estimate. It rests on
+the SRAM's only timing view, which is at typical conditions and whose delays the
+constraints derate by 10% (late x1.10, early x0.90) at every corner.
+
 The top's share of the static drop is 2.25% of 0.7 V a rail. The grid of release 1.0 gave
 2.21% on VDD, worst at slice 7's supply pins, and 2.10% on VSS, worst at slice 0's
 (``runs/signoff_top_4.rst``); 2.24% on VDD after the kit ECO. A margin of 10% (at most

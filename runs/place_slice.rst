@@ -1,6 +1,10 @@
 Slice placed and globally routed
 ================================
 
+Every setup and hold slack and every power figure in this record is an estimate. It rests on
+the SRAM's only timing view, which is at typical conditions and whose delays the
+constraints derate by 10% (late x1.10, early x0.90) at every corner.
+
 Commit 26331ff, ``make groute-slice THREADS=8``. SS corner, ideal clock, scan flip-flops
 stitched in eight chains, clock gates, 5% OCV and 21 ps setup uncertainty.
 

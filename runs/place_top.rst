@@ -1,6 +1,10 @@
 Top placed and globally routed
 ==============================
 
+Every setup and hold slack and every power figure in this record is an estimate. It rests on
+the SRAM's only timing view, which is at typical conditions and whose delays the
+constraints derate by 10% (late x1.10, early x0.90) at every corner.
+
 Commit f3c9233, ``make groute-top THREADS=6``, on the slice's views written from the placed
 slice of commit 26331ff (``make views-slice``). SS corner, ideal clock, six scan chains
 with four lockup latches, 5% OCV, 21 ps setup uncertainty on ``clk`` and 300 ps on

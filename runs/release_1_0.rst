@@ -1,6 +1,10 @@
 Release 1.0 sign-off run
 ========================
 
+Every setup and hold slack and every power figure in this record is an estimate. It rests on
+the SRAM's only timing view, which is at typical conditions and whose delays the
+constraints derate by 10% (late x1.10, early x0.90) at every corner.
+
 Commit 401b804, cloned into an empty folder with an empty build folder, 8 threads::
 
     make signoff THREADS=8 SIGNOFF_FLAGS=--release SIGNOFF_FLAGS_vpf_top_eco=--record

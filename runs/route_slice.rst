@@ -1,6 +1,10 @@
 Slice clock tree and detailed route
 ===================================
 
+Every setup and hold slack and every power figure in this record is an estimate. It rests on
+the SRAM's only timing view, which is at typical conditions and whose delays the
+constraints derate by 10% (late x1.10, early x0.90) at every corner.
+
 Commit 65b5061, ``make route-slice THREADS=6``, from the placed slice of the same commit
 (band 28 um, channels 12 um, core 174.64 x 112.05 um).
 

@@ -1,6 +1,10 @@
 Top clock tree, route, ECO and GDS
 ==================================
 
+Every setup and hold slack and every power figure in this record is an estimate. It rests on
+the SRAM's only timing view, which is at typical conditions and whose delays the
+constraints derate by 10% (late x1.10, early x0.90) at every corner.
+
 Commit b2c451f, ``make gds-top THREADS=8``, from synthesis of the RTL of commit 8142541
 (slices in one generate loop) with the slice's views of the routed slice of the same
 commit. Each stage from the floorplan took one to three minutes; the whole top, 13.

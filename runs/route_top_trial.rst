@@ -1,6 +1,10 @@
 Top clock tree and routing, first trial
 =======================================
 
+Every setup and hold slack and every power figure in this record is an estimate. It rests on
+the SRAM's only timing view, which is at typical conditions and whose delays the
+constraints derate by 10% (late x1.10, early x0.90) at every corner.
+
 A trial of the top's clock and route stages (``flow/vpf_top/clock.tcl`` and ``route.tcl``)
 on a copy of the build of commit 627d443, with the slice's views written from the routed
 slice, 4 threads. The stages are in the repository but not yet in CI, and two constraint

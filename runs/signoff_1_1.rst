@@ -1,6 +1,10 @@
 Records for release 1.1: whole sign-off runs of the four configurations
 =======================================================================
 
+Every setup and hold slack and every power figure in this record is an estimate. It rests on
+the SRAM's only timing view, which is at typical conditions and whose delays the
+constraints derate by 10% (late x1.10, early x0.90) at every corner.
+
 Release 1.1's ``make signoff SIGNOFF_FLAGS=--release`` compares each configuration's
 figures with ``runs/signoff.csv``, so each of the four had a whole ``signoff run ...
 --record`` first, one at a time, in the working build of the layouts named below. These are

@@ -1,6 +1,10 @@
 Slice sign-off, first whole run
 ===============================
 
+Every setup and hold slack and every power figure in this record is an estimate. It rests on
+the SRAM's only timing view, which is at typical conditions and whose delays the
+constraints derate by 10% (late x1.10, early x0.90) at every corner.
+
 Commit 627d443 (layout from ``make gds-slice THREADS=6`` of commit c11b0a0, the same
 layout), ``signoff run signoff/vpf_slice.toml -j 6``, 13 minutes. The verdict::
 

@@ -1,6 +1,10 @@
 Slice sign-off, second whole run
 ================================
 
+Every setup and hold slack and every power figure in this record is an estimate. It rests on
+the SRAM's only timing view, which is at typical conditions and whose delays the
+constraints derate by 10% (late x1.10, early x0.90) at every corner.
+
 ``make signoff-slice THREADS=6`` (``signoff run signoff/vpf_slice.toml -j 6 --record``) on
 the layout of commit a18acac, 10 minutes. The verdict::
 

@@ -1,6 +1,10 @@
 Slice sign-off, third whole run
 ===============================
 
+Every setup and hold slack and every power figure in this record is an estimate. It rests on
+the SRAM's only timing view, which is at typical conditions and whose delays the
+constraints derate by 10% (late x1.10, early x0.90) at every corner.
+
 The slice with a buffer beside every pin, its port registers fenced by their edge, the
 budgets of ``runs/slice_boundary.rst``, routing from M2 and scan_en's tree repaired with the
 case analysis lifted, on the layout of commit 824ab61 (the slice's flow and constraints of

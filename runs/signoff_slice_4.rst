@@ -1,6 +1,10 @@
 Slice sign-off, fourth whole run (release candidate)
 ====================================================
 
+Every setup and hold slack and every power figure in this record is an estimate. It rests on
+the SRAM's only timing view, which is at typical conditions and whose delays the
+constraints derate by 10% (late x1.10, early x0.90) at every corner.
+
 The slice of commit 6a0e55e from a clean clone with an empty build folder, as ``make
 signoff`` builds it: the RTL with the open that waits on the write bus (commit 291e872,
 ``doc/review.rst`` DR-5), its scan chains in eight bands that end at the west edge (commit

@@ -1,6 +1,10 @@
 Top sign-off, third whole run
 =============================
 
+Every setup and hold slack and every power figure in this record is an estimate. It rests on
+the SRAM's only timing view, which is at typical conditions and whose delays the
+constraints derate by 10% (late x1.10, early x0.90) at every corner.
+
 The top of commit 824ab61, with its slices of commit c115783: a buffer beside every pin,
 the host registers fenced by the west pins, the spine stages fenced at last, each slice's
 clock pin balanced to the slice's register arrival, eight-row via stacks to M8 straps of

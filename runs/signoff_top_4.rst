@@ -1,6 +1,10 @@
 Top sign-off, fourth whole run (release candidate)
 ==================================================
 
+Every setup and hold slack and every power figure in this record is an estimate. It rests on
+the SRAM's only timing view, which is at typical conditions and whose delays the
+constraints derate by 10% (late x1.10, early x0.90) at every corner.
+
 The top of commit 6a0e55e from a clean clone with an empty build folder, as ``make
 signoff`` builds it after the slice (``runs/signoff_slice_4.rst``): the tree built for skew
 alone, each slice's clock set by delay buffers and buffer flavours against the top's

@@ -1,6 +1,10 @@
 Slice middle band
 =================
 
+Every setup and hold slack and every power figure in this record is an estimate. It rests on
+the SRAM's only timing view, which is at typical conditions and whose delays the
+constraints derate by 10% (late x1.10, early x0.90) at every corner.
+
 The first slice RTL sent every engine's 64-bit readout word to both port units, each with
 its own central mux, and the slice only routed with a 28 um band (100 tracks of overflow at
 164 x 112 um). About 980 signals crossed the band's busiest cut. The RTL at b94253f drives

@@ -1,6 +1,10 @@
 Slice boundary: one gate beside each pin
 ========================================
 
+Every setup and hold slack and every power figure in this record is an estimate. It rests on
+the SRAM's only timing view, which is at typical conditions and whose delays the
+constraints derate by 10% (late x1.10, early x0.90) at every corner.
+
 The top times each slice by its Liberty view, which gives an input only its first gate's
 pin capacitance and an output only the drive of its last cell. In the layout of commit
 a18acac the nets behind the pins were long: flat timing missed setup at SS by 320.8 ps on

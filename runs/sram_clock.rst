@@ -1,6 +1,10 @@
 SRAM clocks on a data buffer
 ============================
 
+Every setup and hold slack and every power figure in this record is an estimate. It rests on
+the SRAM's only timing view, which is at typical conditions and whose delays the
+constraints derate by 10% (late x1.10, early x0.90) at every corner.
+
 A whole sign-off run of the slice, on the layout of the working tree before commit
 ``runs/signoff_slice_2``'s layout, failed equiv, rtl, power and ir. Equivalence named two
 SRAM clock pins, and the power workload read zeros from the banks of context 0::

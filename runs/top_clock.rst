@@ -1,6 +1,10 @@
 Top clock: the slices' registers against the top's
 ====================================================
 
+Every setup and hold slack and every power figure in this record is an estimate. It rests on
+the SRAM's only timing view, which is at typical conditions and whose delays the
+constraints derate by 10% (late x1.10, early x0.90) at every corner.
+
 Trees below the clock gates, commit eafb42f
 -------------------------------------------
 
