@@ -1,11 +1,14 @@
 # Floorplan and scan targets of a placed level
 #
 # openroad -exit -no_splash tests/check_layout.tcl, with LAYOUT_BLOCK (vpf_slice or vpf_top),
-# LAYOUT_DEF and, for the top, LAYOUT_BLOCK_LEF (the slice's abstract) in the environment.
+# LAYOUT_DEF, for the slice LAYOUT_FLOORPLAN (its floorplan DEF) and for the top
+# LAYOUT_BLOCK_LEF (the slice's abstract) in the environment. LAYOUT_SETTINGS may name
+# another settings file than the level's own.
 
 set block_name $::env(LAYOUT_BLOCK)
 set def $::env(LAYOUT_DEF)
 set platform $::env(FLOW_HOME)/platforms/asap7
+source [file dirname [info script]]/def_area.tcl
 set failures 0
 
 proc fail { text } {
@@ -48,8 +51,8 @@ if { $block_name eq "vpf_slice" } {
     chains 8
     macro fakeram_256x64
     macro_count 12
-    utilization_min 0.55
-    utilization_max 0.75
+    utilization 0.63
+    utilization_tolerance 0.01
     west { hs_* cfg_* sts_* scan_* clk rst_n test_mode }
     east { ch_* }
     north {}
@@ -84,12 +87,32 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-set utilization [expr { $used / $core_area }]
-set text "utilization [format %.3f $utilization] within [dict get $targets utilization_min] to [dict get $targets utilization_max]"
-if { $utilization < [dict get $targets utilization_min] || $utilization > [dict get $targets utilization_max] } {
-  fail $text
+
+# The slice is held to its target at the floorplan, as the layout measure reads it, because
+# placement's repair adds cells after it. The top's outline follows the slice column.
+if { $block_name eq "vpf_slice" } {
+  set target [dict get $targets utilization]
+  set tolerance [dict get $targets utilization_tolerance]
+  set floorplan $::env(LAYOUT_FLOORPLAN)
+  if { [catch { read_def_summary $floorplan } summary] || [catch { areas_of [lindex $summary 0] } areas] } {
+    fail "utilization of the floorplan not read: [expr { [info exists areas] ? $areas : $summary }]"
+  } else {
+    set utilization [expr { [used_area $areas] / [lindex $summary 1] }]
+    set text "utilization of the floorplan [format %.4f $utilization] within $target +- $tolerance ($floorplan)"
+    if { $utilization < $target - $tolerance - 1e-9 || $utilization > $target + $tolerance + 1e-9 } {
+      fail $text
+    } else {
+      pass $text
+    }
+  }
 } else {
-  pass $text
+  set utilization [expr { $used / $core_area }]
+  set text "utilization [format %.3f $utilization] within [dict get $targets utilization_min] to [dict get $targets utilization_max]"
+  if { $utilization < [dict get $targets utilization_min] || $utilization > [dict get $targets utilization_max] } {
+    fail $text
+  } else {
+    pass $text
+  }
 }
 
 # macros: count, placed, inside the die
@@ -221,10 +244,20 @@ if { $block_name eq "vpf_top" } {
   }
 }
 
-# routing layers of the flow's settings
-set settings [open [dict get $targets settings]]
+# routing layers and, for the slice, utilization of the flow's settings
+set settings_file [expr { [info exists ::env(LAYOUT_SETTINGS)] ? $::env(LAYOUT_SETTINGS) : [dict get $targets settings] }]
+set settings [open $settings_file]
 set text [read $settings]
 close $settings
+if { $block_name eq "vpf_slice" } {
+  if { ![regexp {set flow\(utilization\) (\S+)} $text -> setting] || ![string is double -strict $setting] } {
+    fail "flow settings $settings_file give no utilization"
+  } elseif { $setting != [dict get $targets utilization] } {
+    fail "flow settings $settings_file place at utilization $setting, target [dict get $targets utilization]"
+  } else {
+    pass "flow settings place at utilization $setting"
+  }
+}
 if { ![regexp {set flow\(signal_layers\) \S+-(\S+)} $text -> highest] || $highest ne [dict get $targets top_layer] } {
   fail "flow settings route signals up to [expr { [info exists highest] ? $highest : {an unknown layer} }], planned [dict get $targets top_layer]"
 } else {

@@ -16,6 +16,7 @@ foreach name { UTILIZATION_TARGET UTILIZATION_TOLERANCE SLVT_MAX CHANNEL_MAX ASP
 # the level's settings, and the slice's views at the top
 set block_name $::env(MEASURE_BLOCK)
 source flow/$block_name/setup.tcl
+source tests/def_area.tcl
 if { [info exists ::env(MEASURE_VIEWS)] } { set flow(views) $::env(MEASURE_VIEWS) }
 set failures 0
 set lines {}
@@ -51,68 +52,13 @@ proc percent { share } {
   format %.2f%% [expr { 100.0 * $share }]
 }
 
-# fill, decap, tap, macro or cell, by master name
-proc kind_of { master } {
-  if { [string match FILLER* $master] } { return fill }
-  if { [string match DECAP* $master] } { return decap }
-  if { [string match TAPCELL* $master] } { return tap }
-  if { [regexp {_ASAP7_75t_(R|L|SL)$} $master] } { return cell }
-  return macro
-}
-
-# the masters of a DEF with their counts, and its core from the rows, read as text
-proc read_def_summary { file } {
-  if { ![file readable $file] } {
-    result FAIL "cannot read $file"
+# A DEF's masters and core, or the measurement fails
+proc def_summary { file } {
+  if { [catch { read_def_summary $file } summary] } {
+    result FAIL $summary
     finish
   }
-  set in [open $file]
-  set counts [dict create]
-  set units 0
-  set expected -1
-  set parsed 0
-  set core {}
-  set in_components 0
-  while { [gets $in line] >= 0 } {
-    if { $in_components } {
-      if { [regexp {^\s*END COMPONENTS} $line] } break
-      if { [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master] } {
-        dict incr counts $master
-        incr parsed
-      }
-      continue
-    }
-    if { [regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units] } continue
-    if { [regexp {^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)} $line -> site_name x y columns rows step_x step_y] } {
-      set site ""
-      foreach lib [[ord::get_db] getLibs] {
-        set site [$lib findSite $site_name]
-        if { $site ne "NULL" } break
-      }
-      if { $site eq "" || $site eq "NULL" } {
-        result FAIL "$file: unknown site $site_name"
-        finish
-      }
-      set box [list $x $y [expr { $x + ($columns - 1) * $step_x + [$site getWidth] }] \
-        [expr { $y + ($rows - 1) * $step_y + [$site getHeight] }]]
-      if { ![llength $core] } {
-        set core $box
-      } else {
-        set core [list [expr { min([lindex $core 0], [lindex $box 0]) }] [expr { min([lindex $core 1], [lindex $box 1]) }] \
-          [expr { max([lindex $core 2], [lindex $box 2]) }] [expr { max([lindex $core 3], [lindex $box 3]) }]]
-      }
-      continue
-    }
-    if { [regexp {^COMPONENTS (\d+)} $line -> expected] } { set in_components 1 }
-  }
-  close $in
-  if { $units == 0 || ![llength $core] || $expected <= 0 || $parsed != $expected } {
-    result FAIL "$file: units $units, [expr { [llength $core] ? {rows} : {no rows} }], $parsed of $expected components parsed"
-    finish
-  }
-  lassign $core x0 y0 x1 y1
-  set core_area [expr { double($x1 - $x0) * ($y1 - $y0) / $units / $units }]
-  return [list $counts $core_area]
+  return $summary
 }
 
 # the masters of the loaded design with their counts
@@ -124,21 +70,13 @@ proc block_counts {} {
   return $counts
 }
 
-# area by kind in um2 from master counts
-proc areas_of { counts } {
-  set areas [dict create fill 0.0 decap 0.0 tap 0.0 macro 0.0 cell 0.0]
-  foreach master [dict keys $counts] {
-    set found [[ord::get_db] findMaster $master]
-    if { $found eq "NULL" } {
-      result FAIL "master $master is unknown"
-      continue
-    }
-    set kind [kind_of $master]
-    if { $kind eq "cell" && [$found isBlock] } { set kind macro }
-    set area [expr { [um [$found getWidth]] * [um [$found getHeight]] * [dict get $counts $master] }]
-    dict set areas $kind [expr { [dict get $areas $kind] + $area }]
+# area by kind in um2 from master counts, or the measurement fails
+proc areas { counts } {
+  if { [catch { areas_of $counts } found] } {
+    result FAIL $found
+    finish
   }
-  return $areas
+  return $found
 }
 
 # standard cells and SLVT cells, fill, decap and taps aside
@@ -154,7 +92,7 @@ proc slvt_of { counts } {
 }
 
 proc utilization_of { areas core_area stage } {
-  set used [expr { [dict get $areas cell] + [dict get $areas tap] + [dict get $areas macro] }]
+  set used [used_area $areas]
   figure [format "%s: cells %.1f, taps %.1f, macros %.1f um2 over a core of %.1f um2, fill %.1f and decap %.1f um2 aside" \
     $stage [dict get $areas cell] [dict get $areas tap] [dict get $areas macro] $core_area [dict get $areas fill] [dict get $areas decap]]
   return [expr { $used / $core_area }]
@@ -184,9 +122,9 @@ figure "$block_name from $db_file"
 # utilization of the final database and of the floorplan
 set core [$block getCoreArea]
 set core_area [expr { [um [$core dx]] * [um [$core dy]] }]
-set final_utilization [utilization_of [areas_of $counts] $core_area final]
-lassign [read_def_summary $::env(MEASURE_FLOORPLAN)] floorplan_counts floorplan_core
-set floorplan_utilization [utilization_of [areas_of $floorplan_counts] $floorplan_core floorplan]
+set final_utilization [utilization_of [areas $counts] $core_area final]
+lassign [def_summary $::env(MEASURE_FLOORPLAN)] floorplan_counts floorplan_core
+set floorplan_utilization [utilization_of [areas $floorplan_counts] $floorplan_core floorplan]
 set growth [expr { 100.0 * ($final_utilization - $floorplan_utilization) }]
 figure [format "utilization: floorplan %s, final %s, growth %+.2f points" \
   [percent $floorplan_utilization] [percent $final_utilization] $growth]
@@ -212,7 +150,7 @@ if { !$cells } {
 set shares [list $block_name $cells $slvt]
 if { $block_name eq "vpf_top" } {
   set slices [expr { [dict exists $counts $flow(slice)] ? [dict get $counts $flow(slice)] : 0 }]
-  lassign [read_def_summary $::env(MEASURE_SLICE_DEF)] slice_counts
+  lassign [def_summary $::env(MEASURE_SLICE_DEF)] slice_counts
   lassign [slvt_of $slice_counts] slice_cells slice_slvt
   if { !$slices || !$slice_cells } {
     result FAIL "$slices slices of $slice_cells cells"

@@ -11,28 +11,15 @@ tool=${MEASURE_TOOL:?MEASURE_TOOL must give the command that runs a layout scrip
 mkdir -p "${work}"
 failures=0
 
+source tests/selftest_lib.sh
+
 # Run one measurement on a bad input: it must fail, and with the expected line.
-# expect_failure NAME PATTERN SCRIPT [VARIABLE=VALUE ...]
-expect_failure() {
+# measure_failure NAME PATTERN SCRIPT [VARIABLE=VALUE ...]
+measure_failure() {
   local name=$1 pattern=$2 script=$3
   shift 3
-  local log=${work}/${name}.log
-  echo "selftest: ${name}"
-  if env "$@" MEASURE_REPORTS="${work}/${name}" THREADS="${THREADS:-2}" ${tool} "${script}" > "${log}" 2>&1; then
-    echo "selftest: FAIL ${name}: the measurement passed a bad input; see ${log}"
-    failures=$((failures + 1))
-  elif ! grep -E "${pattern}" "${log}"; then
-    echo "selftest: FAIL ${name}: the measurement failed without the line '${pattern}'; see ${log}"
-    failures=$((failures + 1))
-  fi
-}
-
-# a derived bad input must differ from its source
-must_differ() {
-  if cmp -s "$1" "$2"; then
-    echo "selftest: FAIL could not derive $2 from $1"
-    failures=$((failures + 1))
-  fi
+  expect_failure "${name}" "${pattern}" env "$@" MEASURE_REPORTS="${work}/${name}" THREADS="${THREADS:-2}" \
+    ${tool} "${script}"
 }
 
 slice=( FLOW_DIR="${slice_dir}" MEASURE_BLOCK=vpf_slice MEASURE_DB="${slice_dir}/final/vpf_slice.odb"
@@ -41,7 +28,7 @@ top=( FLOW_DIR="${top_dir}" MEASURE_BLOCK=vpf_top MEASURE_FLOORPLAN="${top_dir}/
   MEASURE_SLICE_DEF="${slice_dir}/final/vpf_slice.def" MEASURE_VIEWS="${views}" )
 
 # a database that is not there
-expect_failure missing_database 'FAIL cannot read' tests/measure_layout.tcl \
+measure_failure missing_database 'FAIL cannot read' tests/measure_layout.tcl \
   "${slice[@]}" MEASURE_DB="${work}/missing.odb"
 
 # slice floorplan with every row a tenth longer
@@ -49,14 +36,14 @@ echo "selftest: writing ${work}/wide_floorplan.def with rows a tenth longer"
 awk '/^ROW / { for (i = 1; i <= NF; i++) if ($i == "DO") $(i + 1) = int($(i + 1) * 1.1) } { print }' \
   "${slice_dir}/floorplan.def" > "${work}/wide_floorplan.def"
 must_differ "${slice_dir}/floorplan.def" "${work}/wide_floorplan.def"
-expect_failure wide_floorplan 'FAIL utilization of the floorplan' tests/measure_layout.tcl \
+measure_failure wide_floorplan 'FAIL utilization of the floorplan' tests/measure_layout.tcl \
   "${slice[@]}" MEASURE_FLOORPLAN="${work}/wide_floorplan.def"
 
 # SLVT limit lowered to 1%
-expect_failure slvt_limit 'FAIL SLVT of vpf_slice' tests/measure_layout.tcl "${slice[@]}" SLVT_MAX=0.01
+measure_failure slvt_limit 'FAIL SLVT of vpf_slice' tests/measure_layout.tcl "${slice[@]}" SLVT_MAX=0.01
 
 # banned cells with the ECO's limit
-expect_failure banned_cells 'FAIL [0-9]+ banned cells in vpf_slice, limit 0' tests/measure_layout.tcl \
+measure_failure banned_cells 'FAIL [0-9]+ banned cells in vpf_slice, limit 0' tests/measure_layout.tcl \
   "${slice[@]}" BANNED_MAX=0
 
 # top floorplan with slice 3 6 um north and slice 4 6 um south
@@ -71,41 +58,41 @@ awk '/^UNITS DISTANCE MICRONS/ { units = $4 }
   }
   { print }' "${top_dir}/floorplan.def" > "${work}/wide_channel.def"
 must_differ "${top_dir}/floorplan.def" "${work}/wide_channel.def"
-expect_failure wide_channel 'FAIL widest channel between slices' tests/measure_layout.tcl \
+measure_failure wide_channel 'FAIL widest channel between slices' tests/measure_layout.tcl \
   "${top[@]}" MEASURE_DB="${work}/wide_channel.def"
 
 # top floorplan with a die twice as wide
 echo "selftest: writing ${work}/wide_die.def with a die twice as wide"
 awk '/^DIEAREA/ { $7 = 2 * $7 - $3 } { print }' "${top_dir}/floorplan.def" > "${work}/wide_die.def"
 must_differ "${top_dir}/floorplan.def" "${work}/wide_die.def"
-expect_failure wide_die 'FAIL aspect' tests/measure_layout.tcl "${top[@]}" MEASURE_DB="${work}/wide_die.def"
+measure_failure wide_die 'FAIL aspect' tests/measure_layout.tcl "${top[@]}" MEASURE_DB="${work}/wide_die.def"
 
 # the placed slice, which has no clock tree
-expect_failure no_tree 'FAIL clock clk has no tree' tests/measure_clock.tcl \
+measure_failure no_tree 'FAIL clock clk has no tree' tests/measure_clock.tcl \
   FLOW_DIR="${slice_dir}" MEASURE_BLOCK=vpf_slice MEASURE_DB="${slice_dir}/placed.odb" MEASURE_CORNER=SS MEASURE_MODE=func
 
 # skew limit lowered to 1% of the period
-expect_failure skew_limit 'FAIL clock clk register skew' tests/measure_clock.tcl \
+measure_failure skew_limit 'FAIL clock clk register skew' tests/measure_clock.tcl \
   FLOW_DIR="${slice_dir}" MEASURE_BLOCK=vpf_slice MEASURE_DB="${slice_dir}/final/vpf_slice.odb" MEASURE_CORNER=SS \
   MEASURE_MODE=func SKEW_SHARE=0.01
 
 slice_clock=( FLOW_DIR="${slice_dir}" MEASURE_BLOCK=vpf_slice MEASURE_CORNER=SS MEASURE_MODE=func )
 
 # extraction rules that are not there
-expect_failure missing_rules 'FAIL cannot read' tests/measure_clock.tcl \
+measure_failure missing_rules 'FAIL cannot read' tests/measure_clock.tcl \
   "${slice_clock[@]}" MEASURE_DB="${slice_dir}/final/vpf_slice.odb" MEASURE_RULES="${work}/missing.rules"
 
 # functional constraints with a clock-path slew limit of 20 ps
 echo "selftest: writing ${work}/slew_limit.sdc"
 cat constraints/vpf_slice.func.sdc tests/cases/measure_clock_slew/slew_limit.sdc > "${work}/slew_limit.sdc"
-expect_failure slew_limit 'FAIL clock clk slew at most' tests/measure_clock.tcl \
+measure_failure slew_limit 'FAIL clock clk slew at most' tests/measure_clock.tcl \
   "${slice_clock[@]}" MEASURE_DB="${slice_dir}/final/vpf_slice.odb" MEASURE_SDC="${work}/slew_limit.sdc"
 
 # functional constraints without their clock-path slew limit
 echo "selftest: writing ${work}/no_slew_limit.sdc"
 grep -v 'set_max_transition -clock_path' constraints/vpf_slice.func.sdc > "${work}/no_slew_limit.sdc"
 must_differ constraints/vpf_slice.func.sdc "${work}/no_slew_limit.sdc"
-expect_failure no_slew_limit 'FAIL clock clk has no clock-path slew limit' tests/measure_clock.tcl \
+measure_failure no_slew_limit 'FAIL clock clk has no clock-path slew limit' tests/measure_clock.tcl \
   "${slice_clock[@]}" MEASURE_DB="${slice_dir}/final/vpf_slice.odb" MEASURE_SDC="${work}/no_slew_limit.sdc"
 
 # the final slice with its busiest clock leaf buffer weakened, under the real limit
@@ -116,7 +103,7 @@ if ! CASE_INPUT="${slice_dir}/final/vpf_slice.odb" CASE_OUTPUT="${work}/weak_clo
   failures=$((failures + 1))
 else
   grep '^case:' "${work}/weak_clock_buffer_case.log"
-  expect_failure weak_clock_buffer 'FAIL clock clk slew at most' tests/measure_clock.tcl \
+  measure_failure weak_clock_buffer 'FAIL clock clk slew at most' tests/measure_clock.tcl \
     "${slice_clock[@]}" MEASURE_DB="${work}/weak_clock_buffer.odb"
 fi
 

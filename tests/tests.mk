@@ -45,15 +45,17 @@ function-top:
 
 # floorplan and scan targets of each placed level
 layout-slice: $(slice_dir)/placed.odb
-	LAYOUT_BLOCK=vpf_slice LAYOUT_DEF=$(slice_dir)/placed.def openroad -no_init -no_splash -exit tests/check_layout.tcl
+	LAYOUT_BLOCK=vpf_slice LAYOUT_DEF=$(slice_dir)/placed.def LAYOUT_FLOORPLAN=$(slice_dir)/floorplan.def \
+	  openroad -no_init -no_splash -exit tests/check_layout.tcl
 
 layout-top: $(top_dir)/placed.odb $(slice_view_files)
 	LAYOUT_BLOCK=vpf_top LAYOUT_DEF=$(top_dir)/placed.def LAYOUT_BLOCK_LEF=$(slice_views)/vpf_slice.lef \
 	  openroad -no_init -no_splash -exit tests/check_layout.tcl
 
-# the layout check must fail on a slice whose first SRAM is turned the wrong way
+# the layout check must fail on a turned SRAM, a floorplan or settings off the utilization
+# target, and a floorplan it cannot read
 layout-check-selftest: $(slice_dir)/placed.odb
-	tests/check_layout_selftest.sh $(slice_dir)/placed.def
+	tests/check_layout_selftest.sh $(slice_dir)/placed.def $(slice_dir)/floorplan.def
 
 # a fence's pattern list with one pattern that matches nothing must fail
 fence-selftest: $(top_dir)/floorplan.odb
