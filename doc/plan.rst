@@ -38,7 +38,8 @@ Slice unit                   Function
 ============================ ======================================================================
 Top unit                     Function
 ============================ ======================================================================
-``vpf_host_wr``              Host write port register and skid buffer, rotation lookup
+``vpf_host_wr``              Host write port register and skid buffer, per-channel beat count,
+                             rotation lookup on a page's first beat
 ``vpf_distributor``          Per-channel credits, north and south broadcast pipelines
 ``vpf_dist_leaf``            Per-channel beat FIFO, 128-to-64 split, drives ``hs_wr``
 ``vpf_coll_leaf``            Takes ``hs_rd``, packs pairs into beats, pushes them up the spine
