@@ -59,9 +59,17 @@ $$($(1)_eco)/legal.odb: $$($(1)_eco)/stamps/legalize
 	@mkdir -p $$($(1)_eco)/logs
 	$$($(1)_eco_env) $$(call eco_layout,flow/eco/legalize.tcl) 2>&1 | tee $$($(1)_eco)/logs/legalize.log
 
-# the touched nets routed again
-$$($(1)_eco)/stamps/route: $$($(1)_eco)/legal.odb FORCE
-	$$(call stamp,$$($(1)_eco)/legal.odb $(eco_kit) $$($(1)_flow) $$($(1)_sdc) flow/eco/route.tcl $(eco_scripts) $(5))
+# clock buffers whose input slew is over the limit on the kit's wires, and their moves
+$$($(1)_eco)/stamps/clock_slew: $$($(1)_eco)/legal.odb FORCE
+	$$(call stamp,$$($(1)_eco)/legal.odb $(eco_kit) $$($(1)_flow) $$($(1)_sdc) constraints/$(2).shift.sdc flow/eco/clock_slew.tcl $(eco_scripts) $(5))
+
+$$($(1)_eco)/clock_moves.txt: $$($(1)_eco)/stamps/clock_slew
+	@mkdir -p $$($(1)_eco)/logs
+	$$($(1)_eco_env) $$(call eco_layout,flow/eco/clock_slew.tcl) 2>&1 | tee $$($(1)_eco)/logs/clock_slew.log
+
+# the touched nets and those of moved clock buffers routed again
+$$($(1)_eco)/stamps/route: $$($(1)_eco)/legal.odb $$($(1)_eco)/clock_moves.txt FORCE
+	$$(call stamp,$$($(1)_eco)/legal.odb $$($(1)_eco)/clock_moves.txt $(eco_kit) $$($(1)_flow) $$($(1)_sdc) flow/eco/route.tcl $(eco_scripts) $(5))
 
 $$($(1)_eco)/route.odb: $$($(1)_eco)/stamps/route
 	@mkdir -p $$($(1)_eco)/logs

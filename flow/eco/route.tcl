@@ -1,18 +1,40 @@
 # ECO route of the touched nets
 #
-# The nets on every swapped or new cell lose their wires and are routed again, globally
-# and then in detail, around the wires that stay. The router can stop with DRT-1231 (a
-# pin without an access point) on a net that was not touched; that net's cell then has
-# its nets' wires taken too and the route runs again, up to three times. Violations
-# left go to eco_route_clean.
+# The nets on every swapped or new cell, and on every clock buffer that moves for its
+# input slew, lose their wires and are routed again, globally and then in detail, around
+# the wires that stay. The router can stop with DRT-1231 (a pin without an access point)
+# on a net that was not touched; that net's cell then has its nets' wires taken too and
+# the route runs again, up to three times. Violations left go to eco_route_clean.
 
 source flow/eco/common.tcl
 eco_load_modes legal
 eco_threads
 set block [ord::get_db_block]
 
+# Clock buffers move as the clock-path slew stage found, each legalized with every other
+# cell locked, and their nets join the touched ones.
+set clock_moved [dict create]
+set in [open $eco(dir)/clock_moves.txt]
+while { [gets $in line] >= 0 } {
+  if { [llength $line] != 3 } continue
+  lassign $line name x y
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } { error "eco: clock buffer $name of clock_moves.txt is not in the design" }
+  $inst setLocation [dbu $x] [dbu $y]
+  dict set clock_moved $name 1
+}
+close $in
+if { [dict size $clock_moved] } {
+  set freed [eco_place_changed $clock_moved]
+  if { [dict size $freed] } { error "eco: moving clock buffers freed [dict size $freed] unchanged cells" }
+  foreach name [dict keys $clock_moved] {
+    lassign [[$block findInst $name] getLocation] x y
+    puts [format "eco: clock buffer %s legalized at (%.2f, %.2f)" $name [um $x] [um $y]]
+  }
+}
+
 # the touched nets lose their wires
-set nets [eco_nets_of [dict keys [eco_changed]]]
+set nets [eco_nets_of [concat [dict keys [eco_changed]] [dict keys $clock_moved]]]
 set signal_nets 0
 foreach net [$block getNets] {
   if { [$net getSigType] ni { POWER GROUND } } { incr signal_nets }
