@@ -158,10 +158,16 @@ Script          Database           Work
                                    the unchanged standard cells within 6 um of a changed
                                    cell are freed and those that move listed in
                                    ``moved.txt``; fails if any other unchanged cell moved
-``route``       ``route``          The wires of every net on a changed cell destroyed,
-                                   incremental global route, detailed route; a stop on
-                                   DRT-1231 takes the named cell's nets too and routes
-                                   again; nets at violations left are routed again
+``clock_slew``                     ``legal`` extracted with the kit's rules; each clock
+                                   buffer whose input the timer's slew check reports over
+                                   its clock-path limit is given a place a quarter of the
+                                   way toward its driver, in ``clock_moves.txt``
+``route``       ``route``          Those clock buffers moved and legalized with every
+                                   other cell locked; the wires of every net on a changed
+                                   cell or a moved clock buffer destroyed, incremental
+                                   global route, detailed route; a stop on DRT-1231 takes
+                                   the named cell's nets too and routes again; nets at
+                                   violations left are routed again
 ``repair``      ``repaired``       The kit's ``setRC.tcl`` in place of the platform's (it
                                    must set every layer the platform's sets), every banned
                                    cell ``dont_use``, extraction by the kit's rules; setup
