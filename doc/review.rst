@@ -37,8 +37,8 @@ DR-13   ``ir`` at both levels with the planned feed points             Slice 0.2
                                                                        10% margin asked ahead of the kit update
                                                                        is not met at the top
 DR-14   Banned-cell count from the first synthesis; equivalence after  No banned cell after the ECO; both netlists Open
-        the ECO; sign-off of the ECO's layouts                         proved equal; slice +7.8 ps setup, top:
-                                                                       ``runs/kit_eco.rst``
+        the ECO; sign-off of the ECO's layouts                         proved equal; setup and hold met, figures
+                                                                       (estimates) in ``runs/kit_eco.rst``
 SR-1    Slice: ``test=abandon_abort``; top: ``test=errors``,           Passes                                      Closed
         ``test=contexts``
 SR-2    Top: ``test=reset_sweep``, ``test=reset_apb``                  Passes                                      Closed
