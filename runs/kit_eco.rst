@@ -5,6 +5,31 @@ Every setup and hold slack and every power figure in this record is an estimate.
 the SRAM's only timing view, which is at typical conditions and whose delays the
 constraints derate by 10% (late x1.10, early x0.90) at every corner.
 
+Eighth run: the top of commit 1e54ece
+-------------------------------------
+
+The top laid out again for its per-channel beat count (``runs/top_sector_count.rst``),
+with the ECO of commit 0c861ea, which adds the clock-path slew stage. The slice's ECO
+layout is that of the seventh run, byte for byte. On the kit's wires the trunk's first
+southern buffer read 73.4 ps of input slew at SS against 71 ps, on a route that jogs
+between the spine's via stacks; the new stage moved it 20 um toward the branch point and
+its nets were routed again.
+
+======================================== =======================
+Figure (top)                             0c861ea
+======================================== =======================
+Clock buffers moved for their slew       1 (``clock_trunk_s_1``, 20 um north)
+Setup repair, cells changed / moved      315 / 3 (largest 2.6 um)
+Routed repair, pass 1: added, resized    1,727, 1,125
+Passes until none shifted                4
+Unchanged cells moved at the end         0
+Flow's timing after repair, SS / FF      +9.2 / +8.1 ps
+Sign-off, setup / hold                   +3.7 / +7.0 ps (PASS)
+Frozen places                            8 slices, 1,925 pins, 0
+Clock-path slew at SS (limit 71)         69.5 ps (73.4 ps without the move)
+Equivalence with the signed-off netlist  proved
+======================================== =======================
+
 Seventh run: the layouts of commit 2f44d9f
 ------------------------------------------
 

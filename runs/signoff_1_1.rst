@@ -14,7 +14,9 @@ byte, so its record of commit 1ac762f stands. The top, both ECO layouts and the 
 views are those of commit 2f44d9f: the trees below the top's clock gates have their
 buffers at most 60 um apart (``runs/top_clock.rst``), the kit ECO's repairs run with every
 unchanged cell locked (``runs/kit_eco.rst``), and every view is written from a final
-database.
+database. The top's two records in ``runs/signoff.csv`` were written again since, on the
+layouts of commits 1e54ece and 0c861ea (``runs/top_sector_count.rst``); the slice's two
+stand.
 
 =============================== ============== ============== ============== ==============
 Figure                          slice          slice, ECO     top            top, ECO

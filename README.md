@@ -20,16 +20,21 @@ Main is on its way to release 1.1 and is not signed off: its release run, one cl
 is a trunk of BUFx24 down the spine with a tap level with each slice (`runs/top_clock.rst`),
 the slice's scan chains are ordered by leaf with lockup latches between leaves, hold is
 mended to the flow's full margin (`runs/hold_scan.rst`), every SDC limits data and
-clock-path transitions, the kit update's ECO keeps the delay of the hold cells it replaces
-and locks every cell that its repairs do not change (`runs/kit_eco.rst`), the hand-off
-folders carry SDCs with plain port delays and are timed alone (`runs/handoff.rst`), and the
-IR-drop feed points follow the bump array and the top's via stacks (`runs/ir_top.rst`).
-The records that the release run compares with are in `runs/signoff.csv`: on the layouts
-of commit 2f44d9f (the slice's is that of 04b55c2, byte for byte) each of the four
-configurations had a whole sign-off run with SIGNOFF PASS (`runs/signoff_1_1.rst`). Still
-open: flat timing of the top before the ECO misses setup by 1.9 ps at SS on 3 host
-inputs, the hand-off's timer differs from sign-off by up to 4.6 ps on shift-mode hold, and
-the top's drop has not the 10% margin that was asked (`signoff/pending`, Open items below).
+clock-path transitions, the kit update's ECO keeps the delay of the hold cells it replaces,
+locks every cell that its repairs do not change and moves a clock buffer whose input slew
+the raised capacitance takes over the limit (`runs/kit_eco.rst`), the hand-off folders
+carry SDCs with plain port delays and are timed alone (`runs/handoff.rst`), and the IR-drop
+feed points follow the bump array and the top's via stacks (`runs/ir_top.rst`). The top
+finds sector boundaries by counting each channel's beats, and was laid out again for it
+(`runs/top_sector_count.rst`). On the layouts of commit 1e54ece (the top's ECO layout that
+of 0c861ea; the slice's layout is that of 04b55c2, byte for byte) each of the four
+configurations had a whole sign-off run with SIGNOFF PASS, and the top's two are recorded
+in `runs/signoff.csv`. Still open: flat timing of the top misses setup at SS by 6.2 ps on
+14 host inputs before the ECO and by 6.0 ps on 2 after it, the hand-off's timer differs
+from sign-off by up to 5.6 ps on shift-mode hold, and the top's drop has not the 10% margin
+that was asked (`signoff/pending`, Open items below). Every setup and hold slack and power
+figure below is an estimate: it rests on the SRAM's only timing view, at typical
+conditions, whose delays the constraints derate by 10% (late x1.10, early x0.90).
 
 Release 1.0, commit 401b804 (`doc/release.rst`, `runs/release_1_0.rst`), is not signed
 off by one release run. Each of the four configurations (slice and top, before and after
@@ -41,14 +46,17 @@ against the record that the same build had just written, a comparison that could
 fail. `make signoff` at 401b804 with `SIGNOFF_FLAGS=--release` cannot pass, and in that run
 `make flat-clocks` and `make flat-eco-clocks` fail: registers on either side of slice 4's
 pins stand up to 34.0 ps apart at SS (36.9 ps after the ECO), over the 30 ps that the
-budgets assume. The table gives the figures of commit 2f44d9f where a row names it, and
-release 1.0's otherwise.
+budgets assume. The table gives the figures of the commit that a row names, and release
+1.0's otherwise.
 
-The RTL was frozen at commit 8142541 and changed once since, in commit 291e872: a rebuild's
-open now waits while the write bus holds a word of its context, because the slice bench's
+The RTL was frozen at commit 8142541 and changed twice since. In commit 291e872 a rebuild's
+open waits while the write bus holds a word of its context, because the slice bench's
 `test=cfg_change` deadlocked when `cfg_wr_ctx` moved while a page's last word waited on
-`ch_wr_ready` (DR-5 in `doc/review.rst`). A later RTL change needs a reason from a report, a
-review or a failing test, named in its commit message.
+`ch_wr_ready` (DR-5 in `doc/review.rst`). In commit 1e54ece the top counts each channel's
+256 beats to find its sectors, because a sector with a misplaced `host_wr_last` gave the
+next page on its channel the previous page's parity slot (the top bench's `test=errors`).
+A later RTL change needs a reason from a report, a review or a failing test, named in its
+commit message.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -56,26 +64,26 @@ review or a failing test, named in its commit message.
 | Rebuild, back to back | 8,192 cycles | 8,192 | slice and top benches, `FIGURE rebuild_cycles` |
 | Write latency, host to channel | 10 cycles | 9 | top bench `test=latency`, channels 0, 7, 3, 4 |
 | Read latency, channel to host | 10 cycles | 9 | top bench `test=latency`, channels 0, 7, 3, 4 |
-| Setup and hold, slice, both modes, SS and FF | 0 ps | setup +5.7 ps, hold +5.6 ps (04b55c2 = 2f44d9f, whole run); release 1.0: +5.6 / +1.1 ps | `runs/signoff_1_1.rst`, `runs/hold_scan.rst` |
-| Setup and hold, top, both modes, SS and FF | 0 ps | setup +5.2 ps, hold +6.6 ps (2f44d9f, whole run); release 1.0: +8.9 / +10.1 ps | `runs/signoff_1_1.rst`, `runs/top_clock.rst` |
-| Setup and hold, flat, top with its slices | 0 ps | 2f44d9f: setup -1.9 ps at SS on 3 host inputs (open), hold +3.7 ps at FF; release 1.0: +8.7 / +9.9 ps | `runs/top_clock.rst`, `runs/flat_timing.rst` |
-| Setup and hold after the kit update | 0 ps | 2f44d9f: slice +3.4 / +7.7 ps, top +14.0 / +6.8 ps (whole runs, SIGNOFF PASS); flat +5.9 / +4.6 ps; release 1.0: slice +7.8 / +3.2, top +10.3 / +10.3, flat +6.3 / +10.2 ps | `runs/signoff_1_1.rst`, `runs/kit_eco.rst` |
+| Setup and hold, slice, both modes, SS and FF | 0 ps | estimate: setup +5.7 ps, hold +5.6 ps (04b55c2, whole run; rebuilt the same byte for byte at 1e54ece); release 1.0: +5.6 / +1.1 ps | `runs/signoff_1_1.rst`, `runs/hold_scan.rst` |
+| Setup and hold, top, both modes, SS and FF | 0 ps | estimate: setup +2.0 ps, hold +2.4 ps (1e54ece, whole run); 2f44d9f: +5.2 / +6.6 ps; release 1.0: +8.9 / +10.1 ps | `runs/top_sector_count.rst`, `runs/signoff_1_1.rst` |
+| Setup and hold, flat, top with its slices | 0 ps | estimate: 1e54ece: setup -6.2 ps at SS on 14 host inputs (open), hold +2.4 ps at FF; 2f44d9f: -1.9 / +3.7 ps; release 1.0: +8.7 / +9.9 ps | `runs/top_sector_count.rst`, `runs/flat_timing.rst` |
+| Setup and hold after the kit update | 0 ps | estimate: slice +3.4 / +7.7 ps (whole run in the build of 1e54ece; the layout of 2f44d9f), top +3.7 / +7.0 ps (0c861ea), flat -6.0 / +7.8 ps (open; the sign-off runs SIGNOFF PASS); 2f44d9f: top +14.0 / +6.8 ps, flat +5.9 / +4.6 ps; release 1.0: slice +7.8 / +3.2, top +10.3 / +10.3, flat +6.3 / +10.2 ps | `runs/top_sector_count.rst`, `runs/signoff_1_1.rst`, `runs/kit_eco.rst` |
 | Uncertainty | setup 21 ps (APB 300), hold 8 ps | as set in every SDC, checked by sign-off | sign-off `sdc` |
 | Port budgets | host 357 ps, channel 286 ps, APB 4.5 ns | as set in the top's SDC, checked by sign-off | sign-off `sdc`, `slack` |
-| SLVT share | 25% of cells | 2f44d9f: slice 12.29%, top 12.55%, whole block 12.34% | `make measure-top` |
-| Slice outline at 63% utilization | 19,100 to 20,150 um2 | 174.8 x 112.05 um, 19,586 um2; 63.56% at the floorplan, 66.38% final | sign-off `goals`, `make measure-slice` |
+| SLVT share | 25% of cells | 1e54ece: slice 12.29%, top 13.61%, whole block 12.56%; after the ECO 12.50% | `make measure-top`, `make measure-eco-top` |
+| Slice outline at 63% utilization | 19,100 to 20,150 um2 | 175.34 x 112.05 um, 19,647 um2; 63.57% at the floorplan, 66.22% final | sign-off `goals`, `make measure-slice`, CI's layout check |
 | Top outline and aspect | at most 312,000 um2, about 3:1 | 319.68 x 958.77 um, 306,500 um2, 3.00 | sign-off `goals`, `make measure-top` |
 | Channels between slices | 10 um | 8.91 um | `make measure-top` |
 | Routing layers | slice M1-M5, top M1-M7 | signals from M2; none above | sign-off `routing` |
-| Static IR drop, slice + top | 3% per rail | 2f44d9f: VDD 0.35% + 2.21% = 2.56%, VSS 0.44% + 2.10% = 2.54% (slice 0.75%, top 2.25%); after the ECO VDD 0.35% + 2.24% = 2.59%, VSS 0.43% + 2.12% = 2.55%; release 1.0: VDD 0.26% + 2.21%, VSS 0.43% + 2.10% | `runs/signoff_1_1.rst`, `runs/ir_top.rst` |
-| Registers across a slice's pins | 30 ps (own bound, from the slices' 30 ps of output hold; the requirements give no skew limit, and sign-off's `clocks` check holds each level's port registers within 30 ps of their mean) | 2f44d9f: 21.8 ps at SS, 19.7 ps at FF; after the ECO 26.9 / 20.1 ps; release 1.0: 34.0 ps at SS | `make flat-clocks`, `make flat-eco-clocks`, `runs/top_clock.rst` |
-| Clock-path slew, every pin of each clock's network, SS and FF, both modes | 71 ps (own limit, in every SDC: 10% of `clk`'s period, kept for `pclk` and the shift mode) | 2f44d9f: slice 58.1 ps, top 54.2 ps; after the ECO slice 60.7 ps, top 57.8 ps; release 1.0's top 76.2 ps | `make measure-slice`, `make measure-top`, `make measure-eco-*`, `runs/top_clock.rst` |
+| Static IR drop, slice + top | 3% per rail | 1e54ece: VDD 0.35% + 2.21% = 2.56%, VSS 0.44% + 2.10% = 2.54% (slice 0.75%, top 2.25%); after the ECO VDD 0.35% + 2.24% = 2.59%, VSS 0.43% + 2.12% = 2.55%; release 1.0: VDD 0.26% + 2.21%, VSS 0.43% + 2.10% | `runs/top_sector_count.rst`, `runs/ir_top.rst` |
+| Registers across a slice's pins | 30 ps (own bound, from the slices' 30 ps of output hold; the requirements give no skew limit, and sign-off's `clocks` check holds each level's port registers within 30 ps of their mean) | 1e54ece: 19.7 ps at SS, 18.3 ps at FF; after the ECO 24.7 / 21.9 ps; release 1.0: 34.0 ps at SS | `make flat-clocks`, `make flat-eco-clocks`, `runs/top_sector_count.rst` |
+| Clock-path slew, every pin of each clock's network, SS and FF, both modes | 71 ps (own limit, in every SDC: 10% of `clk`'s period, kept for `pclk` and the shift mode) | 1e54ece: slice 58.1 ps, top 67.3 ps; after the ECO slice 60.7 ps, top 69.5 ps; release 1.0's top 76.2 ps | `make measure-slice`, `make measure-top`, `make measure-eco-*`, `runs/top_sector_count.rst` |
 | Scan chains flushed | every chain shifts | slice 8 of 8, top 70 of 70 | `make scan-slice`, `make scan-top` |
 | Coverage, lines and branches | 90% | slice 100% / 99.55%, top 100% / 99.72% | sign-off `coverage` |
-| Sign-off, each level before and after the ECO | SIGNOFF PASS | 2f44d9f, whole runs with `--record`, one at a time: slice 28 checks, top 29, slice after the ECO 29, top after the ECO 30; the release run is still to come. Release 1.0: each passed, but not in one release run | `runs/signoff_1_1.rst`, `runs/release_1_0.rst` |
-| Banned cells after the kit update | 0 | 0 at both levels; SLVT 12.23% over the whole block (2f44d9f) | `make measure-eco-slice`, `make measure-eco-top` |
-| Macros, slices and ports after the ECO | no move (requirements' exit criterion 3) | 2f44d9f: slice 12 SRAMs and 421 pins, top 8 slices and 1,925 pins, 0 differences; unchanged cells locked around both repairs, 0 moved | `make frozen-places-slice`, `make frozen-places-top`, `runs/kit_eco.rst` |
-| Hand-off folders, both levels, before and after the ECO, each timed alone | GDS, LEF, Liberty views, netlist, SPEF, an SDC a mode and corner with plain port delays, the kit's libraries, pin order, feed points; plain sta agrees with sign-off within 1 ps | 2f44d9f: 78 of 96 figures agree (every one of the functional mode, to 0.001 ps); 18 of the shift mode's hold differ by up to 4.6 ps, from the clock gates' `when` conditions that sign-off removes from its copies of the SEQ libraries (open) | `make handoff`, `make handoff-sta`, `runs/handoff.rst` |
+| Sign-off, each level before and after the ECO | SIGNOFF PASS | 1e54ece, whole runs, one at a time in one build: slice 29 checks, top 29 (with `--record`), slice after the ECO 30, top after the ECO 30 (0c861ea, with `--record`); the release run is still to come. Release 1.0: each passed, but not in one release run | `runs/top_sector_count.rst`, `runs/signoff_1_1.rst`, `runs/release_1_0.rst` |
+| Banned cells after the kit update | 0 | 0 at both levels (0c861ea) | `make measure-eco-slice`, `make measure-eco-top` |
+| Macros, slices and ports after the ECO | no move (requirements' exit criterion 3) | 0c861ea: slice 12 SRAMs and 421 pins, top 8 slices and 1,925 pins, 0 differences; unchanged cells locked around both repairs, 0 moved; one clock buffer moved for its slew | `make frozen-places-slice`, `make frozen-places-top`, `runs/kit_eco.rst` |
+| Hand-off folders, both levels, before and after the ECO, each timed alone | GDS, LEF, Liberty views, netlist, SPEF, an SDC a mode and corner with plain port delays, the kit's libraries, pin order, feed points; plain sta agrees with sign-off within 1 ps | 1e54ece and 0c861ea: 78 of 96 figures agree (every one of the functional mode, to 0.001 ps); 18 of the shift mode's hold differ by up to 5.6 ps, from the clock gates' `when` conditions that sign-off removes from its copies of the SEQ libraries (open) | `make handoff`, `make handoff-sta`, `runs/handoff.rst` |
 
 The static drop is shared out as 0.75% to the slice and 2.25% to the top. The slice's check
 is fed at the top's via stacks over its M5 straps, the top's on the M9 straps under each
@@ -84,14 +92,14 @@ bump pad (DR-13).
 ## Size
 
 Synthesis at SS gives the slice 23,275 cells besides its 12 SRAMs (commit 04b55c2) and the
-top 36,130 cells besides its eight slices (commit 2f44d9f), as sign-off's `size` check
-counts them (`synth_cells`; the synthesis logs' own totals, 23,287 and 36,138, count the
-macros and slices too). The whole block so has about 222,000 cells and 96 SRAMs against
+top 36,715 cells besides its eight slices (commit 1e54ece), as sign-off's `size` check
+counts them (`synth_cells`; the synthesis logs' own totals, 23,287 and 36,723, count the
+macros and slices too). The whole block so has about 223,000 cells and 96 SRAMs against
 the estimate of 330,000. `N_CTX` stays at 6: it is the only value that gives the required
 12 SRAMs per slice, and 7 would add about 1,700 cells a slice, still far from 37,000. The
-corrected planned size is 23,300 cells a slice and 36,100 at the top. The design is
-neither padded nor cut. After layout (commit 2f44d9f) the slice has 28,182 cells and the
-top 55,695, without fill, taps and decaps. The records of release 1.0 in `runs/signoff.csv`
+corrected planned size is 23,300 cells a slice and 36,700 at the top. The design is
+neither padded nor cut. After layout (commit 1e54ece) the slice has 28,182 cells and the
+top 57,695, without fill, taps and decaps. The records of release 1.0 in `runs/signoff.csv`
 gave 22,591 and 36,116 for the netlists of that release, before the constraints limited
 transitions.
 
@@ -134,30 +142,35 @@ pinned (`THREADS`, 8 by default) a rebuild repeats exactly.
 
 - Release 1.1 is not run: one clean-clone `make signoff SIGNOFF_FLAGS=--release` at the
   release commit, against the records of `runs/signoff_1_1.rst`.
-- Flat timing of the top with its slices before the ECO misses setup by 1.9 ps at SS on 3
-  host inputs (`host_rd_ready` into `u_collector.port_entry[102]` the worst), while the
-  top's own sign-off slack passes at +5.2 ps. A port's budget counts from a reference
-  register at the mean clock arrival, so each port path loses 5% of the whole insertion
-  delay (about 600 ps at SS) on each side, and flat timing takes that mean over every
-  register, the slices' included. After the ECO flat timing is met (+5.9 ps).
-- The hand-off's own timer (`make handoff-sta`) reads shift-mode hold up to 4.6 ps away
+- Flat timing of the top with its slices misses setup at SS: by 6.2 ps on 14 host inputs
+  before the ECO (`host_wr_valid` into `u_host_wr.ready` the worst) and by 6.0 ps on 2
+  after it (`host_rd_ready` into the collector's skid buffer), on the layouts of commits
+  1e54ece and 0c861ea, while the top's own sign-off passes before and after the ECO. A
+  port's budget counts from a reference register at the mean clock arrival, so each port
+  path loses 5% of the whole insertion delay (about 600 ps at SS) on each side, and flat
+  timing takes that mean over every register, the slices' included, where the host ports'
+  registers come about 100 ps earlier (`runs/top_sector_count.rst`).
+- The hand-off's own timer (`make handoff-sta`) reads shift-mode hold up to 5.6 ps away
   from sign-off's, past its 1 ps tolerance: the kit's clock gates carry `when` conditions
-  on their clock arcs that sign-off's copies of the libraries leave out
-  (`runs/handoff.rst`, layouts of 2f44d9f: 18 of 96 figures).
+  on their clock arcs that sign-off's copies of the libraries leave out (18 of 96 figures
+  on the layouts of 1e54ece and 0c861ea; `runs/handoff.rst` gives the cause).
 - The top's static drop has not the 10% margin (2.02%) that was asked (`runs/ir_top.rst`).
   The check draws each slice's current at the middle of its M5 strap pins, so most of the
   drop that it reads lies in the slices' own straps; a denser grid over the SRAM rows does
   not move it.
-- The top has 5,206 hold buffers (2f44d9f), 1,499 of them on slice pins, which flat timing
-  showed with at least 60 ps of hold at FF to spare on the layout of 04b55c2
-  (`runs/hold_scan.rst`). The top's scan chains have no lockups between leaves, and 561
+- The top has 6,463 hold buffers (1e54ece; 5,206 at 2f44d9f), 2,310 of them on slice
+  pins; on the layout of 04b55c2 flat timing showed those on slice pins with at least 60 ps
+  of hold at FF to spare (`runs/hold_scan.rst`). The top's scan chains have no lockups between leaves, and 561
   hold buffers sit on their hops.
 - Around the kit ECO's routed repair, which shifts neighbours of the cells it enlarges, the
   shifted cells are put back and the repair runs again until none shifts; a fourth pass
   that still shifted cells would leave them put back without timing recovery, seen only in
   the timing reports (`runs/kit_eco.rst`).
 - The trunk's rule of twice the width and spacing on M6 and M7 is assigned, but the router
-  writes the trunk at the default width.
+  writes the trunk at the default width, and on the layout of 1e54ece the route to the
+  first southern trunk buffer jogs between the spine's via stacks: its clock slew is 67.3
+  ps at SS before the ECO, and the ECO moves that buffer to keep it under 71 ps with the
+  raised capacitance. After the ECO the worst clock pin has 1.5 ps of margin.
 - The scan flush runs without delays, so it shows the chains' connections and not their
   hold timing, which sign-off's shift mode checks.
 - Sign-off's DRC reads a sample of windows drawn at random: 44 of the slice's 216 and 615

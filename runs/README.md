@@ -47,6 +47,7 @@ timer, and the last row from sign-off's own run. The records below give the repo
 | [kit_eco](kit_eco.rst), seventh | 2f44d9f | both | kit update ECO, repairs with unchanged cells locked, frozen places pass | slice +3.4 SS, top +14.0 SS (sign-off) | 0 | slice +7.7 FF, top +6.8 FF | | 0 | unchanged | slice 70.49%, top 54.99% |
 | [signoff_1_1](signoff_1_1.rst) | 2f44d9f (slice 04b55c2, same layout) | both, pre- and post-ECO | whole sign-off with --record, one at a time: PASS 28, 29, 29, 30 | +5.2 SS (top) | 0 | +5.6 FF (slice) | | 0 | | |
 | [handoff](handoff.rst) | 2f44d9f | both | hand-off folders timed alone by plain sta: 78 of 96 figures within 1 ps, 18 shift-mode hold up to 4.6 ps off | | | | | | | |
+| [top_sector_count](top_sector_count.rst) | 1e54ece (top ECO 0c861ea) | top, pre- and post-ECO | top laid out again for the per-channel beat count; whole sign-off PASS 29 and 30; ECO moves one trunk buffer for its clock slew (73.4 to 69.5 ps worst pin) | +2.0 SS (sign-off), flat -6.2 | 0 | +2.4 FF | 7 (groute), 73 (route stage) | 0 | 319.79 x 958.77 | 54.67% |
 
 The layouts named by commit 824ab61 ran on that commit's tree with three flow changes that
 were committed afterwards in 0c08446 (the top's reset synchronizer fenced with the host
@@ -55,5 +56,5 @@ port registers, a comment in the slice's settings and the ECO repair's setup mar
 
 Pictures: `slice_groute.png` and `slice_congestion.png` (the slice after global route and
 its congested cells over the SRAM outlines), `top_groute.png` and `top_congestion.png`, and
-the final layouts of commit 2f44d9f, `slice_final.png` and `top_final.png`
+the final layouts of commit 1e54ece, `slice_final.png` and `top_final.png`
 (rails and the M8 and M9 mesh left out), drawn by `make pictures-final`.
