@@ -26,6 +26,10 @@ set eco(top_layer) [lindex [split $flow(signal_layers) -] end]
 # over that timer.
 if { $eco(block) eq "vpf_top" } { set flow(setup_margin) 20 }
 
+# A level with hardened blocks times its inputs as flat timing does, as its own ECO
+# stage does.
+if { [llength [flow_blocks]] } { source flow/$eco(block)/flat_budgets.tcl }
+
 # the kit's files must all be there before any work
 foreach name { banned_cells.txt setRC.tcl rcx_patterns.rules } {
   if { ![file exists $eco(kit)/$name] } { error "eco: the kit has no $eco(kit)/$name" }

@@ -115,7 +115,7 @@ slice_eco_views := $(BUILD)/vpf_slice/kit_eco/views/vpf_slice.lef \
   $(foreach corner,SS TT FF,$(BUILD)/vpf_slice/kit_eco/views/vpf_slice_$(corner).lib)
 
 $(eval $(call eco_level,slice,vpf_slice,,,,clk))
-$(eval $(call eco_level,top,vpf_top,$(BUILD)/vpf_slice/kit_eco/views,$(BUILD)/vpf_slice/kit_eco/views/vpf_slice_SS.lib,$(slice_eco_views),clk pclk))
+$(eval $(call eco_level,top,vpf_top,$(BUILD)/vpf_slice/kit_eco/views,$(BUILD)/vpf_slice/kit_eco/views/vpf_slice_SS.lib,$(slice_eco_views) flow/vpf_top/flat_budgets.tcl,clk pclk))
 
 .PHONY: kit-eco-views-slice
 kit-eco-views-slice: $(slice_eco_views)

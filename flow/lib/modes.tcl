@@ -41,6 +41,8 @@ proc flow_read_modes_again {} {
   set ::clock_tree_built 1
   read_sdc -mode func $flow(sdc)
   read_sdc -mode shift $flow(shift_sdc)
+  # a stage that times some paths more tightly than the constraints sets this command
+  if { [info exists flow(after_constraints)] } { eval $flow(after_constraints) }
   set_scene ss
 }
 

@@ -2,6 +2,7 @@
 
 source flow/vpf_top/setup.tcl
 source flow/vpf_top/clock_balance.tcl
+source flow/vpf_top/flat_budgets.tcl
 
 set ::clock_tree_built 1
 flow_load_modes routed

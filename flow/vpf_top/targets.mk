@@ -63,7 +63,7 @@ $(top_dir)/routed.odb: $(top_dir)/stamps/route
 eco-top: $(top_dir)/eco.odb
 
 $(top_dir)/stamps/eco: $(top_dir)/routed.odb FORCE
-	$(call stamp,$(top_dir)/routed.odb $(top_flow) $(slice_views)/vpf_slice_SS.insertion flow/vpf_top/eco.tcl flow/vpf_top/clock_balance.tcl $(top_sdc) constraints/vpf_top.shift.sdc)
+	$(call stamp,$(top_dir)/routed.odb $(top_flow) $(slice_views)/vpf_slice_SS.insertion flow/vpf_top/eco.tcl flow/vpf_top/clock_balance.tcl flow/vpf_top/flat_budgets.tcl $(top_sdc) constraints/vpf_top.shift.sdc)
 
 $(top_dir)/eco.odb: $(top_dir)/stamps/eco
 	FLOW_DIR=$(top_dir) THREADS=$(THREADS) $(call layout,flow/vpf_top/eco.tcl) 2>&1 | tee $(top_dir)/logs/eco.log
