@@ -7,8 +7,8 @@
 # than at the top (601.9 ps), and host inputs that met the top's budget by 2.0 ps missed
 # flat timing by 6.2 ps. The ECO stages time clk's inputs this much later, so that
 # their repair meets both readings. The flow's own extraction cannot give the figure:
-# it puts the top's mean at 586.3 ps, and the slices' views put their insertion 7 ps
-# short of its flat value, since they are timed from an ideal clock edge at the pin.
+# it puts the top's mean at 586.3 ps, and the slices' views put their insertion at
+# 242.0 ps, where flat timing reads 248 to 250 ps.
 set flow(flat_input_shift) 8
 
 # The functional mode's maximum input delays of clk set again, flow(flat_input_shift)
