@@ -177,7 +177,10 @@ Script          Database           Work
                                    ``repair_routed_timing`` for hold (margin 8 ps), slew,
                                    capacitance and setup, routing what changed, in passes
                                    (below); checks left under their margins mended by
-                                   threshold voltage (never onto a banned cell)
+                                   threshold voltage (never onto a banned cell), the
+                                   buffers beside the pins included; the top's inputs
+                                   of ``clk`` timed 8 ps later, as flat timing counts
+                                   their budgets
 ``fill``        ``final/BLOCK``    The flow's ``flow_final`` with its fill cells less the
                                    banned ones; fails on an empty gap or a banned cell
 ``views``                          Each level's LEF and a Liberty view and SPEF a corner,

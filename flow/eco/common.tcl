@@ -124,6 +124,20 @@ proc eco_load_modes { stage } {
   eco_dont_use
 }
 
+# The dont_touch cells on the level's signal port nets: the buffers beside the pins
+proc eco_port_buffers {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$inst isDoNotTouch] && [[$inst getMaster] getType] eq "CORE" } { lappend found $inst }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 # Timing at both corners in both modes on wires extracted with the kit's rules
 proc eco_extract {} {
   global eco
