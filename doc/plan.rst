@@ -347,6 +347,16 @@ whole insertion delay as variation, since their budgets count from a reference r
 share no clock path with it, so the trunk is kept fast: BUFx12 every 85 um put the taps
 about 30 ps later at SS.
 
+Flat timing counts a port's budget from the register nearest the mean clock arrival over
+every flip-flop, the slices' included, and the top's constraints count from the mean over
+the top's own. The slices' flip-flops come about 10 ps after the top's, so the flat
+reference lies 7.4 ps later at SS (609.3 against 601.9 ps on the layout of commit 1e54ece),
+and each input has that much less time flat than at the top. The top's ECO stage and the
+kit update's repair therefore time the inputs of ``clk`` 8 ps later than the constraints
+do, so that their repair meets both readings. The flow cannot take the figure from its own
+timer, whose extraction puts the top's mean at 586.3 ps, while the slices' views give
+their insertion as 242.0 ps, where flat timing reads 248 to 250 ps.
+
 Every SDC limits transitions: 320 ps on data, the top of the standard cells' tables, so that
 no delay is extrapolated, and 71 ps on the clock paths of ``clk`` and ``pclk`` in both modes,
 10% of ``clk``'s period. The 10 ns clocks keep 71 ps, since 10% of their period lies beyond
