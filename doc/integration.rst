@@ -9,10 +9,10 @@ Clocks and resets
 -----------------
 
 Drive ``clk`` (714 ps) at the middle of the west edge and ``pclk`` (10 ns) at the north
-edge. In the layouts of commit 1e54ece the mean clock arrival at the top's registers is
+edge. In the layouts of commit e9fb5aa the mean clock arrival at the top's registers is
 602.0 ps at SS, 470.2 ps at TT and 394.1 ps at FF from ``clk``, and 323.0 ps, 241.5 ps and
 195.3 ps from ``pclk``; inside a slice, 253.6 ps at SS from its own ``clk`` pin (the
-levels' sign-off ``clocks`` checks, whole runs of ``runs/top_sector_count.rst``). These
+levels' sign-off ``clocks`` checks, whole runs of ``runs/flat_budgets.rst``). These
 are estimates on the SRAM's typical-only timing view. The two clocks are asynchronous; no
 phase relation is assumed. In scan shift both run
 at 10 ns. ``rst_n`` and ``presetn`` may be asserted at any time, asynchronously; hold

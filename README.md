@@ -26,13 +26,14 @@ the raised capacitance takes over the limit (`runs/kit_eco.rst`), the hand-off f
 carry SDCs with plain port delays and are timed alone (`runs/handoff.rst`), and the IR-drop
 feed points follow the bump array and the top's via stacks (`runs/ir_top.rst`). The top
 finds sector boundaries by counting each channel's beats, and was laid out again for it
-(`runs/top_sector_count.rst`). On the layouts of commit 1e54ece (the top's ECO layout that
-of 0c861ea; the slice's layout is that of 04b55c2, byte for byte) each of the four
-configurations had a whole sign-off run with SIGNOFF PASS, and the top's two are recorded
-in `runs/signoff.csv`. Still open: flat timing of the top misses setup at SS by 6.2 ps on
-14 host inputs before the ECO and by 6.0 ps on 2 after it, the hand-off's timer differs
-from sign-off by up to 5.6 ps on shift-mode hold, and the top's drop has not the 10% margin
-that was asked (`signoff/pending`, Open items below). Every setup and hold slack and power
+(`runs/top_sector_count.rst`). The top's ECO stages time its inputs as flat timing counts
+their budgets, and the kit update's ECO may change the flavour of the buffers beside the
+pins (`runs/flat_budgets.rst`). On the top's layout of commit e9fb5aa and its ECO layout
+of abf6ae4 (the slice's layouts are those of 04b55c2, byte for byte) each of the four
+configurations had a whole sign-off run with SIGNOFF PASS, the top's two recorded in
+`runs/signoff.csv`, and flat timing is met before and after the ECO. Still open: the
+hand-off's timer differs from sign-off on shift-mode hold, and the top's drop has not the
+10% margin that was asked (`signoff/pending`, Open items below). Every setup and hold slack and power
 figure below is an estimate: it rests on the SRAM's only timing view, at typical
 conditions, whose delays the constraints derate by 10% (late x1.10, early x0.90).
 
@@ -64,26 +65,26 @@ commit message.
 | Rebuild, back to back | 8,192 cycles | 8,192 | slice and top benches, `FIGURE rebuild_cycles` |
 | Write latency, host to channel | 10 cycles | 9 | top bench `test=latency`, channels 0, 7, 3, 4 |
 | Read latency, channel to host | 10 cycles | 9 | top bench `test=latency`, channels 0, 7, 3, 4 |
-| Setup and hold, slice, both modes, SS and FF | 0 ps | estimate: setup +5.7 ps, hold +5.6 ps (04b55c2, whole run; rebuilt the same byte for byte at 1e54ece); release 1.0: +5.6 / +1.1 ps | `runs/signoff_1_1.rst`, `runs/hold_scan.rst` |
-| Setup and hold, top, both modes, SS and FF | 0 ps | estimate: setup +2.0 ps, hold +2.4 ps (1e54ece, whole run); 2f44d9f: +5.2 / +6.6 ps; release 1.0: +8.9 / +10.1 ps | `runs/top_sector_count.rst`, `runs/signoff_1_1.rst` |
-| Setup and hold, flat, top with its slices | 0 ps | estimate: 1e54ece: setup -6.2 ps at SS on 14 host inputs (open), hold +2.4 ps at FF; 2f44d9f: -1.9 / +3.7 ps; release 1.0: +8.7 / +9.9 ps | `runs/top_sector_count.rst`, `runs/flat_timing.rst` |
-| Setup and hold after the kit update | 0 ps | estimate: slice +3.4 / +7.7 ps (whole run in the build of 1e54ece; the layout of 2f44d9f), top +3.7 / +7.0 ps (0c861ea), flat -6.0 / +7.8 ps (open; the sign-off runs SIGNOFF PASS); 2f44d9f: top +14.0 / +6.8 ps, flat +5.9 / +4.6 ps; release 1.0: slice +7.8 / +3.2, top +10.3 / +10.3, flat +6.3 / +10.2 ps | `runs/top_sector_count.rst`, `runs/signoff_1_1.rst`, `runs/kit_eco.rst` |
+| Setup and hold, slice, both modes, SS and FF | 0 ps | estimate: setup +5.7 ps, hold +5.6 ps (04b55c2, whole run; rebuilt with the same DEF at e9fb5aa and run again); release 1.0: +5.6 / +1.1 ps | `runs/signoff_1_1.rst`, `runs/hold_scan.rst` |
+| Setup and hold, top, both modes, SS and FF | 0 ps | estimate: setup +7.7 ps, hold +2.4 ps (e9fb5aa, whole run); 1e54ece: +2.0 / +2.4 ps; 2f44d9f: +5.2 / +6.6 ps; release 1.0: +8.9 / +10.1 ps | `runs/flat_budgets.rst`, `runs/top_sector_count.rst`, `runs/signoff_1_1.rst` |
+| Setup and hold, flat, top with its slices | 0 ps | estimate: e9fb5aa: setup +2.8 ps at SS, hold +2.4 ps at FF, both modes; 1e54ece: -6.2 / +2.4 ps; 2f44d9f: -1.9 / +3.7 ps; release 1.0: +8.7 / +9.9 ps | `runs/flat_budgets.rst`, `runs/flat_timing.rst` |
+| Setup and hold after the kit update | 0 ps | estimate: slice +3.4 / +7.7 ps, top +8.7 / +4.3 ps (abf6ae4, whole runs), flat +2.1 / +4.9 ps; 0c861ea: top +3.7 / +7.0 ps, flat -6.0 / +7.8 ps; release 1.0: slice +7.8 / +3.2, top +10.3 / +10.3, flat +6.3 / +10.2 ps | `runs/flat_budgets.rst`, `runs/top_sector_count.rst`, `runs/kit_eco.rst` |
 | Uncertainty | setup 21 ps (APB 300), hold 8 ps | as set in every SDC, checked by sign-off | sign-off `sdc` |
 | Port budgets | host 357 ps, channel 286 ps, APB 4.5 ns | as set in the top's SDC, checked by sign-off | sign-off `sdc`, `slack` |
-| SLVT share | 25% of cells | 1e54ece: slice 12.29%, top 13.61%, whole block 12.56%; after the ECO 12.50% | `make measure-top`, `make measure-eco-top` |
+| SLVT share | 25% of cells | e9fb5aa: slice 12.29%, top 13.62%, whole block 12.56%; after the ECO (abf6ae4) 12.47% | `make measure-top`, `make measure-eco-top` |
 | Slice outline at 63% utilization | 19,100 to 20,150 um2 | 175.34 x 112.05 um, 19,647 um2; 63.57% at the floorplan, 66.22% final | sign-off `goals`, `make measure-slice`, CI's layout check |
 | Top outline and aspect | at most 312,000 um2, about 3:1 | 319.68 x 958.77 um, 306,500 um2, 3.00 | sign-off `goals`, `make measure-top` |
 | Channels between slices | 10 um | 8.91 um | `make measure-top` |
 | Routing layers | slice M1-M5, top M1-M7 | signals from M2; none above | sign-off `routing` |
-| Static IR drop, slice + top | 3% per rail | 1e54ece: VDD 0.35% + 2.21% = 2.56%, VSS 0.44% + 2.10% = 2.54% (slice 0.75%, top 2.25%); after the ECO VDD 0.35% + 2.24% = 2.59%, VSS 0.43% + 2.12% = 2.55%; release 1.0: VDD 0.26% + 2.21%, VSS 0.43% + 2.10% | `runs/top_sector_count.rst`, `runs/ir_top.rst` |
-| Registers across a slice's pins | 30 ps (own bound, from the slices' 30 ps of output hold; the requirements give no skew limit, and sign-off's `clocks` check holds each level's port registers within 30 ps of their mean) | 1e54ece: 19.7 ps at SS, 18.3 ps at FF; after the ECO 24.7 / 21.9 ps; release 1.0: 34.0 ps at SS | `make flat-clocks`, `make flat-eco-clocks`, `runs/top_sector_count.rst` |
-| Clock-path slew, every pin of each clock's network, SS and FF, both modes | 71 ps (own limit, in every SDC: 10% of `clk`'s period, kept for `pclk` and the shift mode) | 1e54ece: slice 58.1 ps, top 67.3 ps; after the ECO slice 60.7 ps, top 69.5 ps; release 1.0's top 76.2 ps | `make measure-slice`, `make measure-top`, `make measure-eco-*`, `runs/top_sector_count.rst` |
+| Static IR drop, slice + top | 3% per rail | e9fb5aa: VDD 0.35% + 2.21% = 2.56%, VSS 0.44% + 2.10% = 2.54% (slice 0.75%, top 2.25%); after the ECO (abf6ae4) VDD 0.35% + 2.24% = 2.59%, VSS 0.43% + 2.12% = 2.55%; release 1.0: VDD 0.26% + 2.21%, VSS 0.43% + 2.10% | `runs/flat_budgets.rst`, `runs/ir_top.rst` |
+| Registers across a slice's pins | 30 ps (own bound, from the slices' 30 ps of output hold; the requirements give no skew limit, and sign-off's `clocks` check holds each level's port registers within 30 ps of their mean) | e9fb5aa: 19.7 ps at SS, 18.3 ps at FF; after the ECO (abf6ae4) 21.2 / 18.5 ps; release 1.0: 34.0 ps at SS | `make flat-clocks`, `make flat-eco-clocks`, `runs/flat_budgets.rst` |
+| Clock-path slew, every pin of each clock's network, SS and FF, both modes | 71 ps (own limit, in every SDC: 10% of `clk`'s period, kept for `pclk` and the shift mode) | e9fb5aa: slice 58.1 ps, top 67.3 ps; after the ECO (abf6ae4) slice 60.7 ps, top 69.8 ps; release 1.0's top 76.2 ps | `make measure-slice`, `make measure-top`, `make measure-eco-*`, `runs/flat_budgets.rst` |
 | Scan chains flushed | every chain shifts | slice 8 of 8, top 70 of 70 | `make scan-slice`, `make scan-top` |
 | Coverage, lines and branches | 90% | slice 100% / 99.55%, top 100% / 99.72% | sign-off `coverage` |
-| Sign-off, each level before and after the ECO | SIGNOFF PASS | 1e54ece, whole runs, one at a time in one build: slice 29 checks, top 29 (with `--record`), slice after the ECO 30, top after the ECO 30 (0c861ea, with `--record`); the release run is still to come. Release 1.0: each passed, but not in one release run | `runs/top_sector_count.rst`, `runs/signoff_1_1.rst`, `runs/release_1_0.rst` |
-| Banned cells after the kit update | 0 | 0 at both levels (0c861ea) | `make measure-eco-slice`, `make measure-eco-top` |
-| Macros, slices and ports after the ECO | no move (requirements' exit criterion 3) | 0c861ea: slice 12 SRAMs and 421 pins, top 8 slices and 1,925 pins, 0 differences; unchanged cells locked around both repairs, 0 moved; one clock buffer moved for its slew | `make frozen-places-slice`, `make frozen-places-top`, `runs/kit_eco.rst` |
-| Hand-off folders, both levels, before and after the ECO, each timed alone | GDS, LEF, Liberty views, netlist, SPEF, an SDC a mode and corner with plain port delays, the kit's libraries, pin order, feed points; plain sta agrees with sign-off within 1 ps | 1e54ece and 0c861ea: 78 of 96 figures agree (every one of the functional mode, to 0.001 ps); 18 of the shift mode's hold differ by up to 5.6 ps, from the clock gates' `when` conditions that sign-off removes from its copies of the SEQ libraries (open) | `make handoff`, `make handoff-sta`, `runs/handoff.rst` |
+| Sign-off, each level before and after the ECO | SIGNOFF PASS | e9fb5aa, whole runs, one at a time in one build: slice 29 checks, top 29 (with `--record`), slice after the ECO 30, top after the ECO 30 (abf6ae4, with `--record`); the release run is still to come. Release 1.0: each passed, but not in one release run | `runs/flat_budgets.rst`, `runs/signoff_1_1.rst`, `runs/release_1_0.rst` |
+| Banned cells after the kit update | 0 | 0 at both levels (abf6ae4) | `make measure-eco-slice`, `make measure-eco-top` |
+| Macros, slices and ports after the ECO | no move (requirements' exit criterion 3) | abf6ae4: slice 12 SRAMs and 421 pins, top 8 slices and 1,925 pins, 0 differences; unchanged cells locked around both repairs, 0 moved; one clock buffer moved for its slew | `make frozen-places-slice`, `make frozen-places-top`, `runs/kit_eco.rst` |
+| Hand-off folders, both levels, before and after the ECO, each timed alone | GDS, LEF, Liberty views, netlist, SPEF, an SDC a mode and corner with plain port delays, the kit's libraries, pin order, feed points; plain sta agrees with sign-off within 1 ps | e9fb5aa and abf6ae4: 80 of 96 figures agree (every one of the functional mode, to 0.001 ps); 16 of the shift mode's hold differ by up to 7.1 ps, from the clock gates' `when` conditions that sign-off removes from its copies of the SEQ libraries (open) | `make handoff`, `make handoff-sta`, `runs/handoff.rst` |
 
 The static drop is shared out as 0.75% to the slice and 2.25% to the top. The slice's check
 is fed at the top's via stacks over its M5 straps, the top's on the M9 straps under each
@@ -98,8 +99,8 @@ macros and slices too). The whole block so has about 223,000 cells and 96 SRAMs 
 the estimate of 330,000. `N_CTX` stays at 6: it is the only value that gives the required
 12 SRAMs per slice, and 7 would add about 1,700 cells a slice, still far from 37,000. The
 corrected planned size is 23,300 cells a slice and 36,700 at the top. The design is
-neither padded nor cut. After layout (commit 1e54ece) the slice has 28,182 cells and the
-top 57,695, without fill, taps and decaps. The records of release 1.0 in `runs/signoff.csv`
+neither padded nor cut. After layout (commit e9fb5aa) the slice has 28,182 cells and the
+top 57,666, without fill, taps and decaps. The records of release 1.0 in `runs/signoff.csv`
 gave 22,591 and 36,116 for the netlists of that release, before the constraints limited
 transitions.
 
@@ -142,24 +143,22 @@ pinned (`THREADS`, 8 by default) a rebuild repeats exactly.
 
 - Release 1.1 is not run: one clean-clone `make signoff SIGNOFF_FLAGS=--release` at the
   release commit, against the records of `runs/signoff_1_1.rst`.
-- Flat timing of the top with its slices misses setup at SS: by 6.2 ps on 14 host inputs
-  before the ECO (`host_wr_valid` into `u_host_wr.ready` the worst) and by 6.0 ps on 2
-  after it (`host_rd_ready` into the collector's skid buffer), on the layouts of commits
-  1e54ece and 0c861ea, while the top's own sign-off passes before and after the ECO. A
-  port's budget counts from a reference register at the mean clock arrival, so each port
-  path loses 5% of the whole insertion delay (about 600 ps at SS) on each side, and flat
-  timing takes that mean over every register, the slices' included, where the host ports'
-  registers come about 100 ps earlier (`runs/top_sector_count.rst`).
-- The hand-off's own timer (`make handoff-sta`) reads shift-mode hold up to 5.6 ps away
+- The top's input budgets in flat timing rest on a figure measured once: the ECO stages
+  time the inputs of `clk` 8 ps later than the constraints, from the 7.4 ps by which the
+  mean clock arrival over every flip-flop lay after the top's own on the layout of
+  1e54ece. The flow cannot measure it, and a layout whose slices come later would need it
+  measured again (`runs/flat_budgets.rst`). Flat setup at SS is +2.8 ps before the ECO.
+- The hand-off's own timer (`make handoff-sta`) reads shift-mode hold up to 7.1 ps away
   from sign-off's, past its 1 ps tolerance: the kit's clock gates carry `when` conditions
-  on their clock arcs that sign-off's copies of the libraries leave out (18 of 96 figures
-  on the layouts of 1e54ece and 0c861ea; `runs/handoff.rst` gives the cause).
+  on their clock arcs that sign-off's copies of the libraries leave out (16 of 96 figures
+  on the layouts of e9fb5aa and abf6ae4; `runs/handoff.rst` gives the cause). After the
+  ECO it reads the top's shift-mode hold at FF as -1.4 ps, where sign-off reads +4.3 ps.
 - The top's static drop has not the 10% margin (2.02%) that was asked (`runs/ir_top.rst`).
   The check draws each slice's current at the middle of its M5 strap pins, so most of the
   drop that it reads lies in the slices' own straps; a denser grid over the SRAM rows does
   not move it.
-- The top has 6,463 hold buffers (1e54ece; 5,206 at 2f44d9f), 2,310 of them on slice
-  pins; on the layout of 04b55c2 flat timing showed those on slice pins with at least 60 ps
+- The top has 6,434 hold buffers (e9fb5aa; 6,463 at 1e54ece, 2,310 of them on slice
+  pins; 5,206 at 2f44d9f); on the layout of 04b55c2 flat timing showed those on slice pins with at least 60 ps
   of hold at FF to spare (`runs/hold_scan.rst`). The top's scan chains have no lockups between leaves, and 561
   hold buffers sit on their hops.
 - Around the kit ECO's routed repair, which shifts neighbours of the cells it enlarges, the
@@ -167,10 +166,11 @@ pinned (`THREADS`, 8 by default) a rebuild repeats exactly.
   that still shifted cells would leave them put back without timing recovery, seen only in
   the timing reports (`runs/kit_eco.rst`).
 - The trunk's rule of twice the width and spacing on M6 and M7 is assigned, but the router
-  writes the trunk at the default width, and on the layout of 1e54ece the route to the
-  first southern trunk buffer jogs between the spine's via stacks: its clock slew is 67.3
-  ps at SS before the ECO, and the ECO moves that buffer to keep it under 71 ps with the
-  raised capacitance. After the ECO the worst clock pin has 1.5 ps of margin.
+  writes the trunk at the default width, and on the layouts of 1e54ece and e9fb5aa the
+  route to the first southern trunk buffer jogs between the spine's via stacks: its clock
+  slew is 67.3 ps at SS before the ECO, and the ECO moves that buffer to keep it under 71
+  ps with the raised capacitance. After the ECO the worst clock pin has 1.2 ps of margin
+  (69.8 ps at abf6ae4).
 - The scan flush runs without delays, so it shows the chains' connections and not their
   hold timing, which sign-off's shift mode checks.
 - Sign-off's DRC reads a sample of windows drawn at random: 44 of the slice's 216 and 615
