@@ -5,6 +5,33 @@ Every setup and hold slack and every power figure in this record is an estimate.
 the SRAM's only timing view, which is at typical conditions and whose delays the
 constraints derate by 10% (late x1.10, early x0.90) at every corner.
 
+Ninth run: the top of commit e9fb5aa
+------------------------------------
+
+The top whose ECO stage times its inputs as flat timing counts them, with the ECO of
+commit abf6ae4, whose threshold-voltage pass may also swap the buffers beside the pins
+and whose stages at the top time the inputs of ``clk`` 8 ps later
+(``runs/flat_budgets.rst``). The slice's ECO layout is that of the seventh run, byte for
+byte. Before the port buffers could be swapped, the collector's ``skid_full[1]`` stood at
+0.0 ps after repair (inputs 8 ps later), sign-off read +0.3 ps and flat timing -11.3 ps.
+
+======================================== =======================
+Figure (top)                             abf6ae4
+======================================== =======================
+Clock buffers moved for their slew       1 (``clock_trunk_s_1``, 20 um north)
+Setup repair, cells changed / moved      272 / 4 (largest 4.4 um)
+Routed repair, pass 1: added, resized    1,573, 893
+Passes until none shifted                2
+Unchanged cells moved at the end         0
+Port buffers swapped                     1 (``port_host_rd_ready9143``, RVT to SLVT)
+Flow's timing after repair, SS / FF      +13.5 (inputs 8 ps later) / +8.8 ps
+Sign-off, setup / hold                   +8.7 / +4.3 ps (PASS)
+Flat timing, setup SS / hold FF          +2.1 / +4.9 ps
+Frozen places                            8 slices, 1,925 pins, 0
+Clock-path slew at SS (limit 71)         69.8 ps (72.2 ps without the move)
+Equivalence with the signed-off netlist  proved
+======================================== =======================
+
 Eighth run: the top of commit 1e54ece
 -------------------------------------
 
