@@ -29,7 +29,7 @@ finds sector boundaries by counting each channel's beats, and was laid out again
 (`runs/top_sector_count.rst`). The top's ECO stages time its inputs as flat timing counts
 their budgets, and the kit update's ECO may change the flavour of the buffers beside the
 pins (`runs/flat_budgets.rst`). On the top's layout of commit e9fb5aa and its ECO layout
-of abf6ae4 (the slice's layouts are those of 04b55c2, byte for byte) each of the four
+of abf6ae4 (the slice's layouts are those of 04b55c2, with the same DEFs byte for byte) each of the four
 configurations had a whole sign-off run with SIGNOFF PASS, the top's two recorded in
 `runs/signoff.csv`, and flat timing is met before and after the ECO. Still open: the
 hand-off's timer differs from sign-off on shift-mode hold, and the top's drop has not the
@@ -142,7 +142,7 @@ pinned (`THREADS`, 8 by default) a rebuild repeats exactly.
 ## Open items
 
 - Release 1.1 is not run: one clean-clone `make signoff SIGNOFF_FLAGS=--release` at the
-  release commit, against the records of `runs/signoff_1_1.rst`.
+  release commit, against the records in `runs/signoff.csv`.
 - The top's input budgets in flat timing rest on a figure measured once: the ECO stages
   time the inputs of `clk` 8 ps later than the constraints, from the 7.4 ps by which the
   mean clock arrival over every flip-flop lay after the top's own on the layout of
