@@ -29,7 +29,7 @@ finds sector boundaries by counting each channel's beats, and was laid out again
 (`runs/top_sector_count.rst`). The top's ECO stages time its inputs as flat timing counts
 their budgets, and the kit update's ECO may change the flavour of the buffers beside the
 pins (`runs/flat_budgets.rst`). On the top's layout of commit e9fb5aa and its ECO layout
-of abf6ae4 (the slice's layouts are those of 04b55c2, with the same DEFs byte for byte) each of the four
+of abf6ae4 (the slice's layout is that of 04b55c2 and its ECO layout that of 2f44d9f, with the same DEFs byte for byte) each of the four
 configurations had a whole sign-off run with SIGNOFF PASS, the top's two recorded in
 `runs/signoff.csv`, and flat timing is met before and after the ECO. Still open: the
 hand-off's timer differs from sign-off on shift-mode hold, and the top's drop has not the
