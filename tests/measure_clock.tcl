@@ -46,12 +46,12 @@ proc finish {} {
 
 # read the cells of the corner, the slice's view at the top, and the database
 set db_file $::env(MEASURE_DB)
-if { ![info exists ::env(MEASURE_RULES)] } {
-  result FAIL "MEASURE_RULES names no extraction rules"
+if { ![info exists ::env(MEASURE_SPEF)] } {
+  result FAIL "MEASURE_SPEF names no parasitics"
   finish
 }
-set rules $::env(MEASURE_RULES)
-foreach file [list $db_file $sdc $rules] {
+set spef $::env(MEASURE_SPEF)
+foreach file [list $db_file $sdc $spef] {
   if { ![file readable $file] } {
     result FAIL "cannot read $file"
     finish
@@ -67,20 +67,25 @@ if { [info exists flow(blocks)] } {
   foreach block $flow(blocks) { read_liberty $flow(views)/${block}_$corner.lib }
 }
 read_db $db_file
-if { [info exists flow(upper_rc)] } { flow_set_upper_rc }
 
-# Extract the routed wires with the rules of the layout's kit, the platform's for the
-# frozen layouts and the kit update's for its ECO layouts, and time with them.
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-  if { [$net getWire] ne "NULL" } { incr routed }
+# Time with the parasitics that openroad extracts from the final DEF with the via
+# resistance of the layout's kit, as sign-off's extraction does (tests/measure.mk writes
+# them). laypnr's extraction of the top of commit e9fb5aa gave the net that drives its
+# worst clock pins 72 resistors of at most 50 ohms and 27.1 fF, openroad's 31 resistors,
+# one of them 1,200 ohms, and 28.1 fF; timed on laypnr's, the top's worst clock-path
+# slew at SS read 67.3 ps, on openroad's 72.3 ps.
+set nets 0
+set in [open $spef]
+while { [gets $in line] >= 0 } {
+  if { [string match {\*D_NET *} $line] } { incr nets }
 }
-if { !$routed } {
-  result FAIL "no routed net in $db_file, so no parasitics"
-} else {
-  extract_parasitics -for_timing -ext_model_file $rules
-  figure "$routed routed nets extracted with $rules"
+close $in
+if { !$nets } {
+  result FAIL "no net in $spef, so no parasitics"
+  finish
 }
+read_spef $spef
+figure "$nets nets' parasitics read from $spef"
 
 # Read the constraints after the tree, recording each clock-path slew limit that they
 # set on the way: a limit on clocks without -data_path, the tightest where several.

@@ -67,20 +67,36 @@ awk '/^DIEAREA/ { $7 = 2 * $7 - $3 } { print }' "${top_dir}/floorplan.def" > "${
 must_differ "${top_dir}/floorplan.def" "${work}/wide_die.def"
 measure_failure wide_die 'FAIL aspect' tests/measure_layout.tcl "${top[@]}" MEASURE_DB="${work}/wide_die.def"
 
+# The final slice's parasitics, extracted by openroad as tests/measure.mk extracts them
+spef="${work}/vpf_slice.spef"
+echo "selftest: writing ${spef}"
+if ! FLOW_DIR="${slice_dir}" HANDOFF_BLOCK=vpf_slice HANDOFF_DEF="${slice_dir}/final/vpf_slice.def" \
+  HANDOFF_RC="$(dirname "${MEASURE_RULES}")/setRC.tcl" HANDOFF_RULES="${MEASURE_RULES}" HANDOFF_OUT="${spef}" \
+  openroad -no_splash -no_init -threads "${THREADS:-2}" -exit flow/handoff/extract.tcl > "${work}/vpf_slice_spef.log" 2>&1 \
+  || [ ! -s "${spef}" ]; then
+  echo "selftest: FAIL could not write ${spef}; see ${work}/vpf_slice_spef.log"
+  exit 1
+fi
+slice_clock=( FLOW_DIR="${slice_dir}" MEASURE_BLOCK=vpf_slice MEASURE_CORNER=SS MEASURE_MODE=func MEASURE_SPEF="${spef}" )
+
 # the placed slice, which has no clock tree
 measure_failure no_tree 'FAIL clock clk has no tree' tests/measure_clock.tcl \
-  FLOW_DIR="${slice_dir}" MEASURE_BLOCK=vpf_slice MEASURE_DB="${slice_dir}/placed.odb" MEASURE_CORNER=SS MEASURE_MODE=func
+  "${slice_clock[@]}" MEASURE_DB="${slice_dir}/placed.odb"
 
 # skew limit lowered to 1% of the period
 measure_failure skew_limit 'FAIL clock clk register skew' tests/measure_clock.tcl \
-  FLOW_DIR="${slice_dir}" MEASURE_BLOCK=vpf_slice MEASURE_DB="${slice_dir}/final/vpf_slice.odb" MEASURE_CORNER=SS \
-  MEASURE_MODE=func SKEW_SHARE=0.01
+  "${slice_clock[@]}" MEASURE_DB="${slice_dir}/final/vpf_slice.odb" SKEW_SHARE=0.01
 
-slice_clock=( FLOW_DIR="${slice_dir}" MEASURE_BLOCK=vpf_slice MEASURE_CORNER=SS MEASURE_MODE=func )
+# parasitics that are not there
+measure_failure missing_spef 'FAIL cannot read' tests/measure_clock.tcl \
+  "${slice_clock[@]}" MEASURE_DB="${slice_dir}/final/vpf_slice.odb" MEASURE_SPEF="${work}/missing.spef"
 
-# extraction rules that are not there
-measure_failure missing_rules 'FAIL cannot read' tests/measure_clock.tcl \
-  "${slice_clock[@]}" MEASURE_DB="${slice_dir}/final/vpf_slice.odb" MEASURE_RULES="${work}/missing.rules"
+# parasitics with no net
+echo "selftest: writing ${work}/empty.spef, the header of ${spef} alone"
+sed '/^\*D_NET /,$d' "${spef}" > "${work}/empty.spef"
+must_differ "${spef}" "${work}/empty.spef"
+measure_failure empty_spef 'FAIL no net in' tests/measure_clock.tcl \
+  "${slice_clock[@]}" MEASURE_DB="${slice_dir}/final/vpf_slice.odb" MEASURE_SPEF="${work}/empty.spef"
 
 # functional constraints with a clock-path slew limit of 20 ps
 echo "selftest: writing ${work}/slew_limit.sdc"

@@ -207,7 +207,7 @@ flat-eco-timing flat-eco-clocks: flat-eco-%:
 	  TOP_SIGNOFF=$(BUILD)/signoff/vpf_top_eco FLAT_OUT=$(BUILD)/flat_eco
 
 # Each ECO layout's banned cells, utilization and SLVT share, then its clock skew,
-# insertion and clock-path slew on wires extracted with the kit's rules, the top's with
+# insertion and clock-path slew on wires extracted with the kit's rules and via resistance, the top's with
 # the slice's ECO views.
 measure-eco-slice: $(slice_eco)/final/vpf_slice.odb $(slice_dir)/floorplan.odb $(KIT)/rcx_patterns.rules
 	@failed=0; \
@@ -225,7 +225,7 @@ measure-eco-top: $(top_eco)/final/vpf_top.odb $(top_dir)/floorplan.odb $(slice_e
 	FLOW_DIR=$(top_dir) MEASURE_BLOCK=vpf_top MEASURE_DB=$< MEASURE_FLOORPLAN=$(top_dir)/floorplan.def \
 	  MEASURE_SLICE_DEF=$(slice_eco)/final/vpf_slice.def MEASURE_VIEWS=$(slice_eco)/views \
 	  MEASURE_REPORTS=$(top_eco)/reports BANNED_MAX=0 $(call layout,tests/measure_layout.tcl) || failed=1; \
-	$(call measure_clocks,vpf_top,$(top_dir),$<,$(top_eco)/reports,$(KIT)/rcx_patterns.rules,MEASURE_VIEWS=$(slice_eco)/views); \
+	$(call measure_clocks,vpf_top,$(top_dir),$<,$(top_eco)/reports,$(KIT)/rcx_patterns.rules,MEASURE_VIEWS=$(slice_eco)/views,$(slice_eco)/views); \
 	if [ $$failed -ne 0 ]; then echo "measure: vpf_top ECO FAIL; see $(top_eco)/reports/measure_*.rpt"; exit 1; fi; \
 	echo "measure: vpf_top ECO PASS"
 

@@ -11,6 +11,7 @@
 # The kit has one set of extraction rules, so one SPEF serves every corner. laypnr's
 # extractor gave the slice 10% more capacitance than sign-off's (44.8 pF against 40.6),
 # so the hand-off takes openroad's, which reads the final DEF, not laypnr's database.
+# The clock measurements (tests/measure.mk and its selftest) time with this extraction too.
 
 source flow/$::env(HANDOFF_BLOCK)/setup.tcl
 
