@@ -146,3 +146,8 @@ functional mode agrees to 0.001 ps. 16 shift-mode hold figures differ, by up to 
 (top before the ECO, FF, inputs), from the clock gates' ``when`` conditions, as before.
 After the ECO, the hand-off's timer reads the top's shift-mode hold at FF as -1.4 ps,
 where sign-off reads +4.3 ps.
+
+The clock-path slew figures of this record were measured on laypnr's extraction. On
+openroad's extraction with the kit's via resistance, as sign-off extracts, the top of
+e9fb5aa reads 72.3 ps and its ECO layout of abf6ae4 78.1 ps at SS, over the 71 ps limit
+(``runs/clock_slew.rst``).

@@ -334,3 +334,8 @@ a18acac), the second with the flow's 5 ps margin in both repair steps (slice -4.
 (above). None met setup; the misses stand in the pending list with these figures. The
 cause the runs point to is the hold repair at the slice's inputs and the top's host ports,
 where a budget of a few ps of setup depends on hold buffers that the update bans.
+
+The clock-path slew figures of this record were measured on laypnr's extraction. On
+openroad's extraction with the kit's via resistance, as sign-off extracts, the top of
+e9fb5aa reads 72.3 ps and its ECO layout of abf6ae4 78.1 ps at SS, over the 71 ps limit
+(``runs/clock_slew.rst``).

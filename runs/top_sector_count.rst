@@ -130,3 +130,8 @@ hand, one whole sign-off at a time. The hand-off folders were written again and 
 (all four folders): 78 of 96 figures agree with sign-off within 1 ps, every one of the
 functional mode to 0.001 ps; 18 shift-mode hold figures differ by up to 5.6 ps (top after
 the ECO, FF, inputs), from the clock gates' ``when`` conditions, as before.
+
+The clock-path slew figures of this record were measured on laypnr's extraction. On
+openroad's extraction with the kit's via resistance, as sign-off extracts, the top of
+e9fb5aa reads 72.3 ps and its ECO layout of abf6ae4 78.1 ps at SS, over the 71 ps limit
+(``runs/clock_slew.rst``).

@@ -31,7 +31,9 @@ their budgets, and the kit update's ECO may change the flavour of the buffers be
 pins (`runs/flat_budgets.rst`). On the top's layout of commit e9fb5aa and its ECO layout
 of abf6ae4 (the slice's layout is that of 04b55c2 and its ECO layout that of 2f44d9f, with the same DEFs byte for byte) each of the four
 configurations had a whole sign-off run with SIGNOFF PASS, the top's two recorded in
-`runs/signoff.csv`, and flat timing is met before and after the ECO. Still open: the
+`runs/signoff.csv`, and flat timing is met before and after the ECO. The top misses the
+SDCs' clock-path slew limit of 71 ps on two pins before the ECO and four after it, which
+sign-off's electrical check does not judge (Known issues below). Still open besides: the
 hand-off's timer differs from sign-off on shift-mode hold, and the top's drop has not the
 10% margin that was asked (`signoff/pending`, Open items below). Every setup and hold slack and power
 figure below is an estimate: it rests on the SRAM's only timing view, at typical
@@ -78,7 +80,7 @@ commit message.
 | Routing layers | slice M1-M5, top M1-M7 | signals from M2; none above | sign-off `routing` |
 | Static IR drop, slice + top | 3% per rail | e9fb5aa: VDD 0.35% + 2.21% = 2.56%, VSS 0.44% + 2.10% = 2.54% (slice 0.75%, top 2.25%); after the ECO (abf6ae4) VDD 0.35% + 2.24% = 2.59%, VSS 0.43% + 2.12% = 2.55%; release 1.0: VDD 0.26% + 2.21%, VSS 0.43% + 2.10% | `runs/flat_budgets.rst`, `runs/ir_top.rst` |
 | Registers across a slice's pins | 30 ps (own bound, from the slices' 30 ps of output hold; the requirements give no skew limit, and sign-off's `clocks` check holds each level's port registers within 30 ps of their mean) | e9fb5aa: 19.7 ps at SS, 18.3 ps at FF; after the ECO (abf6ae4) 21.2 / 18.5 ps; release 1.0: 34.0 ps at SS | `make flat-clocks`, `make flat-eco-clocks`, `runs/flat_budgets.rst` |
-| Clock-path slew, every pin of each clock's network, SS and FF, both modes | 71 ps (own limit, in every SDC: 10% of `clk`'s period, kept for `pclk` and the shift mode) | e9fb5aa: slice 58.1 ps, top 67.3 ps; after the ECO (abf6ae4) slice 60.7 ps, top 69.8 ps; release 1.0's top 76.2 ps | `make measure-slice`, `make measure-top`, `make measure-eco-*`, `runs/flat_budgets.rst` |
+| Clock-path slew, every pin of each clock's network, SS and FF, both modes | 71 ps (own limit, in every SDC: 10% of `clk`'s period, kept for `pclk` and the shift mode) | **missed at the top**, on openroad's extraction with via resistance (d6791b8, layouts of e9fb5aa and abf6ae4): slice 57.0 ps, top 72.3 ps (2 pins over); after the ECO slice 59.1 ps, top 78.1 ps (4 pins over); the same layouts read 58.1, 67.3, 60.7 and 69.8 ps on laypnr's extraction | `make measure-slice`, `make measure-top`, `make measure-eco-*`, `runs/clock_slew.rst` |
 | Scan chains flushed | every chain shifts | slice 8 of 8, top 70 of 70 | `make scan-slice`, `make scan-top` |
 | Coverage, lines and branches | 90% | slice 100% / 99.55%, top 100% / 99.72% | sign-off `coverage` |
 | Sign-off, each level before and after the ECO | SIGNOFF PASS | e9fb5aa, whole runs, one at a time in one build: slice 29 checks, top 29 (with `--record`), slice after the ECO 30, top after the ECO 30 (abf6ae4, with `--record`); the release run is still to come. Release 1.0: each passed, but not in one release run | `runs/flat_budgets.rst`, `runs/signoff_1_1.rst`, `runs/release_1_0.rst` |
@@ -125,19 +127,41 @@ off.
 
 `make signoff` runs `signoff run` at each level with `--record` (slice first), then
 `measure-*` (utilization, SLVT share, channels, aspect, banned cells, clock skew and
-insertion, clock-path slew against each SDC's limit), `scan-*` (a flush of every chain in the final netlist),
+insertion, clock-path slew against each SDC's limit, on openroad's extraction of the final DEF with the kit's via resistance), `scan-*` (a flush of every chain in the final netlist),
 `pins-*` (one gate beside each slice pin, and each level's pins against its committed pin
 order), `flat-timing` and `flat-clocks`, then the kit update's steps (`make signoff-eco`),
 and each check's selftest. The kit update's layouts have their own sign-off
 configurations, `signoff/vpf_slice_eco.toml` and `signoff/vpf_top_eco.toml`, with the same
 limits, the kit's extraction rules and a `[frozen]` table; `measure-eco-*` must count no
-banned cell and measures the clocks on the kit's extraction rules, `frozen-places-*` compare each macro's and port's place with the signed-off DEF, and `flat-eco-timing` and `flat-eco-clocks` time the ECO layouts flat. `handoff-sta` then times each hand-off folder alone and compares it with sign-off.
+banned cell and measures the clocks on the kit's extraction rules and via resistance, `frozen-places-*` compare each macro's and port's place with the signed-off DEF, and `flat-eco-timing` and `flat-eco-clocks` time the ECO layouts flat. `handoff-sta` then times each hand-off folder alone and compares it with sign-off.
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars at each level instead of
 recording; they compare the figures with `runs/signoff.csv`, so a configuration without a
 record yet is given `SIGNOFF_FLAGS_NAME=--record` (NAME as `vpf_top_eco`). `make handoff` writes each level's views into
 `build/handoff/LEVEL/pre_eco` and `post_eco` with a manifest (`doc/integration.rst`). `build/` is a link to a folder outside the checkout. Each stage saves a
 database and is redone only when the content of its inputs changes; with the thread count
 pinned (`THREADS`, 8 by default) a rebuild repeats exactly.
+
+## Known issues
+
+These break the project's own clock-path slew limit of 71 ps (every SDC's
+`set_max_transition -clock_path`), on the top's layout of e9fb5aa and its ECO layout of
+abf6ae4. Sign-off's electrical check passes them, since its slew items judge each pin
+against the SDCs' data limit of 320 ps only; `make measure-top` and `make measure-eco-top`
+fail on them from commit d6791b8 (`runs/clock_slew.rst`). Figures at SS, with openroad's
+extraction and the kit's via resistance, as sign-off extracts:
+
+- `vpf_top:electrical:slew/func/SS` and `vpf_top:electrical:slew/shift/SS`: 2 pins over,
+  `clkbuf_2_1_0_clock_tap_g_channel_0_u_slice_local_clk/A` and
+  `clkbuf_2_0_0_clock_tap_g_channel_0_u_slice_local_clk/A`, 72.3 ps each against 71 ps.
+- `vpf_top_eco:electrical:slew/func/SS` and `vpf_top_eco:electrical:slew/shift/SS`: 4 pins
+  over, the same two at 78.1 ps, `clock_trunk_s_2/A` at 71.9 ps and `clock_tap_apb_out_1/A`
+  at 71.4 ps.
+
+The two first pins are the far loads of the first level of slice 0's local tree, 110 um of
+wire south of their BUFx12 driver. The flow judged clock slew on laypnr's extraction,
+which read these pins 5 ps (8 ps after the ECO) lower. No layout has been changed for
+them; `runs/clock_slew.rst` gives what a fix needs. At FF, and in both slices before and
+after the ECO, every clock pin is under the limit.
 
 ## Open items
 
@@ -167,10 +191,9 @@ pinned (`THREADS`, 8 by default) a rebuild repeats exactly.
   the timing reports (`runs/kit_eco.rst`).
 - The trunk's rule of twice the width and spacing on M6 and M7 is assigned, but the router
   writes the trunk at the default width, and on the layouts of 1e54ece and e9fb5aa the
-  route to the first southern trunk buffer jogs between the spine's via stacks: its clock
-  slew is 67.3 ps at SS before the ECO, and the ECO moves that buffer to keep it under 71
-  ps with the raised capacitance. After the ECO the worst clock pin has 1.2 ps of margin
-  (69.8 ps at abf6ae4).
+  route to the first southern trunk buffer jogs between the spine's via stacks, and the ECO
+  moves that buffer for its slew with the raised capacitance. The ECO's clock-slew stage
+  judges on laypnr's extraction, so it left the four pins of Known issues over the limit.
 - The scan flush runs without delays, so it shows the chains' connections and not their
   hold timing, which sign-off's shift mode checks.
 - Sign-off's DRC reads a sample of windows drawn at random: 44 of the slice's 216 and 615
