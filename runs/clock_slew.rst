@@ -31,30 +31,30 @@ laypnr's extraction of the routed database; from d6791b8 on openroad's extractio
 final DEF with the kit's via resistance (the setRC.tcl beside the rules), as sign-off
 extracts a layout. Worst clock-path slew, SS, both modes:
 
-=========================  ==================  =====================  ===========
-Layout                     laypnr's parasitics  openroad's parasitics  pins over 71
-=========================  ==================  =====================  ===========
-slice                      58.1 ps              57.0 ps                0
-slice after the ECO        60.7 ps              59.1 ps                0
-top                        67.3 ps              72.3 ps                2
-top after the ECO          69.8 ps              78.1 ps                4
-=========================  ==================  =====================  ===========
+===================  ===================  =====================  ============
+Layout               laypnr's parasitics  openroad's parasitics  pins over 71
+===================  ===================  =====================  ============
+slice                58.1 ps              57.0 ps                0
+slice after the ECO  60.7 ps              59.1 ps                0
+top                  67.3 ps              72.3 ps                2
+top after the ECO    69.8 ps              78.1 ps                4
+===================  ===================  =====================  ============
 
 At FF the worst pins read 35.4 ps (slice), 38.2 ps (slice after the ECO), 62.4 ps (top)
 and 69.0 ps (top after the ECO), all under the limit. Timing the top in the measurement's
 session with the SS parasitics that sign-off's own run wrote gave the same 72.3 ps at the
 same two pins.
 
-Pins over the limit at SS, in both modes:
+Pins over the limit at SS in either layout, in both modes:
 
-========================================================  =======  ==================
-Pin                                                       top      top after the ECO
-========================================================  =======  ==================
+==========================================================  =======  =================
+Pin                                                         top      top after the ECO
+==========================================================  =======  =================
 ``clkbuf_2_1_0_clock_tap_g_channel_0_u_slice_local_clk/A``  72.3 ps  78.1 ps
 ``clkbuf_2_0_0_clock_tap_g_channel_0_u_slice_local_clk/A``  72.3 ps  78.1 ps
-``clock_trunk_s_2/A``                                       under    71.9 ps
-``clock_tap_apb_out_1/A``                                   under    71.4 ps
-========================================================  =======  ==================
+``clock_trunk_s_2/A``                                       34.1 ps  71.9 ps
+``clock_tap_apb_out_1/A``                                   55.1 ps  71.4 ps
+==========================================================  =======  =================
 
 Why the flow did not see them
 -----------------------------
@@ -74,12 +74,19 @@ of single-load buffers down to one leaf buffer. The tree builder placed the driv
 the tap's registers around y = 845 to 911 um and the two leaf buffers' loads near
 y = 697 um.
 
+After the ECO, ``clock_trunk_s_2`` is over because the ECO's clock-slew stage moved the
+trunk buffer that drives it, ``clock_trunk_s_1``, 20 um north toward its own driver (its
+input read 72.2 ps on laypnr's extraction of the kit's wires): the wire from
+``clock_trunk_s_1`` to ``clock_trunk_s_2`` grew from 84.1 to 110.1 um. The wire into
+``clock_tap_apb_out_1`` (104.8 um, from ``clock_tap_apb_lead``) is the same in both
+layouts; its slew rose by 16.3 ps with the ECO, and the cause was not looked into.
+
 A trial in the timer alone
 --------------------------
 
-On the ECO layout's parasitics, with the wires unchanged, a larger driver in place of the
-BUFx12 gave the two far pins 76.2 ps (BUFx12f), 71.0 ps (BUFx16f) and 67.8 ps (BUFx24) at
-SS (``replace_cell`` in the measurement's session; no placement or routing). A larger
+With the wires unchanged, a larger driver in place of the BUFx12 gave the two far pins
+70.4 ps (BUFx12f), 65.6 ps (BUFx16f) and 62.7 ps (BUFx24) at SS on the top's parasitics,
+and 76.2, 71.0 and 67.8 ps on the ECO layout's (``replace_cell`` in the measurement's session; no placement or routing). A larger
 driver alone so leaves 3 ps or less of margin after the ECO; the wire of 110 um to the two
 far buffers is the larger part.
 
