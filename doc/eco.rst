@@ -158,10 +158,12 @@ Script          Database           Work
                                    the unchanged standard cells within 6 um of a changed
                                    cell are freed and those that move listed in
                                    ``moved.txt``; fails if any other unchanged cell moved
-``clock_slew``                     ``legal`` extracted with the kit's rules; each clock
-                                   buffer whose input the timer's slew check reports over
-                                   its clock-path limit is given a place a quarter of the
-                                   way toward its driver, in ``clock_moves.txt``
+``clock_slew``                     ``legal`` extracted by laypnr with the kit's rules; each
+                                   clock buffer whose input the timer's slew check reports
+                                   over its clock-path limit is given a place a quarter of
+                                   the way toward its driver, in ``clock_moves.txt``; the
+                                   move lengthens the wire that the buffer drives, and the
+                                   stage does not time that wire again
 ``route``       ``route``          Those clock buffers moved and legalized with every
                                    other cell locked; the wires of every net on a changed
                                    cell or a moved clock buffer destroyed, incremental

@@ -361,7 +361,11 @@ Every SDC limits transitions: 320 ps on data, the top of the standard cells' tab
 no delay is extrapolated, and 71 ps on the clock paths of ``clk`` and ``pclk`` in both modes,
 10% of ``clk``'s period. The 10 ns clocks keep 71 ps, since 10% of their period lies beyond
 the tables. The tree builder aims below the clock limit, and the project's clock measure
-reads the slew at every pin of each clock's network at both corners in both modes.
+reads the slew at every pin of each clock's network at both corners in both modes, on
+openroad's extraction of the final DEF with the kit's via resistance. The flow's own stages
+judge clock slew on laypnr's parasitics, which read the top's worst clock pins 5 to 8 ps
+lower; the top misses the limit at SS on two pins before the kit update's ECO and on four
+after it (72.3 and 78.1 ps at the worst; README, Known issues).
 
 The pins of each level stand in a committed pin order (edge, layer and order of every port,
 by interface), which the floorplan scripts read and the project's pin check compares with
