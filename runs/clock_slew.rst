@@ -90,6 +90,20 @@ and 76.2, 71.0 and 67.8 ps on the ECO layout's (``replace_cell`` in the measurem
 driver alone so leaves 3 ps or less of margin after the ECO; the wire of 110 um to the two
 far buffers is the larger part.
 
+A trial layout, not committed
+-----------------------------
+
+The top was laid out again from its clock stage in a separate build, with one step added
+after the tree builder: each tree buffer whose net's pins span more than 150 um (width
+plus height of their box) becomes a BUFx24. Three did: the first-level buffers of slice
+0's and slice 7's local trees and one of the host tap's. Before the ECO the worst clock
+pin read 67.8 ps at SS (59.1 ps at FF), under the limit, and the flow's ECO stage timed
++10.5 ps setup and +7.7 ps hold. The kit update's ECO on that layout then read a register
+clock pin, ``u_host_wr.port_ctx[2]$_DFF_P_/CLK``, at 85.9 ps and two buffers at 71.8 and
+71.6 ps, and its repair ended at -38.8 ps of setup at SS in the flow's timer. The trial
+is not a fix: the kit update's layout must be judged on the same extraction before any
+change to the top lands.
+
 Not done
 --------
 
