@@ -349,7 +349,15 @@ proc eco_report_moves { report label places } {
 # to their place in PLACES (eco_places), and those that it added or resized are legalized
 # with every other cell locked. Moves and displacement go to REPORTS/REPORT under LABEL.
 # Returns the number of cells put back.
+#
+# A resized cell that legalizing puts more than eco(resize_reach) um from its place
+# takes its old master and place back, and the changed cells are legalized again. Where
+# the top's host port registers stand packed against the west edge, three of them
+# resized for setup were put 73 to 79 um south, and their leaf clock net, routed again
+# out to them, read 75.8 ps of clock slew at SS against the 71 ps limit.
+set eco(resize_reach) 10.0
 proc eco_place_repaired { report label places } {
+  global eco
   set block [ord::get_db_block]
   set moved [eco_report_moves $report $label $places]
   foreach name $moved {
@@ -361,6 +369,27 @@ proc eco_place_repaired { report label places } {
   set changed [eco_changed_since $places]
   set before [eco_places]
   set freed [eco_place_changed $changed]
+  for { set round 1 } { $round <= 3 } { incr round } {
+    set undone 0
+    foreach name [dict keys $changed] {
+      if { ![dict exists $places $name] } continue
+      set inst [$block findInst $name]
+      lassign [dict get $places $name] master x y orient
+      if { $master eq [[$inst getMaster] getName] } continue
+      lassign [$inst getLocation] x1 y1
+      if { [um [expr { abs($x1 - $x) + abs($y1 - $y) }]] <= $eco(resize_reach) } continue
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      incr undone
+    }
+    if { !$undone } break
+    set out [open [flow_report_file $report] a]
+    puts $out "$label: $undone resized cells over $eco(resize_reach) um from their place took their old master back, round $round"
+    close $out
+    puts "eco: $label: $undone resized cells over $eco(resize_reach) um from their place take their old master back, round $round"
+    set freed [dict merge $freed [eco_place_changed $changed]]
+  }
   check_placement
   eco_report_displacement $report $before $changed $freed
   return [llength $moved]

@@ -27,6 +27,7 @@ set flow(trunk_step) 120.0
 set flow(trunk_buffer) BUFx24_ASAP7_75t_L
 set flow(trunk_rule) clock_trunk
 set flow(trunk_layers) M6:M7
+set flow(detour_step) 80.0
 create_ndr -name $flow(trunk_rule) -width [list M1:M5 *1 $flow(trunk_layers) *2 M8:Pad *1] \
   -spacing [list M1:M5 *1 $flow(trunk_layers) *2 M8:Pad *1]
 
@@ -116,16 +117,21 @@ foreach sink $sinks {
 }
 puts "clock: [expr { $partners - [llength $taps] }] sinks across the slices' pins on their slices' taps, [expr { [dict size $tap_of_sink] - $partners }] on the nearest tap"
 
-# Build the trunk: a root buffer beside the port, a run east to the trunk's column,
-# branches north and south to the slices' taps, and runs of the branches' length from
-# the branch point to the host and APB taps. Hung from the root, these two took chains
+# Build the trunk: a root buffer beside the port, and from it three buffers in the
+# trunk's column level with the port. Two of them start the branches north and south to
+# the slices' taps. The third drives two more, from which runs of the branches' length
+# go to the host and APB taps. One buffer at the branch point driving both 80 um
+# branch runs and the host's and APB's buffers gave the first southern trunk buffer
+# 69.8 ps of clock slew at SS on sign-off's extraction, against the 71 ps limit; runs
+# with buffers 100 to 118 um apart read up to 67 ps, so the host's and APB's runs have
+# theirs at most flow(detour_step) apart. Hung from the root, these two took chains
 # of delay buffers for the trunk's length, whose delay falls at FF far more than the
 # trunk's wires do: at FF their registers came 100 ps before the slices' taps'. Hung
 # from the nearest slice tap, the host's registers came 46 ps after the slices' at SS,
 # and every other tree was delayed to them.
 set root [flow_clock_buffer_at clock_root $port_x $port_y $clock $flow(trunk_buffer)]
 set spine [flow_trunk_run clock_trunk $root $port_x $port_y $flow(trunk_x) $port_y]
-set tap_nets [flow_trunk_branch clock_trunk_ $spine $flow(trunk_x) $port_y $taps]
+set tap_nets [flow_trunk_branch clock_trunk_ $root $flow(trunk_x) $port_y $taps 1]
 set branch_length [tcl::mathfunc::max {*}[lmap tap $taps { expr { abs([lindex $tap 1] - $port_y) } }]]
 foreach name { clock_tap_host clock_tap_apb } {
   dict set tap_nets $name [flow_trunk_detour $name $spine $flow(trunk_x) $port_y {*}$place($name) $branch_length]
@@ -167,11 +173,14 @@ foreach net [dict values $local_roots] {
 # tree leaves 16 ps of that for the kit update's added capacitance. That limit did not
 # hold on the long wires of the gated trees, whose registers spread along the spine:
 # one buffer's 100 um run to a leaf buffer read 75.5 ps at SS, so their buffers stand at
-# most flow(gated_tree_step) apart.
+# most flow(gated_tree_step) apart. The same holds for the trees below the roots: the
+# first buffer of slice 0's tree drove 203 um of wire to buffers 110 um away, which
+# read 72.3 ps at SS on sign-off's extraction.
 configure_cts_characterization -max_slew 55
 clock_tree_synthesis -clk_nets $gated_nets -root_buf $flow(clock_buffer) -buf_list $flow(clock_buffer) -max_skew 0 -no_timing \
   -distance_between_buffers $flow(gated_tree_step)
-clock_tree_synthesis -clk_nets $root_nets -root_buf $flow(clock_buffer) -buf_list $flow(clock_buffer) -max_skew 0 -no_timing
+clock_tree_synthesis -clk_nets $root_nets -root_buf $flow(clock_buffer) -buf_list $flow(clock_buffer) -max_skew 0 -no_timing \
+  -distance_between_buffers $flow(gated_tree_step)
 
 flow_scan_order_by_leaf
 detailed_placement

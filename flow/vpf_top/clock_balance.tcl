@@ -19,12 +19,13 @@ proc flow_clock_buffer_at { name x y input { master "" } } {
 }
 
 # A run of the trunk from one place to another, west-east first, then north-south,
-# with a buffer at every flow(trunk_step) um and one at its end; returns the net of
-# the last buffer. Each new net takes the trunk's routing rule.
-proc flow_trunk_run { name input x1 y1 x2 y2 } {
+# with a buffer at every step um (flow(trunk_step) unless given) and one at its end;
+# returns the net of the last buffer. Each new net takes the trunk's routing rule.
+proc flow_trunk_run { name input x1 y1 x2 y2 { step "" } } {
   global flow
+  if { $step eq "" } { set step $flow(trunk_step) }
   set length [expr { abs($x2 - $x1) + abs($y2 - $y1) }]
-  set count [expr { max(1, int(ceil($length / $flow(trunk_step)))) }]
+  set count [expr { max(1, int(ceil($length / $step))) }]
   set net $input
   for { set i 1 } { $i <= $count } { incr i } {
     # the place a share of the way along the run
@@ -46,24 +47,25 @@ proc flow_trunk_run { name input x1 y1 x2 y2 } {
 # A run of the trunk of a given length from one place to another: where the way is
 # shorter, it first goes on north or south past the end and comes back, so that the tap
 # at its end is as far from the root as the slices' taps. It starts at a buffer of its
-# own, so that the branch point drives no more than the slices' branches and these
-# buffers. Returns the net of the last buffer.
+# own, and its buffers stand flow(detour_step) apart. Returns the net of the last buffer.
 proc flow_trunk_detour { name input x1 y1 x2 y2 length } {
   global flow
   set input [flow_clock_buffer_at ${name}_lead $x1 $y1 $input $flow(trunk_buffer)]
+  assign_ndr -ndr $flow(trunk_rule) -net [$input getName]
   set direct [expr { abs($x2 - $x1) + abs($y2 - $y1) }]
-  if { $direct >= $length } { return [flow_trunk_run $name $input $x1 $y1 $x2 $y2] }
+  if { $direct >= $length } { return [flow_trunk_run $name $input $x1 $y1 $x2 $y2 $flow(detour_step)] }
   set side [expr { $y2 >= $y1 ? 1 : -1 }]
   set turn [expr { $y1 + $side * (abs($y2 - $y1) + ($length - $direct) / 2.0) }]
-  set net [flow_trunk_run ${name}_out $input $x1 $y1 $x1 $turn]
-  return [flow_trunk_run ${name}_back $net $x1 $turn $x2 $y2]
+  set net [flow_trunk_run ${name}_out $input $x1 $y1 $x1 $turn $flow(detour_step)]
+  return [flow_trunk_run ${name}_back $net $x1 $turn $x2 $y2 $flow(detour_step)]
 }
 
 # A branch of the trunk from a place down to taps, a list of {name y}, sorted from south
 # to north: a single tap gets a run to it, more are split into a southern and a
 # northern half, each reached at the mean height of its taps, so that every tap is as
-# far from the root as the others. Returns a dict of tap name to its net.
-proc flow_trunk_branch { name input x y taps } {
+# far from the root as the others. With lead 1 each half starts at a buffer of its own
+# at the branch point, driven by the input. Returns a dict of tap name to its net.
+proc flow_trunk_branch { name input x y taps { lead 0 } } {
   global flow
   if { [llength $taps] == 1 } {
     lassign [lindex $taps 0] tap tap_y
@@ -75,10 +77,15 @@ proc flow_trunk_branch { name input x y taps } {
     set sum 0.0
     foreach tap $part { set sum [expr { $sum + [lindex $tap 1] }] }
     set part_y [expr { $sum / [llength $part] }]
+    set from $input
+    if { $lead } {
+      set from [flow_clock_buffer_at $name${side}_lead $x $y $input $flow(trunk_buffer)]
+      assign_ndr -ndr $flow(trunk_rule) -net [$from getName]
+    }
     if { [llength $part] == 1 } {
-      set nets [dict merge $nets [flow_trunk_branch $name$side $input $x $y $part]]
+      set nets [dict merge $nets [flow_trunk_branch $name$side $from $x $y $part]]
     } else {
-      set net [flow_trunk_run $name$side $input $x $y $flow(trunk_x) $part_y]
+      set net [flow_trunk_run $name$side $from $x $y $flow(trunk_x) $part_y]
       set nets [dict merge $nets [flow_trunk_branch $name$side $net $flow(trunk_x) $part_y $part]]
     }
   }
