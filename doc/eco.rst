@@ -239,7 +239,12 @@ stage's procedures in ``flow/eco/common.tcl``: lock the unchanged cells, free th
 cell moved. ``repair_routed_timing`` makes room for the cells that it enlarges by shifting
 their neighbours along the row; it also does so in the setup repair, by a few sites. After
 each repair the cells moved with their master kept go back to their place, the added and
-resized cells are legalized around them, and their nets are routed again. The routed
+resized cells are legalized around them, and their nets are routed again. A resized cell
+that legalizing puts more than 10 um from its place takes its old master and place back,
+and the changed cells are legalized again (three rounds at most). Where the top's host port
+registers stand packed against the west edge, the legalizer had put three of them, resized
+for setup, 73 to 79 um south, and their leaf clock net, routed again out to them, read
+75.8 ps of clock slew at SS. The routed
 repair then runs again, since the legalization costs it some timing, until a pass shifts
 no cell (four passes at most). ``reports/eco_repair_placement.rpt`` and the log give for
 each repair the cells added, resized and removed, the cells that it shifted (listed, with

@@ -297,21 +297,25 @@ and 2.25% to the top. The top's check feeds each rail on its M9 straps under its
 and the slice's check feeds it at the top's via stacks from M8 down to its M5 straps, as
 placed over slice 1.
 
-The clock enters at the middle of the west edge. A trunk of BUFx24 runs from a root buffer
-beside ``clk`` east to a column 35 um west of the slices, and there splits north and south at
-the mean height of each half of the slices, and again, until it reaches a tap level with
-each slice, with a buffer at most every 120 um. Every tap is then as far from the root along
-the trunk as any other, about 525 um and eight buffers. The host and APB regions have taps
-of their own at the end of runs of the same length from the branch point, each starting at
-a buffer of its own, which go on past the tap and come back. The trunk
+The clock enters at the middle of the west edge. A root buffer beside ``clk`` drives three
+BUFx24 in a column 35 um west of the slices, level with ``clk``. Two of them start the
+trunk's branches north and south, which split at the mean height of each half of the
+slices, and again, until they reach a tap level with each slice, with a buffer at most
+every 120 um. Every tap is then as far from the root along the trunk as any other, about
+525 um and eight buffers. The third drives the starts of the host's and the APB region's
+runs, which are as long as the branches, go on past their tap and come back, and have a
+buffer at most every 80 um. Each branch and run starts at a buffer of its own, since one
+buffer driving both 80 um branch runs gave the next trunk buffer 69.8 ps of clock slew at
+SS, and runs with buffers 100 to 118 um apart read up to 67 ps. The trunk
 routes on M6 and M7. A slice's ``clk`` pin hangs on its tap. The top's registers across the
 slice's pins, their clock gates and every other register of the top nearest that tap hang
 below a root buffer of their own, below which the tree builder makes one tree for each clock
 gate and then one for each root, for skew alone (``-no_timing``, ``-max_skew 0``), so that
 timing repair keeps them, and with at most 55 ps of slew over the whole tree. The
-builder holds that slew only at registers, so the trees below the clock gates, whose
-registers spread along the spine, have their buffers at most 60 um apart; a run of 100 um
-from one buffer had read 75.5 ps at SS. SRAM clock pins hang on the slice's register tree.
+builder holds that slew only at registers, so every one of these trees has its buffers at
+most 60 um apart: a run of 100 um from one buffer below a clock gate had read 75.5 ps at
+SS, and the first buffer of slice 0's tree, driving 203 um of wire to buffers 110 um away,
+72.3 ps. SRAM clock pins hang on the slice's register tree.
 
 The slice's views give, for each of its pins, the earliest and latest clock arrival at the
 registers behind it, and the mean over all its flip-flops (``vpf_slice_SS.insertion``): the
@@ -363,9 +367,10 @@ no delay is extrapolated, and 71 ps on the clock paths of ``clk`` and ``pclk`` i
 the tables. The tree builder aims below the clock limit, and the project's clock measure
 reads the slew at every pin of each clock's network at both corners in both modes, on
 openroad's extraction of the final DEF with the kit's via resistance. The flow's own stages
-judge clock slew on laypnr's parasitics, which read the top's worst clock pins 5 to 8 ps
-lower; the top misses the limit at SS on two pins before the kit update's ECO and on four
-after it (72.3 and 78.1 ps at the worst; README, Known issues).
+judge clock slew on laypnr's parasitics, which read long clock wires on M6 and M7 5 to 8 ps
+lower, so the trunk and the trees keep their buffers close, as above. On the layout of
+commit 02fddfb the worst clock pin reads 60.5 ps at SS, and 62.2 ps after the kit update's
+ECO.
 
 The pins of each level stand in a committed pin order (edge, layer and order of every port,
 by interface), which the floorplan scripts read and the project's pin check compares with

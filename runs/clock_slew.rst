@@ -1,115 +1,169 @@
 Clock-path slew on sign-off's extraction
 ========================================
 
-Layouts: the slice, the top and their kit-update ECO layouts, rebuilt from the committed
-files of commit 4bf0681 on an empty build folder (``make gds-slice views-slice kit``,
-``make gds-top views-top``, then ``make kit-eco-slice kit-eco-views-slice`` and
-``make kit-eco-top kit-eco-views-top``, 6 and 8 threads). No flow file changed after
-commit abf6ae4, so these are the top's layout of e9fb5aa and its ECO layout of abf6ae4.
-The measurements below are those of commit d6791b8, which changes only how the project's
-own clock measurement extracts its parasitics. No layout was changed.
-
 Every SDC sets ``set_max_transition -clock_path 71 [get_clocks clk]`` (and the same on
-``pclk`` at the top): 10% of ``clk``'s 714 ps period.
+``pclk`` at the top): 10% of ``clk``'s 714 ps period. ``make measure-top`` and
+``make measure-eco-top`` read the slew at every pin of each clock's network against it,
+on openroad's extraction of the final DEF with the kit's via resistance (the setRC.tcl
+beside the rules), as sign-off extracts a layout. Sign-off's own electrical check does not
+judge this limit: its slew items compare every pin with the SDC's data limit of 320 ps.
 
-Sign-off's electrical check
----------------------------
+Result
+------
 
-``signoff run signoff/vpf_top.toml --only electrical`` and the same for
-``signoff/vpf_top_eco.toml`` (signoff 1.6d, 4 jobs each, each in a folder of its own):
-PASS, 13 of 13 items, at each of the six mode and corner pairs. Its slew items compare
-every pin with the SDC's data limit of 320 ps (``slew/func/SS``: "0 pins over; worst
-load_slew19450/A 0.1853 ns (at most 0.32)") and do not judge the clock-path limit, so this
-check does not show the misses below.
+Commit 02fddfb lays the top out again from its clock stage and changes the kit update's
+repair placement (below). The slice and its ECO layout are unchanged: the slice's ECO DEF
+rebuilt at 02fddfb is byte for byte the one of 2f44d9f. Worst clock-path slew, SS, both
+modes (FF in brackets), from ``make measure-top`` and ``make measure-eco-top``:
 
-The project's measurement, before and after d6791b8
----------------------------------------------------
+===================  =================================  ===========================
+Layout               top of e9fb5aa, ECO of abf6ae4      02fddfb
+===================  =================================  ===========================
+slice                57.0 ps (35.4)                     57.0 ps (35.4), unchanged
+slice after the ECO  59.1 ps (38.2)                     59.1 ps (38.2), unchanged
+top                  72.3 ps (62.4), 2 pins over 71     60.5 ps (55.9), 0 over
+top after the ECO    78.1 ps (69.0), 4 pins over 71     62.2 ps (57.3), 0 over
+===================  =================================  ===========================
 
-``make measure-top`` and ``make measure-eco-top`` read the slew at every pin of each
-clock's network against the SDC's clock-path limit. Up to commit 4bf0681 they timed on
-laypnr's extraction of the routed database; from d6791b8 on openroad's extraction of the
-final DEF with the kit's via resistance (the setRC.tcl beside the rules), as sign-off
-extracts a layout. Worst clock-path slew, SS, both modes:
+The pins that were over, and the same places on the new layout. Slice 0's tree has other
+buffers now: its worst first-level load was
+``clkbuf_2_1_0_clock_tap_g_channel_0_u_slice_local_clk/A`` and is
+``clkbuf_1_0_0_clock_tap_g_channel_0_u_slice_local_clk/A``.
 
-===================  ===================  =====================  ============
-Layout               laypnr's parasitics  openroad's parasitics  pins over 71
-===================  ===================  =====================  ============
-slice                58.1 ps              57.0 ps                0
-slice after the ECO  60.7 ps              59.1 ps                0
-top                  67.3 ps              72.3 ps                2
-top after the ECO    69.8 ps              78.1 ps                4
-===================  ===================  =====================  ============
+============================  ==================  ==================
+Pin                           e9fb5aa / abf6ae4   02fddfb, pre / ECO
+============================  ==================  ==================
+slice 0's tree, first level   72.3 / 78.1 ps      37.7 / 41.7 ps
+``clock_trunk_s_1/A``         69.8 ps / moved     43.8 / 50.2 ps
+``clock_trunk_s_2/A``         34.1 / 71.9 ps      36.3 / 42.8 ps
+``clock_tap_apb_out_1/A``     55.1 / 71.4 ps      42.3 / 51.0 ps
+============================  ==================  ==================
 
-At FF the worst pins read 35.4 ps (slice), 38.2 ps (slice after the ECO), 62.4 ps (top)
-and 69.0 ps (top after the ECO), all under the limit. Timing the top in the measurement's
-session with the SS parasitics that sign-off's own run wrote gave the same 72.3 ps at the
-same two pins.
+The worst pins now are the inputs of the leaf buffers below one of the top's clock gates
+(``clkbuf_leaf_11__18243_/A``, 60.5 ps, and 62.2 ps after the ECO), driven by a BUFx16f
+over 55 um, and the registers of the host tap's largest leaf (63 loads, 56.6 and 60.6 ps).
+No clock buffer was moved by the ECO's clock-slew stage.
 
-Pins over the limit at SS in either layout, in both modes:
+Causes
+------
 
-==========================================================  =======  =================
-Pin                                                         top      top after the ECO
-==========================================================  =======  =================
-``clkbuf_2_1_0_clock_tap_g_channel_0_u_slice_local_clk/A``  72.3 ps  78.1 ps
-``clkbuf_2_0_0_clock_tap_g_channel_0_u_slice_local_clk/A``  72.3 ps  78.1 ps
-``clock_trunk_s_2/A``                                       34.1 ps  71.9 ps
-``clock_tap_apb_out_1/A``                                   55.1 ps  71.4 ps
-==========================================================  =======  =================
+The flow judges clock slew on laypnr's parasitics: the tree builder on its estimate, the
+route and ECO stages on laypnr's extraction. On long wires of M6 and M7 that reads 5 to
+8 ps below openroad's. On ``clknet_0_clock_tap_g_channel_0_u_slice_local_clk`` laypnr's
+extraction gave 72 resistors of at most 50 ohms and 27.1 fF, openroad's 31 resistors, one
+of 1,200 ohms (96 um of M7), and 28.1 fF; the total resistance is the same (3,126 against
+3,152 ohms). What the flow reads as 66 ps can so be over the limit at sign-off.
 
-Why the flow did not see them
------------------------------
+Three places of the top came that close:
 
-The flow judges clock slew on laypnr's parasitics: the tree builder on its estimate, and
-the route and ECO stages (``flow/eco/clock_slew.tcl`` among them) on laypnr's extraction.
-On the net ``clknet_0_clock_tap_g_channel_0_u_slice_local_clk``, laypnr's extraction gave
-72 resistors of at most 50 ohms and 27.1 fF; openroad's gave 31 resistors, one of them
-1,200 ohms, and 28.1 fF. The totals are close, but timed on openroad's the two far pins
-read 5 ps more at SS before the ECO and 8 ps more after it.
+- The first buffer of slice 0's local tree drove 203 um of wire to five loads, two of them
+  110 um south. The tree builder spaces buffers only in the trees below clock gates.
+- The trunk's branch point, one BUFx24, drove both 80 um branch runs and the starts of the
+  host's and APB's runs: the first southern trunk buffer read 69.8 ps, and the ECO's
+  clock-slew stage moved it 20 um north, which lengthened the wire to
+  ``clock_trunk_s_2`` from 84.1 to 110.1 um (71.9 ps after the ECO).
+- The host's and APB's runs had buffers 98 to 118 um apart. Their first wires run north
+  beside the trunk and the spine's buses on M7, with up to 14 fF of coupling, so they read
+  from 55 to 67 ps and moved by up to 16 ps when the ECO routed neighbouring nets again
+  (``clock_tap_apb_out_1/A``, 55.1 to 71.4 ps, with its own wire unchanged).
 
-The net is the first level of the local tree below the tap of slice 0 (``g_channel_0``).
-Its driver, ``clkbuf_0_clock_tap_g_channel_0_u_slice_local_clk`` (BUFx12), stands at
-(115.4, 807.6) um and drives five loads on 203 um of wire: three near y = 888 um, 81 um
-north, and the two buffers above at (112, 697) um, 110 um south, each the head of a chain
-of single-load buffers down to one leaf buffer. The tree builder placed the driver between
-the tap's registers around y = 845 to 911 um and the two leaf buffers' loads near
-y = 697 um.
+Fix
+---
 
-After the ECO, ``clock_trunk_s_2`` is over because the ECO's clock-slew stage moved the
-trunk buffer that drives it, ``clock_trunk_s_1``, 20 um north toward its own driver (its
-input read 72.2 ps on laypnr's extraction of the kit's wires): the wire from
-``clock_trunk_s_1`` to ``clock_trunk_s_2`` grew from 84.1 to 110.1 um. The wire into
-``clock_tap_apb_out_1`` (104.8 um, from ``clock_tap_apb_lead``) is the same in both
-layouts; its slew rose by 16.3 ps with the ECO, and the cause was not looked into.
+- ``flow/vpf_top/clock.tcl``: the root buffer drives three BUFx24 at the branch point. Two
+  start the slices' branches, the third drives the host's and APB's runs. The buffer count
+  from the root to each tap stays at eight, so the latest slice's registers stay at
+  557.5 ps at SS (559.5 before).
+- ``flow/vpf_top/clock_balance.tcl``: the host's and APB's runs have a buffer at most every
+  80 um (``flow(detour_step)``), and their first nets take the trunk's routing rule.
+- The trees below the local roots are built with buffers at most 60 um apart, as those
+  below the clock gates were.
+- ``flow/eco/common.tcl``: in the kit update's repair, a resized cell that legalizing puts
+  more than 10 um from its place takes its old master and place back. On the new top the
+  setup repair had resized three host port registers and the legalizer put them 73 to
+  79 um south, out of the packed west edge; their leaf clock net, routed again out to them
+  with 79 um of M7, read 75.8 ps after the ECO. The slice's ECO has no such cell (largest
+  displacement 7.7 um), so its layout is unchanged.
 
-A trial in the timer alone
---------------------------
+Flow timing, laypnr's extraction (``timing:`` lines of the logs):
 
-With the wires unchanged, a larger driver in place of the BUFx12 gave the two far pins
-70.4 ps (BUFx12f), 65.6 ps (BUFx16f) and 62.7 ps (BUFx24) at SS on the top's parasitics,
-and 76.2, 71.0 and 67.8 ps on the ECO layout's (``replace_cell`` in the measurement's session; no placement or routing). A larger
-driver alone so leaves 3 ps or less of margin after the ECO; the wire of 110 um to the two
-far buffers is the larger part.
+=========================  ===================  ================
+Stage                      e9fb5aa / abf6ae4    02fddfb
+=========================  ===================  ================
+top, eco stage, SS setup   +9.8 ps              +10.1 ps
+top, eco stage, FF hold    +10.4 ps             +7.8 ps
+kit ECO repair, SS setup   +13.5 ps             +3.4 ps
+kit ECO repair, FF hold    +8.8 ps              +9.5 ps
+=========================  ===================  ================
 
-A trial layout, not committed
------------------------------
+The kit ECO aims at 20 ps of setup in its own timer and reached 3.4 ps; 71 resized cells in all took
+their old master back over the repair's passes (9 rounds).
 
-The top was laid out again from its clock stage in a separate build, with one step added
-after the tree builder: each tree buffer whose net's pins span more than 150 um (width
-plus height of their box) becomes a BUFx24. Three did: the first-level buffers of slice
-0's and slice 7's local trees and one of the host tap's. Before the ECO the worst clock
-pin read 67.8 ps at SS (59.1 ps at FF), under the limit, and the flow's ECO stage timed
-+10.5 ps setup and +7.7 ps hold. The kit update's ECO on that layout then read a register
-clock pin, ``u_host_wr.port_ctx[2]$_DFF_P_/CLK``, at 85.9 ps and two buffers at 71.8 and
-71.6 ps, and its repair ended at -38.8 ps of setup at SS in the flow's timer. The trial
-is not a fix: the kit update's layout must be judged on the same extraction before any
-change to the top lands.
-
-Not done
+Sign-off
 --------
 
-No layout was changed, so the four items stay open as known issues (README, Known issues).
-Mending them needs the top laid out again from its clock stage: the tree below each tap
-judged on openroad's extraction with via resistance, the far branch of slice 0's tree
-driven from a buffer of its own nearer its registers, and the ECO's clock-slew stage timed
-on the same extraction; then the whole sign-off of the top and of its ECO layout, about
-100 and 60 minutes on this machine.
+Whole runs, one at a time in one build, on the layouts of 02fddfb: the slice's and the
+slice ECO's (``signoff run`` with ``-j 5``, the same DEFs as before), then
+``make signoff-top THREADS=8`` and ``make signoff-eco-top THREADS=12``, both with
+``--record``::
+
+    SIGNOFF PASS vpf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vpf_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    PASS  slack        42 of 42 items passed, 517 s
+    PASS  drc          3 of 3 items passed, 5460 s
+    SIGNOFF PASS vpf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  drc          3 of 3 items passed, 3990 s
+    SIGNOFF PASS vpf_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+==================================  =====================  =====================
+Figure (SS unless named)            e9fb5aa, ECO abf6ae4   02fddfb
+==================================  =====================  =====================
+Top sign-off slack, setup / hold    +7.7 / +2.4 ps         +6.4 / +5.7 ps
+Flat setup SS / hold FF, worst      +2.8 / +2.4 ps         +4.8 / +5.7 ps
+Flat clocks, worst pair SS / FF     19.7 / 18.3 ps         22.5 / 20.4 ps
+Top cells without fill, hold bufs   57,666, 6,434          56,685, 5,781
+SLVT, top / whole block             13.62 / 12.56%         12.40 / 12.31%
+Power at TT (workload)              831.3 mW               831.3 mW
+Static drop, VDD / VSS              2.214 / 2.102%         2.21 / 2.10%
+After the ECO: power                842.7 mW               843.1 mW
+After the ECO: drop, VDD / VSS      2.24 / 2.12%           2.24 / 2.12%
+After the ECO: sign-off slack       +8.7 / +4.3 ps         +7.9 / +4.0 ps
+After the ECO: flat setup / hold    +2.1 / +4.9 ps         -3.5 (1 end) / +3.9 ps
+After the ECO: worst pair SS / FF   21.2 / 18.5 ps         28.5 / 19.0 ps
+After the ECO: SLVT whole block     12.47%                 11.96%
+==================================  =====================  =====================
+
+Slice sign-off on the same build: setup +5.7 ps, hold +5.6 ps; after the ECO +3.4 ps and
++7.7 ps. ``make scan-top``, ``make pins-top``, ``make frozen-places-top`` and
+``make frozen-places-slice`` pass. A clean-clone CI dry run of 02fddfb (``env -i``, empty
+home, ``bash .ci/run``) gave 34 passed, 0 failed.
+
+Trials that decided the fix
+---------------------------
+
+Each in a build of its own from the committed top's groute database, measured as above:
+
+- Buffers of their own for the slices' branches, driven by the branch point's buffer: the
+  first trunk buffers fell to 39.8 and 40.5 ps, but one more buffer stood before every slice, the latest slice's
+  registers came at 578.1 ps (559.5), and the flow's eco stage left the host inputs 7.3 ps
+  short of hold at FF. The APB run's first wire, 102 um, read 67.1 ps. Its kit ECO put
+  resized cells up to 86 um away and read 87.2 ps at host register clock pins.
+- The same with the local trees' buffers at most 45 um apart: 70.1 ps at SS before the ECO,
+  worse than 60 um.
+- An earlier trial, before this fix, drove the three longest first-level tree nets from
+  BUFx24: 67.8 ps before the ECO, and 85.9 ps at a host register clock pin after it, for
+  the same displaced registers.
+
+Open
+----
+
+- Flat timing of the ECO layouts (``make flat-eco-timing``) misses by 3.5 ps of setup at SS
+  at one end, ``host_wr_crc[5]`` into ``u_host_wr.port_crc[5]$_DFF_P_``, where the kit
+  update's repair stopped at +3.4 ps in its own timer against the 20 ps that it aims at
+  (``signoff/pending``). The layouts of e9fb5aa and abf6ae4 met it by 2.1 ps. Before the
+  ECO flat timing is met (+4.8 ps).
+
+- The flow still judges clock slew on laypnr's extraction; the margin comes from shorter
+  wires, 8.8 ps after the ECO at the worst pin.
+- The ECO's clock-slew stage still moves a buffer without timing the wire that the move
+  lengthens. It moved none on this layout.

@@ -50,6 +50,7 @@ timer, and the last row from sign-off's own run. The records below give the repo
 | [top_sector_count](top_sector_count.rst) | 1e54ece (top ECO 0c861ea) | top, pre- and post-ECO | top laid out again for the per-channel beat count; whole sign-off PASS 29 and 30; ECO moves one trunk buffer for its clock slew (73.4 to 69.5 ps worst pin) | +2.0 SS (sign-off), flat -6.2 | 0 | +2.4 FF | 7 (groute), 73 (route stage) | 0 | 319.79 x 958.77 | 54.67% |
 | [flat_budgets](flat_budgets.rst) | e9fb5aa (top ECO abf6ae4) | top, pre- and post-ECO | ECO stages time the inputs as flat timing counts them, kit ECO swaps port buffers' flavour; whole sign-off PASS 29 and 30; flat timing met before and after the ECO | +7.7 SS (sign-off), flat +2.8; after the ECO +8.7, flat +2.1 | 0 | +2.4 FF | 7 (groute) | 0 | 319.79 x 958.77 | 54.67% |
 | [clock_slew](clock_slew.rst) | d6791b8 on the layouts of e9fb5aa and abf6ae4 | top, before and after the ECO | clock-path slew on openroad's extraction: top 72.3 ps SS (2 pins over 71), ECO top 78.1 ps (4 over); slices 57.0 / 59.1 ps | | | | | | | |
+| [clock_slew](clock_slew.rst), fix | 02fddfb | top, pre- and post-ECO | top laid out again: own buffers for the trunk's branches, host and APB runs at 80 um, local trees at 60 um; kit ECO undoes resizes displaced over 10 um; clock-path slew 60.5 / 62.2 ps (0 over); whole sign-off PASS 29 and 30; flat timing met before the ECO, -3.5 ps at one host input after it | +6.4 SS (sign-off), flat +4.8; after the ECO +7.9, flat -3.5 | 0 | +5.7 FF | | 0 | 319.79 x 958.77 | 54.64% |
 
 The layouts named by commit 824ab61 ran on that commit's tree with three flow changes that
 were committed afterwards in 0c08446 (the top's reset synchronizer fenced with the host
